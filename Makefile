@@ -13,9 +13,14 @@ RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS := flow/config.mk
+ROUTE_SETTINGS := flow/route.mk
+include $(ROUTE_SETTINGS)
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/carluke_cps/base
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/carluke_cps/base
 
-.PHONY: all synth floorplan scan pdn place scan_stitch cts route reports picture check ci clean FORCE
-all: place
+.PHONY: all synth floorplan scan pdn place scan_stitch cts route eco final gds views handoff signoff \
+	reports picture check ci clean FORCE
+all: handoff
 
 # Stage stamps
 # Each stamp holds the sha256 of its stage's inputs and is rewritten only when that changes,
@@ -32,7 +37,12 @@ $(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/pdn.tcl $(SETTING
 $(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/stamps/cts.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/route.sha256: $(BUILD)/cts/carluke_cps.odb flow/route.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/route.sha256: $(BUILD)/cts/carluke_cps.odb flow/route.tcl $(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
+$(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl \
+	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
+$(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
 $(BUILD)/stamps/reports.sha256: $(BUILD)/place/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
 
 # Synthesis
@@ -72,6 +82,55 @@ $(BUILD)/cts/carluke_cps.odb: $(BUILD)/stamps/cts.sha256
 route: $(BUILD)/route/carluke_cps.odb
 $(BUILD)/route/carluke_cps.odb: $(BUILD)/stamps/route.sha256
 	$(call RUN,route)
+
+# Extraction, timing ECO and the final database
+$(BUILD)/route/carluke_cps.spef: $(BUILD)/stamps/route_spef.sha256
+	$(ORFS) run RUN_LOG_NAME_STEM=extract_route RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=route
+
+eco: $(BUILD)/eco/carluke_cps.odb
+$(BUILD)/eco/carluke_cps.odb: $(BUILD)/stamps/eco.sha256
+	$(call RUN,eco)
+
+final: $(BUILD)/final/carluke_cps.odb
+$(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256
+	$(call RUN,final)
+	$(ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
+
+$(BUILD)/final/carluke_cps.spef $(BUILD)/final/carluke_cps.def $(BUILD)/final/carluke_cps.v: \
+	$(BUILD)/final/carluke_cps.odb
+
+# GDS, streamed by the flow with the platform's layer map
+# The SRAM has no layout in the platform, so its cell stays empty in the GDS.
+gds: $(BUILD)/final/carluke_cps.gds
+$(BUILD)/final/carluke_cps.gds: $(BUILD)/final/carluke_cps.def
+	mkdir -p $(ORFS_RESULTS) $(ORFS_LOGS)
+	cp $< $(ORFS_RESULTS)/6_final.def
+	$(ORFS) do-gds GDS_ALLOW_EMPTY=fakeram_256x64
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Timing views and constraints, one corner and mode a session
+views: $(BUILD)/final/views.done
+$(BUILD)/final/views.done: $(BUILD)/stamps/views.sha256
+	for view in slow:func fast:func slow:mbist slow:shift; do \
+		$(ORFS) run RUN_LOG_NAME_STEM=views_$${view/:/_} RUN_SCRIPT=flow/views.tcl \
+			VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:}; \
+	done
+	touch $@
+
+handoff: final gds views
+
+# Sign-off
+# The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
+signoff: handoff
+	signoff run signoff/carluke_cps.toml --record -j 8
+
+# Scan shift simulation through every chain
+# Without SCAN_CHAINS, the chain lengths are not compared with the stitch's list.
+NETLIST ?= $(BUILD)/final/carluke_cps.v
+SCAN_CHAINS ?= $(BUILD)/scan_stitch/chains.txt
+.PHONY: scan-sim
+scan-sim:
+	scripts/scan_shift.sh $(NETLIST) $(BUILD)/scan_sim $(SCAN_CHAINS)
 
 # Timing in every mode
 reports: $(BUILD)/place/timing.done

@@ -396,23 +396,23 @@ The core is sized from the synthesized netlist at 53% utilization and an aspect 
 floorplan script counts every flip-flop at the area of its ``SDFH`` twin, because the scan swap
 follows the floorplan. You can rerun it after any synthesis, and it prints each figure it uses.
 
-.. list-table:: Core size from the synthesis at 8 lanes (run place-1)
+.. list-table:: Core size from the synthesis at 8 lanes (run place-2)
    :header-rows: 1
 
    * - Item
      - Value
    * - standard cells after synthesis
-     - 12,485 um2
-   * - growth from the scan swap (10,325 flip-flops)
-     - 753 um2
+     - 12,649.7 um2
+   * - growth from the scan swap (10,364 flip-flops)
+     - 755.5 um2
    * - 16 ``fakeram_256x64`` at 16.72 by 42.0 um
-     - 11,236 um2
+     - 11,235.8 um2
    * - core area at 53%
-     - 46,177 um2
+     - 46,570 um2
    * - core (width by height)
-     - 254.286 by 182.520 um
+     - 255.150 by 182.520 um
    * - die, with 2.16 um on every side
-     - 258.606 by 186.840 um
+     - 259.470 by 186.840 um
 
 The width is rounded up to the 0.054 um site and the height to whole rows. The margin of 2.16 um
 is a multiple of the row height and the M4 pitch, and the row count is then stepped (by at most
@@ -522,3 +522,32 @@ Every bank has at least one whole M9 strap over it, because a bank is 16.72 um w
 plus a strap's width is 13.6 um. A wider pitch would save routing under the stacks but takes the
 rail drop up with its square: at 24 um the rows alone would take 6.4 mV. Note that the sign-off
 tool feeds the block over its M9 pins, so the straps' own drop belongs to the level that feeds them.
+
+RTL freeze
+----------
+
+The RTL is frozen with the first full pass through the flow. The outline and the pins below are
+fixed from then on, so the levels above can plan the block into their floorplan.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 259.470 by 186.840 um, 48,479.4 um2
+   * - core
+     - 255.150 by 182.520 um, lower left corner at (2.160, 2.160) um
+   * - aspect of the core
+     - 1.398
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M9, 1.6 um wide, 12.108 um pitch for each net
+   * - signal pins
+     - 326, in the order of the pin placement table, on M4 (west and east) and M5 (north and south)
+   * - top signal layer
+     - M7
+
+A later change to the RTL needs a reason from a report, a review finding or a failing test, and
+the run record that follows it names that reason. The die area counts the 2.16 um margin, which
+carries the power straps' ends and the pin shapes.
+

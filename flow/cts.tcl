@@ -66,7 +66,24 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
     -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Hang each SRAM on the leaf of its nearest flop
+# Give each SRAM a clock buffer of its own
+# The buffer stands beside the SRAM's clock pin and is fed from the tree four levels above the leaf
+# of the nearest flop. The SRAM is then clocked about 40 ps (FF) ahead of the registers that
+# drive its inputs, which covers its 50 ps hold without a string of hold buffers on every input,
+# while its inputs keep about 1 ns of setup slack and its 218 ps clock-to-output keeps the read
+# registers' hold. Fed at the leaf, the SRAM came 47 ps after those registers, and each input
+# needed about five hold buffers. Hung on a branch without a buffer, the pin's load and wire gave
+# clock slews up to 154 ps at SS.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set index 0
 foreach entry $sram_clocks {
     lassign $entry pin name
     set pin_box [$pin getBBox]
@@ -83,10 +100,155 @@ foreach entry $sram_clocks {
         }
     }
     set leaf [[$nearest findITerm CLK] getNet]
-    $pin connect $leaf
-    puts [format "cts: %s clock on %s (%.1f um away)" [[$pin getInst] getName] [$leaf getName] \
-        [expr {$best / 1000.0}]]
+    set branch $leaf
+    for {set level 0} {$level < 4} {incr level} {
+        set upper [[[driver_of $branch] getInst] findITerm A]
+        if {$upper eq "NULL" || [llength [[$upper getNet] getBTerms]] > 0} {
+            break
+        }
+        set branch [$upper getNet]
+    }
+
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    set macro_box [[$pin getInst] getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set buffer_x [expr {[$macro_box xMin] - 3000}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 1500}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clock from %s above %s (flop %.1f um away)" [[$pin getInst] getName] \
+        [$branch getName] [$leaf getName] [expr {$best / 1000.0}]]
+    incr index
 }
+
+# Sort the register clock pins by their clock gate
+# A pin's gate is the first ICG found walking up the tree through buffers. Pins with none are
+# on the free branches of their clock.
+proc gate_of {inst} {
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [list $gate [[lindex [$net getBTerms] 0] getName]]
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            if {$gate eq ""} {
+                set gate $cell
+            }
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+}
+set gate_pins {}
+set gate_ports {}
+set free_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [gate_of $inst] gate port
+    if {$gate ne ""} {
+        dict lappend gate_pins [$gate getName] [get_full_name $pin]
+        dict set gate_ports [$gate getName] $port
+    } else {
+        dict lappend free_pins $port [get_full_name $pin]
+    }
+}
+puts "cts: [dict size $gate_pins] clock gates, free register pins [dict map {port pins} $free_pins {llength $pins}]"
+
+# Latency of each register clock pin at SS, by full name
+proc slow_latencies {} {
+    estimate_parasitics -placement
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set found [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+        }
+    }
+    return $found
+}
+
+proc mean_of {pins latencies} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [dict get $latencies $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Balance the gated branches to the free ones
+# The builder ends each gated branch where its own subtree ends, up to 60 ps before or after
+# the free registers. A gate whose registers run early gets a buffer ahead of its clock pin in
+# each round, and one whose registers run late first loses such a buffer and then moves up one
+# level of the tree. The band of 10 ps each side is wider than one buffer step.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 8} {incr round} {
+    set latencies [slow_latencies]
+    set targets [dict map {port pins} $free_pins {mean_of $pins $latencies}]
+    set changes 0
+    set worst 0.0
+    dict for {name pins} $gate_pins {
+        set gate [$block findInst $name]
+        set offset [expr {[mean_of $pins $latencies] - [dict get $targets [dict get $gate_ports $name]]}]
+        if {$round == 0} {
+            puts [format "cts: gate %s, %d registers, %+.1f ps" $name [llength $pins] $offset]
+        }
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$offset < -10} {
+            set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
+            set delayed [odb::dbNet_create $block clock_delay_${delay_count}_net]
+            $delayed setSigType CLOCK
+            $clock_pin disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            $clock_pin connect $delayed
+            $buffer setLocation {*}[$gate getLocation]
+            $buffer setPlacementStatus PLACED
+            incr delay_count
+            incr changes
+        } elseif {$offset > 10} {
+            set driver [[driver_of $net] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                continue
+            }
+            set upper [[$driver findITerm A] getNet]
+            if {[llength [$upper getBTerms]] > 0} {
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect $upper
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+            incr changes
+        }
+    }
+    puts [format "cts: gate balance round %d, free registers at %s ps, worst gate %+.1f ps, %d changes" \
+        $round [dict map {port mean} $targets {format %.1f $mean}] $worst $changes]
+    if {$changes == 0} {
+        break
+    }
+}
+puts "cts: $delay_count delay buffers ahead of clock gates"
 
 # Measure the mean register arrival of each clock
 proc mean_arrivals {} {
@@ -136,16 +298,38 @@ detailed_placement
 # Keep the tree before repair
 write_db $build/cts/carluke_cps_tree.odb
 
+# Read one mode's constraints
+# Each mode file sets its own case analysis, so the holds of the previous mode are lifted first.
+# Shift paths are repaired in every mode, so scan_en is left free in the flow.
+proc load_mode {mode} {
+    foreach register [all_registers -cells] {
+        if {[string match *bist_select_q* [get_full_name $register]]} {
+            unset_case_analysis [get_pins -of_objects $register -filter "direction == output"]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+}
+
 # Time against the built tree
 # The port budgets count from the mean register arrival once the flag is set.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+load_mode func
 
-# Repair setup and hold at both corners
+# Repair setup at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair hold in every mode
+# Hold is repaired in shift and mbist as well, because each mode times paths that the others
+# hold by case analysis (collar to SRAM in mbist, scan ports in shift).
+foreach mode {func mbist shift} {
+    load_mode $mode
+    puts "cts: hold repair in $mode"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+load_mode func
 
 # Legalize
 detailed_placement
@@ -202,21 +386,16 @@ proc report_mode {mode} {
     report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 }
 
+load_mode func
 set_case_analysis 0 [get_ports scan_en]
 report_mode func
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-read_sdc $::env(PROJECT_DIR)/constraints/mbist.sdc
+load_mode mbist
+set_case_analysis 0 [get_ports scan_en]
 report_mode mbist
 
-# Release the collar selects and the scan enable, which shift leaves free
-foreach register [all_registers -cells] {
-    if {[string match *bist_select_q* [get_full_name $register]]} {
-        unset_case_analysis [get_pins -of_objects $register -filter "direction == output"]
-    }
-}
-unset_case_analysis [get_ports scan_en]
-read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+load_mode shift
 report_mode shift
 report_design_area

@@ -1,7 +1,7 @@
 # Routing
 
 set build $::env(BUILD_DIR)
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(ROUTE_THREADS)
 file mkdir $build/route
 
 # Load the design at both corners
@@ -75,7 +75,7 @@ write_def $build/route/carluke_cps_routed.def
 
 # Fill the empty sites
 # Decap cells are left out, because decap added after routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $::env(ROUTE_FILL_CELLS)
 global_connect
 check_placement -verbose
 report_design_area

@@ -210,3 +210,6 @@ check_placement -verbose
 global_connect
 
 write_db $build/scan_stitch/carluke_cps.odb
+
+# Write the stitched netlist for the shift simulation
+write_verilog $build/scan_stitch/carluke_cps.v

@@ -28,3 +28,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains, lockup latches and the scan_out gates are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between the core_clk and axi_clk trees, transparent while the launching clock is low"
