@@ -36,14 +36,17 @@ $(BUILD)/stamps/scan.sha256: $(BUILD)/floorplan/carluke_cps.odb flow/scan_swap.t
 $(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/pdn.tcl $(SETTINGS)
 $(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
-$(BUILD)/stamps/cts.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/route.sha256: $(BUILD)/cts/carluke_cps.odb flow/route.tcl $(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl $(SDC) $(SETTINGS) \
+	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
 $(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl \
 	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
 $(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
 $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
-$(BUILD)/stamps/reports.sha256: $(BUILD)/place/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
 
 # Synthesis
 synth: $(BUILD)/synth/carluke_cps.v
@@ -75,9 +78,15 @@ scan_stitch: $(BUILD)/scan_stitch/carluke_cps.odb
 $(BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/scan_stitch.sha256
 	$(call RUN,scan_stitch)
 
+$(BUILD)/cts/carluke_cps_tree.odb: $(BUILD)/stamps/cts_tree.sha256
+	$(call RUN,cts)
+
 cts: $(BUILD)/cts/carluke_cps.odb
 $(BUILD)/cts/carluke_cps.odb: $(BUILD)/stamps/cts.sha256
-	$(call RUN,cts)
+	$(call RUN,cts_repair)
+
+$(BUILD)/route/carluke_cps_global.odb: $(BUILD)/stamps/global_route.sha256
+	$(call RUN,global_route)
 
 route: $(BUILD)/route/carluke_cps.odb
 $(BUILD)/route/carluke_cps.odb: $(BUILD)/stamps/route.sha256
@@ -122,7 +131,39 @@ handoff: final gds views
 # Sign-off
 # The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
 signoff: handoff
-	signoff run signoff/carluke_cps.toml --record -j 8
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/carluke_cps.toml --record -j 8 || status=1; \
+	exit $$status
+
+# Own checks
+# CHECK_STAGE picks the database. The outline is the frozen one of doc/plan.rst. The clock check
+# reads the stage's SPEF where there is one, and each corner runs in a session of its own.
+CHECK_STAGE ?= final
+CHECK_DB = CHECK_ODB=$(abspath $(BUILD))/$(CHECK_STAGE)/carluke_cps.odb
+CHECK_SPEF = $(wildcard $(abspath $(BUILD))/$(CHECK_STAGE)/carluke_cps.spef)
+OUTLINE := CHECK_DIE_WIDTH=259.470 CHECK_DIE_HEIGHT=186.840 CHECK_CORE_MARGIN=2.16
+.PHONY: own-checks check-scan check-collar check-vt check-layout check-clocks
+own-checks: check-scan check-collar check-vt check-layout check-clocks scan-sim xcheck
+
+check-scan:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_scan RUN_SCRIPT=scripts/check_scan.tcl $(CHECK_DB)
+
+check-collar:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_collar RUN_SCRIPT=scripts/check_collar.tcl $(CHECK_DB)
+
+check-vt:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_vt RUN_SCRIPT=scripts/check_vt.tcl $(CHECK_DB)
+
+check-layout:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_layout RUN_SCRIPT=scripts/check_layout.tcl $(CHECK_DB) $(OUTLINE)
+
+check-clocks:
+	status=0; for corner in slow fast; do \
+		$(ORFS) run RUN_LOG_NAME_STEM=check_clocks_$$corner RUN_SCRIPT=scripts/check_clocks.tcl \
+			$(CHECK_DB) CHECK_CORNER=$$corner \
+			$(if $(CHECK_SPEF),CHECK_SPEF_SLOW=$(CHECK_SPEF) CHECK_SPEF_FAST=$(CHECK_SPEF)) || status=1; \
+	done; exit $$status
 
 # Scan shift simulation through every chain
 # Without SCAN_CHAINS, the chain lengths are not compared with the stitch's list.
@@ -133,18 +174,24 @@ scan-sim:
 	scripts/scan_shift.sh $(NETLIST) $(BUILD)/scan_sim $(SCAN_CHAINS)
 
 # Timing in every mode
-reports: $(BUILD)/place/timing.done
-$(BUILD)/place/timing.done: $(BUILD)/stamps/reports.sha256
+# TIMING_STAGE picks the database (place, cts, route, eco or final), and each mode is timed at SS
+# for setup and at FF for hold, one session each.
+TIMING_STAGE ?= place
+reports: $(BUILD)/stamps/reports.sha256
 	for mode in func mbist shift; do \
-		$(ORFS) run RUN_LOG_NAME_STEM=timing_$$mode RUN_SCRIPT=flow/report_timing.tcl \
-			TIMING_MODE=$$mode TIMING_STAGE=place; \
+		for corner in slow fast; do \
+			$(ORFS) run RUN_LOG_NAME_STEM=timing_$${mode}_$$corner RUN_SCRIPT=flow/report_timing.tcl \
+				TIMING_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$$corner; \
+		done; \
 	done
-	touch $@
 
-picture: $(BUILD)/place/carluke_cps.png
-$(BUILD)/place/carluke_cps.png: $(BUILD)/place/carluke_cps.odb scripts/layout_boxes.tcl scripts/layout_picture.py
-	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/place/boxes.txt -rd png=$@ -rd width=700
+# Layout picture of a stage (PICTURE_STAGE, default the final database)
+PICTURE_STAGE ?= final
+picture: $(BUILD)/$(PICTURE_STAGE)/carluke_cps.png
+$(BUILD)/$(PICTURE_STAGE)/carluke_cps.png: $(BUILD)/$(PICTURE_STAGE)/carluke_cps.odb scripts/layout_boxes.tcl \
+	scripts/layout_picture.py
+	PICTURE_ODB=$(abspath $<) PICTURE_BOXES=$(abspath $(@D))/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(@D)/boxes.txt -rd png=$@ -rd width=700
 
 # Floorplan and placement checks
 check: $(BUILD)/place/carluke_cps.odb
@@ -157,12 +204,14 @@ check: $(BUILD)/place/carluke_cps.odb
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
-ci-flow: place check
+ci-flow: place check scan_stitch
 	for mode in func mbist shift; do \
 		$(ORFS) run RUN_LOG_NAME_STEM=check_design_$$mode RUN_SCRIPT=scripts/check_design.tcl \
 			CHECK_ODB=$(abspath $(BUILD))/place/carluke_cps.odb CHECK_MODE=$$mode; \
 	done
 	signoff run signoff/carluke_cps.toml --early $(BUILD)/place/carluke_cps.odb
+	$(MAKE) --no-print-directory check-scan check-collar check-vt CHECK_STAGE=scan_stitch
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/scan_stitch/carluke_cps.v
 
 # Bench, model and own simulations
 # The sign-off command runs the testbench, coverage and mutants itself. The model's self-checks and

@@ -73,9 +73,53 @@ proc net_pins {block} {
     return $pins
 }
 
+# Delay the scan inputs that miss hold
+# The SI pins behind the lockup latches miss hold in func and mbist, where the AXI clock's fall
+# meets a core clock edge, and repair_timing stalls on such pins. A string of BUFx2 ahead of the
+# SI pin alone delays only the scan path. Each buffer counts 10 ps at FF.
+proc delay_scan_inputs {mode} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set margin $::env(ECO_HOLD_MARGIN)
+    set misses {}
+    foreach pin [sta::all_registers -data_pins] {
+        if {[string match */SI [get_full_name $pin]]} {
+            set slack [get_property $pin slack_min]
+            if {$slack < $margin} {
+                lappend misses [list $pin $slack]
+            }
+        }
+    }
+    set added 0
+    foreach miss $misses {
+        lassign $miss pin slack
+        set iterm [sta::sta_to_db_pin $pin]
+        set flop [$iterm getInst]
+        set source [$iterm getNet]
+        $iterm disconnect
+        set count [expr {min(6, int(ceil(($margin - $slack) / 10.0)))}]
+        for {set step 0} {$step < $count} {incr step} {
+            set name eco_scan_hold_${mode}_$added
+            set buffer [odb::dbInst_create $block $master $name]
+            set delayed [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $delayed
+            $buffer setLocation {*}[$flop getLocation]
+            $buffer setPlacementStatus PLACED
+            set source $delayed
+            incr added
+        }
+        $iterm connect $source
+    }
+    puts "eco: $mode, $added buffers ahead of [llength $misses] SI pins"
+}
+
 # Repair the modes that miss
 # The new and resized cells go into the gaps left by the fill, so the fill is taken out first.
 # Every mode is repaired before the wires are redone, and a changed net loses its old wires.
+# Setup is repaired by sizing and Vt swaps alone. New buffers stay local to the hold fixes,
+# because incremental global routing of long rebuffered nets stopped with GRT-0183 (heap
+# underflow in the 3D maze router) after global route.
 if {[llength $fixes] > 0} {
     puts "eco: repairing [join $fixes {, }]"
     set pins_before [net_pins $block]
@@ -87,8 +131,10 @@ if {[llength $fixes] > 0} {
     global_route -start_incremental
     foreach mode $fixes {
         load_mode $mode
-        repair_timing -setup -setup_margin 0 -verbose
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+        delay_scan_inputs $mode
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
     }
 
     # Legalize only the new and resized cells
@@ -132,9 +178,7 @@ if {[llength $fixes] > 0} {
     }
     puts "eco: $changed nets new or changed"
     global_route -end_incremental
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $build/eco/drc.rpt -verbose 1
+    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
     filler_placement $::env(ROUTE_FILL_CELLS)
     global_connect
     check_placement -verbose

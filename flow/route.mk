@@ -7,3 +7,6 @@ export ECO_HOLD_MARGIN = 10
 # Detailed routing takes most of the flow's time, so it runs on 14 threads, pinned so that a run
 # repeats exactly.
 export ROUTE_THREADS = 14
+
+# The first pass routes whatever the timing at global route (see flow/route.tcl).
+export ROUTE_ANY_TIMING = 1

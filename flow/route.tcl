@@ -1,11 +1,10 @@
-# Routing
+# Detailed routing
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(ROUTE_THREADS)
-file mkdir $build/route
 
-# Load the design at both corners
-read_db $build/cts/carluke_cps.odb
+# Load the global routes at both corners
+read_db $build/route/carluke_cps_global.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
@@ -16,26 +15,8 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
-
-# Keep signals on M2 to M7
-# M8 and M9 carry the supply mesh. Clock nets start at M4, the layer the tree was estimated on.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-
-# Route globally
-# The router stops with an error when congestion is left after its iterations. The global routes
-# are then written for a look at the congestion report, and the stage stops before detailed
-# routing.
-pin_access
-set routed [catch {
-    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/route/congestion.rpt
-} message]
-write_db $build/route/carluke_cps_global.odb
-if {$routed != 0} {
-    error "route: global routing overflows, see $build/route/congestion.rpt ($message)"
-}
-puts "route: global routing finished without overflow"
 
 # Time the global routes
 estimate_parasitics -global_routing
@@ -48,13 +29,18 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 
 # Stop when timing is far off
-# A detailed route takes most of an hour here, so it starts only when the setup miss is within
-# a tenth of the core period and hold within 20 ps.
+# A detailed route takes most of an hour here, so it normally starts only when the setup miss is
+# within a tenth of the core period and hold within 20 ps. ROUTE_ANY_TIMING lets a first pass
+# through the whole flow route whatever the timing, so that every class of violation is seen.
 set setup_floor [expr {-0.1 * 1176}]
 set hold_floor -20
 if {$setup < $setup_floor || $hold < $hold_floor} {
-    error [format "route: timing is too far off for detailed routing (setup %.1f ps, hold %.1f ps)" \
+    set message [format "timing is too far off for detailed routing (setup %.1f ps, hold %.1f ps)" \
         $setup $hold]
+    if {!$::env(ROUTE_ANY_TIMING)} {
+        error "route: $message"
+    }
+    puts "route: $message, routed anyway for a first pass"
 }
 
 # Repair antennas on the global routes
@@ -64,9 +50,7 @@ if {[check_antennas] > 0} {
 }
 
 # Route in detail
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $build/route/drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/route/antennas.rpt
 
 # Write the routed design before any extraction

@@ -1,31 +1,76 @@
 Scan stitching and clock trees
 ==============================
 
-This run took the placed database of place-1 (commit ``134998d``, before the select registers)
-through ``flow/scan_stitch.tcl`` and ``flow/cts.tcl``, in a build folder of its own. It was a first
-look at the stages after placement, so its figures are for the older RTL. ``flow/route.tcl`` was
-started on the result and stopped by hand after four minutes in pin access, so no global route,
-overflow or detailed route exists yet.
+Run cts-2 took the placed database of place-2 through ``flow/scan_stitch.tcl``, ``flow/cts.tcl``
+(the trees) and ``flow/cts_repair.tcl`` (timing repair) under ``make cts``, at 8 threads. The trees
+come from the script of commit ``826faec``, whose tree part is unchanged in the split that followed.
+An earlier trial, cts-1, ran on place-1 (older RTL) and is summarized at the end.
 
 Scan stitching
 --------------
 
-The 10,325 flip-flops form 16 chains of 645 or 646 stages (a spread of 0.15%). The flops are split
-by x into 16 regions of equal count, and each chain runs up the west half of its region and down
-the east half, so it starts and ends at the south edge. The 510 ``axi_clk`` flops stay together
-within each half, so a chain changes clock at most twice. That takes 14 ``DLLx1`` lockup latches, two
-in each of chains 1 to 6 and 8. Each ``scan_out`` is an AND2 of ``scan_en`` and the chain's last
-stage. After legalization no cell failed and the largest move was 9.5 um. Every SDFH stage
-inverts and a latch does not, so the shift simulation must count the flops of each chain.
+The 10,364 flip-flops form 16 chains of 647 or 648 stages (a spread of 0.15%). The flops are cut by
+x into 16 regions of equal count, and each chain runs up the west half of its region and down the
+east half, so it starts and ends at the south edge. The ``axi_clk`` flops stay together within each
+half, so a chain changes clock at most twice. That takes 14 ``DLLx1`` lockup latches. Each
+``scan_out`` is an AND2 of ``scan_en`` and the chain's last stage.
+
+``scripts/check_scan.tcl`` traces the chains in the database and ``scripts/scan_shift.sh`` shifts
+through them in Icarus Verilog. Both pass on the stitched and on the repaired database:
+
+.. code-block:: text
+
+   check_scan: balance        pass  647 to 648 flops a chain, spread 0.15% (allowed 5%)
+   check_scan: chain-ends     pass  2 first stages match *_reset.reset_q* (expected 2), 0 chain ends on one
+   SCAN PASS: 16 chains, 10364 stages, lengths 647 to 648, 1853 cycles
 
 Clock trees
 -----------
 
-The SRAM clock pins were taken off the net before the tree was built and then joined to the net of
-the nearest flop of their own clock, 2.5 to 6 um away. The ``axi_clk`` tree came out 198 ps early,
-and nine buffers at its root balance it to the ``core_clk`` tree.
+The builder made a BUFx12 tree for each clock, with the clock gates' branches built as subtrees of
+their own. It left those branches up to 99 ps ahead of the free registers of their clock, which a
+placed design cannot absorb. The tree stage now measures each gate's registers against the free
+registers of its clock at SS and adds a BUFx2 ahead of an early gate's clock pin, or moves a late
+gate one level up the tree, for eight rounds. It added 86 buffers and left every gate within 12 ps.
 
-.. list-table::
+.. list-table:: Mean offset of gated registers from the free ``core_clk`` registers at SS
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Before
+     - After eight rounds
+   * - ``u_final_merge.mid_gate``
+     - 769
+     - -99.1 ps
+     - within 12 ps
+   * - ``u_output.place0_gate``, ``place1_gate``
+     - 768 each
+     - -83.9, -85.4 ps
+     - within 12 ps
+   * - ``u_even_list``, ``u_odd_list`` gates
+     - 768 to 770 each
+     - -67.4 to -85.1 ps
+     - within 12 ps
+   * - ``u_shadow_sets``, ``u_shadow_select`` gates
+     - 10 to 215 each
+     - -33.2 to -62.3 ps
+     - within 12 ps
+   * - sorter stage gates
+     - 122 to 130 each
+     - -0.4 to +1.2 ps
+     - unchanged
+
+The SRAM clock pins are taken off the net before the tree is built. Each SRAM then gets a BUFx6f of
+its own beside its clock pin, fed from the tree four levels above the leaf of its nearest flop, so
+it is clocked about 100 ps (SS) ahead of its input registers. The first two attempts show why.
+Fed one level above the leaf through the same buffer, the SRAMs came 47 ps after their write-data
+registers at FF, and hold repair had added 6,600 buffers with its worst endpoint still on a
+write-data pin. Hung on the branch without a buffer, their
+clock pins saw up to 154 ps of slew at SS. The ``axi_clk`` tree came out at 204 ps against 462 ps,
+and 11 buffers at its root balance it to within 1 ps.
+
+.. list-table:: Trees after repair (cts-2, placement parasitics, clock wires on M5)
    :header-rows: 1
 
    * - Figure
@@ -34,43 +79,60 @@ and nine buffers at its root balance it to the ``core_clk`` tree.
      - ``axi_clk`` SS
      - ``axi_clk`` FF
    * - mean insertion delay
-     - 399.6 ps
-     - 248.0 ps
-     - 429.9 ps
-     - 248.9 ps
-   * - spread at register clock pins
-     - 108.2 ps
-     - 71.9 ps
-     - 76.3 ps
-     - 28.3 ps
+     - 461.4 ps
+     - 281.6 ps
+     - 470.9 ps
+     - 272.7 ps
+   * - register clock pins, earliest to latest
+     - 443.3 to 506.1 ps
+     - 268.3 to 307.1 ps
+     - 458.5 to 541.4 ps
+     - 264.4 to 285.9 ps
 
-Setup repair took WNS from -198 to -81 ps, and hold repair inserted 16,830 hold buffers (area
-+4.8%, 57% utilization).
+The worst clock-pin slew is 52.9 ps at SS (``u_registers.weights_staging[66]``). The limit of 60 ps
+is at the typical corner, which the flow does not load, so the SS figure stands as a bound.
 
-.. list-table:: Timing after the tree
+Timing repair
+-------------
+
+Setup repair took func from -46.1 ps (323 endpoints) to +0.3 ps at SS. Hold was then repaired in
+every mode at FF with a margin of 15 ps.
+
+Consecutive chain stages often lie on different leaves, and 3,662 SI pins missed hold by up to
+60 ps. ``repair_timing -hold`` stalled on them in two attempts, adding over 4,000 buffers while the
+worst slack stayed where it was, because most of the drivers also feed a functional path. The
+repair stage now puts a string of BUFx2 ahead of each such SI pin alone (7,269 buffers), and
+``repair_timing`` then added 2,459 buffers in func, none in mbist and one in shift. Its buffer
+budget of 3% ended func with six endpoints inside the margin, all with positive slack.
+
+.. list-table:: Hold at FF after repair, as the repair stage reported it
    :header-rows: 1
 
    * - Mode
-     - Setup at SS, WNS and TNS
-     - Hold at FF, WNS and TNS
+     - Worst hold slack
    * - func
-     - -83.6 ps, -1,000.6 ps
-     - +12.2 ps, 0
+     - +4.2 ps
    * - mbist
-     - -83.6 ps, -1,000.6 ps
-     - -60.4 ps, -2,283 ps (SRAM ``we_in``, ``ce_in``, ``addr_in``)
+     - +12.3 ps
    * - shift
-     - +1,703.6 ps, 0
-     - -70.3 ps, -3,380 ps (SI pins)
+     - +15.0 ps (the repair's last line)
 
-What failed, and the next fixes:
+What this run leaves open:
 
-- Hold was repaired in func alone, so mbist and shift keep their misses. Hold repair must see
-  every mode.
-- The 16,830 hold buffers are the wall that the SRAM clock hookup was meant to avoid. The worst
-  input was ``wd_in`` at -99 ps, because the gated write-data branch of the tree runs early.
-- The spread at register pins misses the sign-off window of 30 ps at port registers, and clock-pin
-  slew reached 128 ps at SS (the limit is 60 ps at TT, which was not measured). Clock gates against
-  the flops they feed are the largest part of the spread.
-- The placed setup of -3.7 ps (place-2) became -83.6 ps after the tree on the older RTL. The tree
-  stage has not been run on place-2.
+- The hold buffers number 9,729, on top of 102,611 cells from synthesis. The SRAM inputs need
+  none now. Most are on the scan path, because the chains are ordered by place and not by leaf.
+- The setup figures printed at the end of ``flow/cts_repair.tcl`` are not valid. The modes are
+  read one after another into that session, and the scan ports keep the 4 ns budgets of shift
+  when func is read again, which shows -3,100 ps on paths from ``scan_in``. The figures above and
+  ``make reports TIMING_STAGE=cts`` come from sessions of one mode each.
+- The flow's hold repair lifts hold from the lockup latches' outputs in func and mbist, because
+  the latches pass data only in shift and the two functional clocks meet there at the AXI clock's
+  fall. No sign-off SDC has this exception.
+
+Trial run cts-1
+---------------
+
+The first trial took place-1 (commit ``134998d``) through an earlier tree stage. The SRAMs were
+hung on the leaf of their nearest flop and hold was repaired in func only. It gave setup of
+-83.6 ps, hold of -60.4 ps in mbist and -70.3 ps in shift, 16,830 hold buffers, a spread of
+108 ps at the ``core_clk`` register pins and clock-pin slews up to 128 ps at SS.

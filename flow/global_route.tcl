@@ -1,0 +1,38 @@
+# Global routing
+
+set build $::env(BUILD_DIR)
+set_thread_count $::env(ROUTE_THREADS)
+file mkdir $build/route
+
+# Load the design at both corners
+read_db $build/cts/carluke_cps.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+
+# Keep signals on M2 to M7
+# M8 and M9 carry the supply mesh. Clock nets start at M4, the layer the tree was estimated on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Route globally
+# The router stops with an error when congestion is left after its iterations. The global routes
+# are then written for a look at the congestion report, and the stage stops before detailed
+# routing.
+pin_access
+set routed [catch {
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/route/congestion.rpt
+} message]
+write_db $build/route/carluke_cps_global.odb
+if {$routed != 0} {
+    error "route: global routing overflows, see $build/route/congestion.rpt ($message)"
+}
+puts "route: global routing finished without overflow"
