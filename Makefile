@@ -39,8 +39,9 @@ $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_sti
 $(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl $(SDC) $(SETTINGS) \
+$(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl $(SDC) $(SETTINGS) \
 	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tcl $(ROUTE_SETTINGS)
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
 $(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl \
 	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
@@ -88,9 +89,12 @@ $(BUILD)/cts/carluke_cps.odb: $(BUILD)/stamps/cts.sha256
 $(BUILD)/route/carluke_cps_global.odb: $(BUILD)/stamps/global_route.sha256
 	$(call RUN,global_route)
 
+$(BUILD)/route/carluke_cps_routed.odb: $(BUILD)/stamps/detail_route.sha256
+	$(call RUN,route)
+
 route: $(BUILD)/route/carluke_cps.odb
 $(BUILD)/route/carluke_cps.odb: $(BUILD)/stamps/route.sha256
-	$(call RUN,route)
+	$(call RUN,fill)
 
 # Extraction, timing ECO and the final database
 $(BUILD)/route/carluke_cps.spef: $(BUILD)/stamps/route_spef.sha256

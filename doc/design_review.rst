@@ -64,8 +64,10 @@ First review
      - serious
      - ``scan_en`` is free in ``shift`` with its 4 ns budget. The ``scan_en`` to ``scan_out`` path is
        timed in ``shift`` with 2 ns.
-     - ``signoff run --early`` in CI. The scan shift simulation and full ``shift`` timing come with
-       the first full sign-off run.
+     - ``signoff run --early`` in CI, and the scan shift simulation (``make scan-sim``), which
+       drops ``scan_en`` for one capture between two full shifts. It passes on the stitched netlist
+       of run cts-2 and in CI. ``shift`` timing after the tree (``make reports``, cts-2): setup
+       +1,681.5 ps at SS, hold +4.2 ps at FF.
    * - DR-7
      - The cell area was underestimated by 25 to 40%, so the core started at 60 to 66% and the
        pockets at 65 to 75%.

@@ -120,7 +120,9 @@ proc delay_scan_inputs {mode} {
 # Setup is repaired by sizing and Vt swaps alone. New buffers stay local to the hold fixes,
 # because incremental global routing of long rebuffered nets stopped with GRT-0183 (heap
 # underflow in the 3D maze router) after global route.
-if {[llength $fixes] > 0} {
+if {[llength $fixes] > 0 && !$::env(ECO_REPAIR)} {
+    puts "eco: [join $fixes {, }] miss timing, left unrepaired because ECO_REPAIR is 0"
+} elseif {[llength $fixes] > 0} {
     puts "eco: repairing [join $fixes {, }]"
     set pins_before [net_pins $block]
     set masters_before {}

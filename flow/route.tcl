@@ -50,19 +50,14 @@ if {[check_antennas] > 0} {
 }
 
 # Route in detail
-detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 5 -verbose 1
+# ROUTE_END_ITERATION stops the router early on a first pass that does not converge.
+set route_options {}
+if {$::env(ROUTE_END_ITERATION) > 0} {
+    lappend route_options -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_options
 check_antennas -report_file $build/route/antennas.rpt
 
 # Write the routed design before any extraction
 write_db $build/route/carluke_cps_routed.odb
 write_def $build/route/carluke_cps_routed.def
-
-# Fill the empty sites
-# Decap cells are left out, because decap added after routing can break spacing to the wires.
-filler_placement $::env(ROUTE_FILL_CELLS)
-global_connect
-check_placement -verbose
-report_design_area
-
-write_db $build/route/carluke_cps.odb
-write_def $build/route/carluke_cps.def

@@ -4,3 +4,6 @@ trial-synthesis-8,ce0778f,synthesis,8,,,,,,,101519,12485,,runs/trial_synthesis.r
 place-1,134998d,global placement,8,-160.4,-76368.5,-160.4,,,,101519,12485,54.1,runs/place.rst
 place-2,5200306,global placement,8,-3.7,-8.6,-3.7,,,,102611,12650,54.2,runs/place.rst
 cts-1,134998d,clock tree,8,-83.6,-1000.6,-83.6,-70.3,,,,,57,runs/cts.rst
+cts-2,2594754,clock trees and repair,8,-0.4,-0.4,-0.4,-33.4,,,115116,14917,56.2,runs/cts.rst
+route-1,2594754,global and detailed routing,8,-389.7,-158995.3,-389.7,-80.5,0,46468,,,,runs/route.rst
+route-2,@@COMMIT@@,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst

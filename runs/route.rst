@@ -1,0 +1,86 @@
+Routing
+=======
+
+These runs take the repaired database of run cts-2 through ``flow/global_route.tcl`` and
+``flow/route.tcl`` (``make route``), at 14 threads, with signals on M2 to M7 and clock nets on M4
+to M7.
+
+Global routing
+--------------
+
+With a flat layer adjustment of 0.25, the first pass of the global router left 18,640 overflowed
+edges, nearly all vertical on M3 (16,525) and M5 (1,054). They lie in the centre of the band between
+the bank rows, around x = 120 to 155 um and y = 92 to 138 um, where the kept lists, the final merge
+and the sorter meet. The nets named in the congestion report are the lists' entries and first
+halves and the merge network's compare ranks. After 18 of its 50 extra iterations the router had
+cleared every overflow, by detours through and around that area.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow (after the first pass, a trial with 3 iterations)
+   M2       979462    431796    44.09%        970
+   M3       998708    443353    44.39%      16525
+   M4       981351    395759    40.33%         68
+   M5       881193    278083    31.56%       1054
+
+The detours cost timing. With parasitics from the global routes, setup in func at SS fell from
+-0.4 ps after the tree to -389.7 ps (TNS -159.0 ns), and hold at FF from -33.4 ps to -80.5 ps.
+The worst paths are registers of ``u_odd_list`` whose outputs now run across the congested area.
+An SDFHx1 output carries 36.5 fF at a slew of 479 ps, and one AO21x1 drives 49.8 fF at 559 ps:
+
+.. code-block:: text
+
+   u_odd_list.list_q[296]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   36.5 fF  478.6 ps  211.8 ps
+   _123456_/Y (AO21x1_ASAP7_75t_SL)                          49.8 fF  558.8 ps  143.2 ps
+   u_odd_list.mid_entries_q[485]$_DFF_P_/D                                      -389.7 ps slack
+
+A repair after global routing (``repair_design`` inside an incremental global route) stopped with
+``GRT-0183`` (heap underflow in the 3D maze router) on a net that the repair had added. That is a
+known fault of this router version in incremental mode. The ECO stage therefore repairs setup by
+sizing and Vt swaps alone, so that only local hold buffers need new routes.
+
+Detailed routing
+----------------
+
+The stage normally refuses a detailed route at this timing. This first pass sets
+``ROUTE_ANY_TIMING``, because its purpose is to reach a GDS and a full sign-off run in which every
+class of violation shows.
+
+Run route-1 routed with the router's default of 64 iterations and was stopped by hand in the
+fourth, because it did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations at its end
+   * - 0
+     - 91,473
+   * - 1
+     - 46,727
+   * - 2
+     - 46,468
+
+Run route-2 stops the router after iteration 3 (``ROUTE_END_ITERATION = 3`` in ``flow/route.mk``)
+and writes the routed database with its violations, so that the rest of the flow can run. The third
+iteration, the first with the router's wider search, took the count from 46,468 to 19,807, so the
+router may well have converged given time. It took 43 minutes on 14 threads and 26 GB.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19991.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M7
+   CutSpcTbl            0      0      0      0     88      0      7      0      2      0
+   EOL                  0    256      0     94      0     30      0      4      0      0
+   Metal Spacing      130    139      0   1250      0      7      0     13      0      0
+   Recheck              2     84      0     81      0     18      0      1      0      0
+   Short                0    304      5  15810      2     29      0      1      0      1
+   eolKeepOut           0   1320      0    150      0    148      0     15      0      0
+
+Nearly four in five violations are shorts on M3, the vertical layer that overflowed in global
+routing. Wire length is 1,128,531 um with 1,562,460 vias. The fill stage first stopped with
+``DPL-0050`` (no filler for the SLVT rows) and now lists the fillers of both flavours.
+
+What the next pass needs, from these runs: placement that spreads the centre band (routability-driven
+global placement, or soft blockages), so that global routing meets no overflow without detours,
+then a detailed route that is left to converge. Timing closure and the ECO's repair wait for that.
