@@ -526,8 +526,9 @@ tool feeds the block over its M9 pins, so the straps' own drop belongs to the le
 RTL freeze
 ----------
 
-The RTL is frozen with the first full pass through the flow. The outline and the pins below are
-fixed from then on, so the levels above can plan the block into their floorplan.
+The RTL is frozen at its state of commit ``5200306`` (run place-2), which the first full pass
+(runs cts-2 and route-2) took to a GDS without calling for an RTL change. The outline and the pins
+below are fixed from then on, so the levels above can plan the block into their floorplan.
 
 .. list-table:: Frozen outline
    :header-rows: 1

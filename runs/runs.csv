@@ -6,4 +6,4 @@ place-2,5200306,global placement,8,-3.7,-8.6,-3.7,,,,102611,12650,54.2,runs/plac
 cts-1,134998d,clock tree,8,-83.6,-1000.6,-83.6,-70.3,,,,,57,runs/cts.rst
 cts-2,2594754,clock trees and repair,8,-0.4,-0.4,-0.4,-33.4,,,115116,14917,56.2,runs/cts.rst
 route-1,2594754,global and detailed routing,8,-389.7,-158995.3,-389.7,-80.5,0,46468,,,,runs/route.rst
-route-2,@@COMMIT@@,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst
+route-2,fdd1e21,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst
