@@ -42,7 +42,7 @@ figures rest on the typical-only SRAM view, so they are estimates where an SRAM 
 
 `make signoff` ran from the committed scripts of commit `fdd1e21` on the databases of runs cts-2
 and route-2 (global routing and the tree were reused from their stage stamps, every later stage
-was rebuilt). It had not reached its verdict when these records were committed: every check but routing, goals and record had reported, and the routing check, which traces a layout with about 20,000 router violations tile by tile, was still running, so `runs/signoff.csv` is not written yet. These are the violation classes it found, by check:
+was rebuilt). It ended in SIGNOFF FAIL after 54 minutes and wrote `runs/signoff.csv` (power 92.9 mW, setup -473.5 ps, hold -88.6 ps). Constrained failed on a new miss, and ten checks that pass failed only on stale pending rows, now removed. These are the violation classes it found, by check:
 
 | Check | Result | Violations |
 |---|---|---|
@@ -53,8 +53,8 @@ was rebuilt). It had not reached its verdict when these records were committed: 
 | drc | open | in 99 of 494 windows: V6 spacing 66,457, M7 maximum width 3,091, M4 spacing 24, M5 spacing 8, M7 bends 4, V4 spacing 4, V5 spacing 1 |
 | lvs | open | 60 shorts, VDD to VSS among them |
 | structure | open | 8 constant outputs and 17 unread inputs of the AXI4-Lite port, not yet listed with their reasons |
-| routing | not reached | the router's own count after iteration 3 is 19,991 violations, 15,810 of them shorts on M3 |
-| lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, exceptions | pass | none. The stale pending rows of antenna, equiv, rtl, gatesim, crossings, power, ir, parasitics and corners made those checks fail on this run, and they have been removed |
+| routing | open | 24 of 28 rule items fail on the unfinished route (cut shorts, cut spacing and the router's other rules, places in the run's violations.txt); the router's own count after iteration 3 is 19,991, 15,810 of them shorts on M3 |
+| lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, exceptions | pass | none. The stale pending rows of antenna, equiv, rtl, gatesim, crossings, power, ir, parasitics, corners and record made those checks fail on this run, and they have been removed. Goals pass |
 
 The static drop is 1.27% on VDD and 1.10% on VSS (limit 2%), an estimate, because the SRAM power is
 the 2.5 mW of the specification's setting and its view is typical only. The own checks passed on the
