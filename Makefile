@@ -34,16 +34,16 @@ $(BUILD)/stamps/synth.sha256: $(RTL) $(SDC) $(SETTINGS) flow/synth_keep.tcl desi
 $(BUILD)/stamps/floorplan.sha256: $(BUILD)/synth/carluke_cps.v flow/floorplan.tcl $(SETTINGS)
 $(BUILD)/stamps/scan.sha256: $(BUILD)/floorplan/carluke_cps.odb flow/scan_swap.tcl $(SETTINGS)
 $(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/pdn.tcl $(SETTINGS)
-$(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl flow/layers.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl $(SDC) $(SETTINGS) \
+$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl flow/layers.tcl $(SDC) $(SETTINGS) \
 	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tcl $(ROUTE_SETTINGS)
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
-$(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl \
+$(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl flow/layers.tcl \
 	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
 $(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
 $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
@@ -82,7 +82,9 @@ $(BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/scan_stitch.sha256
 $(BUILD)/cts/carluke_cps_tree.odb: $(BUILD)/stamps/cts_tree.sha256
 	$(call RUN,cts)
 
+# make cts also times every mode on the repaired tree, one mode and corner a session
 cts: $(BUILD)/cts/carluke_cps.odb
+	$(MAKE) --no-print-directory reports TIMING_STAGE=cts
 $(BUILD)/cts/carluke_cps.odb: $(BUILD)/stamps/cts.sha256
 	$(call RUN,cts_repair)
 
@@ -188,6 +190,14 @@ reports: $(BUILD)/stamps/reports.sha256
 				TIMING_MODE=$$mode TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$$corner; \
 		done; \
 	done
+
+# Congestion probe: global routing of a stage's database, to judge a placement before the tree
+CONGESTION_STAGE ?= place
+CONGESTION_ITERATIONS ?= 20
+.PHONY: congestion
+congestion:
+	$(ORFS) run RUN_LOG_NAME_STEM=congestion_$(CONGESTION_STAGE) RUN_SCRIPT=flow/congestion.tcl \
+		CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 
 # Layout picture of a stage (PICTURE_STAGE, default the final database)
 PICTURE_STAGE ?= final

@@ -10,6 +10,14 @@ set_input_delay {*}$outside -min 0 $ingest_inputs
 set_output_delay {*}$outside -max 530 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
+# Scan inputs
+# While scan_en is low the first flop of each chain takes its functional input, so scan_in reaches
+# only SI pins whose value is not captured. The ports get the ingest ports' budget so that those
+# pins stay timed and nothing is left unconstrained; scan_out is held low by scan_en.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 530 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+
 # Candidate output port
 set_input_delay {*}$outside -max 470 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]

@@ -45,11 +45,18 @@ export PDN_STRAP_PITCH_UM = 12
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
-export PLACE_DENSITY = 0.62
+# Routability-driven placement at a density of 0.58 spreads the centre of the band between the bank
+# rows: its global route of the placement cleared overflow in 6 extra iterations, against 15 at
+# 0.62 without it, with setup at -127 ps against -339 ps (flow/congestion.tcl, runs/place.rst).
+export PLACE_DENSITY = 0.58
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN ?= 0
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_TNS_PERCENT ?= 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Share of each layer's tracks that global routing leaves to the detailed router (flow/layers.tcl)
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export GLOBAL_ROUTE_ARGS =
 export NUM_CORES = 8

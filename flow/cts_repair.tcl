@@ -144,30 +144,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts [format "cts: worst clock pin slew %.1f ps (%s)" $worst $worst_pin]
 
-# Report each mode
-# The modes are read one after another into this session. Each keeps the same clocks and the
-# same mean-arrival registers, so no port delay with a reference pin is removed.
-proc report_mode {mode} {
-    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-    set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]
-    puts [format "cts: %s setup at SS WNS %.1f ps TNS %.1f ps, hold at FF WNS %.1f ps TNS %.1f ps" \
-        $mode $setup $total $hold $hold_total]
-    report_checks -path_delay max -scenes slow -group_path_count 3 -format end
-    report_checks -path_delay min -scenes fast -group_path_count 3 -format end
-}
-
-load_mode func
-set_case_analysis 0 [get_ports scan_en]
-report_mode func
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-load_mode mbist
-set_case_analysis 0 [get_ports scan_en]
-report_mode mbist
-
-load_mode shift
-report_mode shift
+# Each mode's timing is reported by flow/report_timing.tcl, one mode and corner a session, which
+# the cts target runs after this stage. In this session a mode read after shift would keep the
+# 4 ns budgets that shift.sdc gives scan_en and scan_out, which func and mbist do not name.
 report_design_area

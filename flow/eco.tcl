@@ -15,7 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_DIR)/flow/layers.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
 # Read the extracted wires

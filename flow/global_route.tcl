@@ -19,9 +19,7 @@ source $::env(SET_RC_TCL)
 
 # Keep signals on M2 to M7
 # M8 and M9 carry the supply mesh. Clock nets start at M4, the layer the tree was estimated on.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+source $::env(PROJECT_DIR)/flow/layers.tcl
 
 # Route globally
 # The router stops with an error when congestion is left after its iterations. The global routes
@@ -29,7 +27,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # routing.
 pin_access
 set routed [catch {
-    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/route/congestion.rpt
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/route/congestion.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
 } message]
 write_db $build/route/carluke_cps_global.odb
 if {$routed != 0} {

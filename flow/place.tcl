@@ -19,7 +19,7 @@ read_sdc $::env(FLOW_SDC)
 # untouched, and the scan enable must still get its buffer tree.
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_DIR)/flow/layers.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
 # Place globally
@@ -28,6 +28,11 @@ set_dont_use $::env(FLOW_DONT_USE)
 set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} {
     lappend placement_options -timing_driven
+}
+# Routability-driven placement inflates the cells where its congestion estimate overflows, so
+# that the centre of the band between the bank rows spreads into the free area around it.
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
 estimate_parasitics -placement

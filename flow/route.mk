@@ -11,9 +11,13 @@ export ROUTE_THREADS = 14
 # The first pass routes whatever the timing at global route (see flow/route.tcl).
 export ROUTE_ANY_TIMING = 1
 
-# The first pass stops the detailed router after three iterations. In run route-1 it had
-# 91,473, 46,727 and 46,468 violations after iterations 0 to 2 and was not converging, because
-# global routing had cleared its overflow only by detours through the congested centre band.
-# A routed database with violations is not worth an ECO, so the ECO stage only measures it.
-export ROUTE_END_ITERATION = 3
+# The detailed router stops after ROUTE_END_ITERATION iterations (0 lets it run to the end). In
+# run route-1 it had 91,473, 46,727 and 46,468 violations after iterations 0 to 2, about ten
+# minutes each, and was not converging: global routing had cleared its overflow only by detours
+# through the centre band, and the supply via stacks closed M3 under every strap. With the band
+# spread and the stacks narrowed, six iterations bound the stage to about an hour.
+export ROUTE_END_ITERATION = 6
+
+# The ECO stage only measures (ECO_REPAIR = 0): its repair path waits for a routed database without
+# router violations, and has not run yet.
 export ECO_REPAIR = 0

@@ -15,8 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_DIR)/flow/layers.tcl
 
 # Time the global routes
 estimate_parasitics -global_routing

@@ -33,3 +33,13 @@ reason = "scan chains, lockup latches and the scan_out gates are added by the fl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes between the core_clk and axi_clk trees, transparent while the launching clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0; no register field lies above bit 25 (doc/interface.rst, Register map), so read data bits 31:26 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "in_data[76]", "in_data[77]", "in_data[78]"]
+reason = "registers are 32-bit words, so address bits 1:0 select no register; no writable field holds write data bits 15:12 or 31:26 (doc/interface.rst, Register map); ingest word bits 78:76 are ignored in both word kinds (doc/interface.rst, Ingest word)"
