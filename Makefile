@@ -38,7 +38,8 @@ $(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl flow/l
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
 $(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
 $(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS) \
+	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl flow/layers.tcl $(SDC) $(SETTINGS) \
 	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tcl $(ROUTE_SETTINGS)

@@ -8,6 +8,9 @@ export ECO_HOLD_MARGIN = 10
 # repeats exactly.
 export ROUTE_THREADS = 14
 
+# Global routing chooses layers with wire resistance in view (flow/global_route.tcl).
+export GRT_RESISTANCE_AWARE = 1
+
 # The first pass routes whatever the timing at global route (see flow/route.tcl).
 export ROUTE_ANY_TIMING = 1
 
