@@ -24,10 +24,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # pdngen's default arrays fill the 1.6 um strap width with cuts 34 nm apart on V6, where the kit
 # wants 45 nm (V6.S.1-2-3), and leave M7 pieces 1.55 um wide, over the kit's widest M7 across its
 # routing direction (640 nm, M7.W.2); both classes failed the first full pass. Those pieces also
-# closed every M3, M5 and M7 track under each strap, a quarter of the vertical tracks, while the
-# global router took 0.7% off M3 for all blockages together; the detailed router then met
-# 15,810 shorts on M3. Three cuts at a 97 nm pitch
-# meet the cut spacing of V6 to V8 and keep each piece of the stack within 250 nm (8 tracks).
+# closed every M3, M5 and M7 track under each strap: the global router found 1.34 million M3
+# resources with them and 1.72 million with the narrow stacks (M5 1.21 and 1.49, M7 1.04 and
+# 1.27). Three cuts at a 97 nm pitch meet the cut spacing of V6 to V8 and keep each piece of the
+# stack within 250 nm (8 tracks).
 set stack_cuts {-cut_pitch 0.097 -max_columns 3}
 
 # Fit the M9 pitch to the core width

@@ -142,3 +142,97 @@ by repair had no supply connection, and ``flow/place.tcl`` now runs ``global_con
 Global placement is not timing-driven (``GPL_TIMING_DRIVEN`` is 0), because at this size it took
 over 40 minutes. Timing repair runs after placement in func only.
 
+
+Routability of the placement (runs place-3 to place-6)
+------------------------------------------------------
+
+The first full pass (``runs/route.rst``) showed that the placement of place-2 packs the centre of
+the band between the bank rows so tightly that global routing clears its overflow only by detours,
+and that detailed routing does not converge there. These runs judge placements before the tree,
+with a global route of the placed database (``make congestion``, ``flow/congestion.tcl``: nets of
+200 sinks or more, the clock nets before the tree, are left out; 20 extra iterations at most), and
+setup in func at SS with parasitics from those routes. Each placement starts from the power grid
+of place-2 (commit 2d0077e, pdn stage) with the repairs of ``flow/place.tcl``; the probes ran on 3
+or 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Global-route adjustment
+     - Setup after placement repair
+     - Extra iterations to no overflow
+     - Wire length
+     - Setup at global route (WNS / TNS)
+   * - place-2
+     - density 0.62
+     - 0.25 on M2 to M7
+     - -3.7 ps
+     - 15
+     - 1,288,303 um
+     - -339.1 ps / -125.7 ns
+   * - place-3
+     - routability-driven, density 0.62
+     - M2 0.5, M3 0.4, M4 to M7 0.25
+     - -47.9 ps
+     - 1 overflow left after 20
+     - 1,632,933 um
+     - -337.0 ps / -147.1 ns
+   * - place-4
+     - routability-driven, density 0.58
+     - M2 0.5, M3 0.4, M4 to M7 0.25
+     - -86.2 ps
+     - 17
+     - 1,593,806 um
+     - -289.6 ps / -60.1 ns
+   * - place-5
+     - density 0.56
+     - M2 0.5, M3 0.4, M4 to M7 0.25
+     - -12.9 ps
+     - 96 overflows left after 20
+     - 1,412,316 um
+     - -870.6 ps / -583.9 ns
+   * - place-4
+     - routability-driven, density 0.58
+     - 0.25 on M2 to M7
+     - -86.2 ps
+     - 6
+     - 1,532,734 um
+     - -127.0 ps / -19.5 ns
+   * - place-2
+     - density 0.62
+     - 0.25 on M2 to M7, ``-resistance_aware``
+     - -3.7 ps
+     - 15
+     - 1,277,184 um
+     - -241.6 ps / -12.7 ns
+   * - place-6
+     - routability-driven, density 0.58, narrow via stacks
+     - 0.25 on M2 to M7
+     - -4.5 ps
+     - 1
+     - 1,257,565 um
+     - -44.3 ps / -3.1 ns
+
+Less capacity on M2 and M3 made every placement worse: the router then detours more, not less. The
+routability-driven placer at 0.58 (place-4) did not reach its own congestion target (its estimate
+stayed at 1.27 in the worst 0.5% of bins, and it raised the density where it inflated cells to
+0.65), but it spread the centre of the band: with the flat adjustment its global route needed 6
+extra iterations against 15, for 19% more wire and 212 ps less setup miss. A uniform density of 0.56
+without inflation (place-5) left the blocks as dense as before and overflowed. Resistance-aware layer
+assignment moved the long nets of place-2 to M6 and M7 and cut the total setup miss tenfold, without
+changing the overflow. ``flow/config.mk`` therefore places routability-driven at 0.58 and
+``flow/route.mk`` routes resistance-aware (commits 06a3ed9 and c4a4cf9).
+
+Run place-6 is the placement of commit 06a3ed9 as committed: the settings of place-4 on the new
+power grid, whose supply via stacks are three cuts wide instead of the full strap width (``flow/pdn.tcl``,
+``runs/route.rst``). The stacks had closed the vertical tracks under every M9 strap. The router's
+M3 resources rose from 1.34 to 1.72 million, M5 from 1.21 to 1.49 and M7 from 1.04 to 1.27 million,
+and one extra iteration cleared the overflow; setup at global route is -44.3 ps without the
+resistance-aware layer choice. This gain came more from the grid than from the placer.
+
+The layout of place-6, from ``make picture PICTURE_STAGE=place``: the centre of the band has gaps
+between the cells, and the pockets between the banks stay mostly empty.
+
+.. image:: place6_layout.png

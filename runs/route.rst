@@ -84,3 +84,26 @@ routing. Wire length is 1,128,531 um with 1,562,460 vias. The fill stage first s
 What the next pass needs, from these runs: placement that spreads the centre band (routability-driven
 global placement, or soft blockages), so that global routing meets no overflow without detours,
 then a detailed route that is left to converge. Timing closure and the ECO's repair wait for that.
+
+Supply via stacks (second pass)
+-------------------------------
+
+The sign-off run of the first pass found 66,457 V6 spacing markers and 3,091 M7 width markers, all
+in the via stacks that join the M1/M2 rails and the SRAM M4 pins to the M9 straps. pdngen filled the
+1.6 um strap width with one row of cuts: 24 on V6 at a 66 nm pitch (34 nm apart; the rule is 45 nm)
+and M7 pieces 1.55 um long across M7's routing direction (the rule allows 640 nm). The same pieces on
+M3, M5 and M7 closed every vertical track under each strap.
+
+``flow/pdn.tcl`` now gives both stack connections ``-cut_pitch 0.097 -max_columns 3``. The power grid
+alone was built three ways (default arrays, five cuts, three cuts), streamed with the flow's layer map,
+and two windows of it (x 100 to 130 um, y 60 to 80 um in the rows; x 2 to 30 um, y 2 to 20 um at the
+south-west bank) were checked with klayout and the kit's rule deck as the sign-off run had written
+it. With the default arrays they showed 5,395 V6.S.1-2-3 and 245 M7.W.2 markers, with five or three
+cuts none. The remaining classes (the AUX.2 via-width classes and M8 width) appear with every variant
+and did not appear among the first pass's sign-off findings; markers on the window edges come from
+the clipping. Three cuts were chosen over five because they close fewest tracks (pieces of 212 to
+248 nm). The drop through a stack of three cuts is about 0.05% of the supply at this block's current
+(an estimate from the cut count, not a run); the sign-off ir check measures it.
+
+With the narrow stacks, the global router's M3 resources rose from 1.34 to 1.72 million (run place-6
+in ``runs/place.rst``).

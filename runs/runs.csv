@@ -7,3 +7,7 @@ cts-1,134998d,clock tree,8,-83.6,-1000.6,-83.6,-70.3,,,,,57,runs/cts.rst
 cts-2,2594754,clock trees and repair,8,-0.4,-0.4,-0.4,-33.4,,,115116,14917,56.2,runs/cts.rst
 route-1,2594754,global and detailed routing,8,-389.7,-158995.3,-389.7,-80.5,0,46468,,,,runs/route.rst
 route-2,fdd1e21,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst
+place-3,06a3ed9,global placement (routability-driven 0.62) and congestion probe,8,-47.9,,,,1,,,,55,runs/place.rst
+place-4,06a3ed9,global placement (routability-driven 0.58) and congestion probe,8,-86.2,,,,0,,,,55,runs/place.rst
+place-5,06a3ed9,global placement (density 0.56) and congestion probe,8,-12.9,,,,96,,,,54,runs/place.rst
+place-6,06a3ed9,global placement (routability-driven 0.58 on the narrow via stacks) and congestion probe,8,-4.5,,,,0,,,,54,runs/place.rst
