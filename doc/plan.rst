@@ -493,6 +493,10 @@ columns at the present width), so a strap lies on both core edges. M8 straps of 
 over the banks, because an M8 strap over the rows would block the stacks of every rail of the other
 net beneath it. Each bank's M4 supply pins join the M9 straps above it by via stacks.
 
+Each stack is three cuts wide at a 97 nm pitch, not the full strap width. The full-width arrays of the
+first full pass broke the kit's V6 cut spacing and M7 width rules, and their M3, M5 and M7 pieces
+closed every vertical track under the straps (``runs/route.rst``).
+
 The static drop is budgeted at the typical corner (0.70 V), where 2% is 14 mV on each rail. The
 block takes at most a quarter of it, so the levels above keep the rest. The derivation uses
 the kit's sheet and via resistances and a logic current of 3 uA/um2 over the rows (about 80 mW,
