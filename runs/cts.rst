@@ -121,13 +121,41 @@ What this run leaves open:
 
 - The hold buffers number 9,729, on top of 102,611 cells from synthesis. The SRAM inputs need
   none now. Most are on the scan path, because the chains are ordered by place and not by leaf.
-- The setup figures printed at the end of ``flow/cts_repair.tcl`` are not valid. The modes are
-  read one after another into that session, and the scan ports keep the 4 ns budgets of shift
-  when func is read again, which shows -3,100 ps on paths from ``scan_in``. The figures above and
-  ``make reports TIMING_STAGE=cts`` come from sessions of one mode each.
+- The setup figures printed at the end of ``flow/cts_repair.tcl`` were not valid. The modes are
+  read one after another into that session, and the scan ports kept the 4 ns budgets of shift
+  when func was read again, which showed -3,100 ps on paths from ``scan_in``. The figures above and
+  ``make reports TIMING_STAGE=cts`` come from sessions of one mode each; since commit ``06a3ed9``
+  the stage prints no per-mode figures and ``make cts`` runs those reports.
 - The flow's hold repair lifts hold from the lockup latches' outputs in func and mbist, because
   the latches pass data only in shift and the two functional clocks meet there at the AXI clock's
   fall. No sign-off SDC has this exception.
+
+Run cts-3 (second pass)
+-----------------------
+
+Run cts-3 is the tree stage of the clean ``make signoff`` run (commit ``c4a4cf9``, 8 threads) on
+the placement of place-6 (routability-driven at 0.58, narrow supply via stacks). The scripts of the
+tree and repair are those of cts-2, except that ``flow/cts_repair.tcl`` no longer prints per-mode
+figures at its end. Lines from ``cts.log`` and ``cts_repair.log``:
+
+.. code-block:: text
+
+   cts: 86 delay buffers ahead of clock gates
+   cts: 10 balance buffers on axi_aclk, means now -1.0 ps apart at SS
+   cts: 8140 hold buffers ahead of 4041 SI pins
+   [INFO RSZ-0032] Inserted 2693 hold buffers.        (func; mbist 2, shift 3)
+   cts: core_clk slow insertion 455.6 ps (434.3 to 509.3), spread 75.0 ps over 9863 pins
+   cts: core_clk fast insertion 279.2 ps (262.7 to 307.2), spread 44.5 ps over 9863 pins
+   cts: axi_clk slow insertion 474.4 ps (433.9 to 546.1), spread 112.2 ps over 519 pins
+   cts: axi_clk fast insertion 275.4 ps (255.8 to 292.1), spread 36.3 ps over 519 pins
+   cts: worst clock pin slew 58.7 ps (u_shadow_sets.shadow1_gap_length[10]$_DFF_P_/CLK)
+   Design area 26293 um^2 56% utilization.
+
+Setup repair after the tree ended at +0.1 ps in func at SS (placement parasitics; 517 cells
+resized, 37 buffers). The per-mode reports of ``make reports TIMING_STAGE=cts`` were not run for
+this pass; the next figures are those at global route (``runs/route.rst``, run route-3). The gated
+branches again start 1 to 78 ps early and are balanced by the 86 delay buffers. The SI hold pass
+needed 8,140 buffers, 871 more than in cts-2, and 10,838 hold buffers were added in all.
 
 Trial run cts-1
 ---------------

@@ -107,3 +107,74 @@ the clipping. Three cuts were chosen over five because they close fewest tracks 
 
 With the narrow stacks, the global router's M3 resources rose from 1.34 to 1.72 million (run place-6
 in ``runs/place.rst``).
+
+Second pass: run route-3
+------------------------
+
+Run route-3 is the routing part of the clean ``make signoff`` run described in ``runs/signoff.rst``:
+the placement of place-6, the tree of cts-3, resistance-aware global routing with the flat adjustment
+of 0.25, and the detailed router stopped after iteration 6 (``ROUTE_END_ITERATION = 6``), on 14
+threads.
+
+Global routing cleared its overflow in one extra iteration, with 1,327,255 um of wire. Usage stayed
+at 50% on M2 and 43% on M3 and reached only 3% on M7:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow (final)
+   M2       979466    490445    50.07%      0
+   M3      1277396    545721    42.72%      0
+   M4      1000925    387478    38.71%      0
+   M5      1095279    205663    18.78%      0
+   M6       890485    266302    29.91%      0
+   M7       858294     26618     3.10%      0
+   route: func at global route, setup at SS WNS -18.6 ps TNS -320.0 ps, hold at FF WNS -16.1 ps
+
+Against route-1 that is 371 ps less setup miss (-18.6 against -389.7 ps) and 64 ps less hold miss
+at global route. The detailed router converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations at its end
+     - Time
+   * - 0
+     - 52,449
+     - 9 min 11 s
+   * - 1
+     - 13,143
+     - 9 min 21 s
+   * - 2
+     - 11,102
+     - 8 min 12 s
+   * - 3
+     - 669
+     - 3 min 20 s
+   * - 4
+     - 71
+     - 47 s
+   * - 5
+     - 16
+     - 12 s
+   * - 6
+     - 15
+     - 10 s
+
+It took 31 minutes in all (peak 23.2 GB) and stopped at the bound of six iterations with 15
+violations: 11 shorts (9 on M3, most of them signal wires against the VDD or VSS stacks, 2 on M2),
+3 end-of-line keep-outs and one spacing on M2. Wire length is 1,131,610 um. The router would most
+likely have cleared them in a few more iterations of seconds each; the bound was set before this
+run, when an iteration took ten minutes. The rest of the flow (fill, extraction, the ECO stage in
+measuring mode, final database, GDS and views) took 15 minutes. The ECO stage measured, on the
+extracted route:
+
+.. code-block:: text
+
+   eco: func setup at SS -122.0 ps, hold at FF -25.4 ps
+   eco: mbist setup at SS -122.0 ps, hold at FF -25.4 ps
+   eco: shift setup at SS 1687.5 ps, hold at FF -4.9 ps
+   eco: func, mbist, shift miss timing, left unrepaired because ECO_REPAIR is 0
+
+Setup lost about 100 ps between global route and extraction, on the same paths from ``u_odd_list``
+to ``u_final_merge``. The layout picture of this run is ``runs/final_layout.png``.

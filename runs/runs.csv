@@ -11,3 +11,5 @@ place-3,06a3ed9,global placement (routability-driven 0.62) and congestion probe,
 place-4,06a3ed9,global placement (routability-driven 0.58) and congestion probe,8,-86.2,,,,0,,,,55,runs/place.rst
 place-5,06a3ed9,global placement (density 0.56) and congestion probe,8,-12.9,,,,96,,,,54,runs/place.rst
 place-6,06a3ed9,global placement (routability-driven 0.58 on the narrow via stacks) and congestion probe,8,-4.5,,,,0,,,,54,runs/place.rst
+cts-3,c4a4cf9,clock trees and repair,8,0.1,,0.1,,,,116463,,56,runs/cts.rst
+route-3,c4a4cf9,global and detailed routing stopped after iteration 6,14,-122.0,-33490,-122.0,-25.4,0,15,116463,14851.9,56.5,runs/route.rst

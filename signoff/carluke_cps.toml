@@ -19,6 +19,14 @@ sdc = ["constraints/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan_in in func and mbist: the specification budgets the scan ports in shift alone. While scan_en
+# is low the SI pins that scan_in reaches are not captured, and constraints/functional_ports.tcl gives
+# the ports the ingest ports' budget so that no input is left unconstrained; this entry states it.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.530]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]

@@ -1,0 +1,129 @@
+Sign-off runs
+=============
+
+Each run is ``make signoff``: the hand-off (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF
+and each mode's SDC), the project's own checks, and ``signoff run signoff/carluke_cps.toml --record
+-j 8``. The figures of the last run are in ``runs/signoff.csv``.
+
+Second pass (commit c4a4cf9)
+----------------------------
+
+The run started at 03:31 UTC from a fresh clone of commit ``06a3ed9`` with an empty build folder.
+During the tree stage it was stopped and the clone moved to commit ``c4a4cf9``, which changed only
+``flow/global_route.tcl``, ``flow/route.mk`` and the Makefile (resistance-aware global routing), and
+``make signoff`` was started again at 03:49 in the same build folder. The stages before the tree had
+the same inputs in both commits, so their content stamps kept them; every stage from the tree on ran
+at ``c4a4cf9``. The views were written at 05:18 (1 h 47 min after the start, the stopped minutes of
+the tree included), the own checks ended at 05:24, and the sign-off command took 62 minutes (a trial
+ECO run shared the machine for most of it). The runs of its
+stages are place-6 (``runs/place.rst``), cts-3 (``runs/cts.rst``) and route-3 (``runs/route.rst``).
+
+Own checks, all passed: ``check_scan`` (16 chains), ``check_collar`` (1,184 of 1,184 SRAM inputs
+behind one collar mux, no exception on an SRAM pin), ``check_vt`` (22.2% SLVT of 116,463 logic
+cells), ``check_layout`` (frozen outline, 56.5% utilization with the macros), ``check_clocks`` at SS
+and FF (tree means 10.4 ps apart at SS and 5.6 ps at FF, port registers within 24.7 ps of the mean,
+clock-pin slew 45.7 ps at SS), the scan shift simulation through all 16 chains on the final
+netlist (174 s) and the four-state reset simulation.
+
+The sign-off command's lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 46 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 99 s
+   PASS  placement    4 of 4 items passed, 157 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   OPEN  lvs          6 of 7 items passed, 580 s
+   PASS  grid         7 of 7 items passed, 1011 s
+   PASS  gatesim      24 of 24 items passed, 1229 s
+   PASS  rtl          6 of 6 items passed, 1456 s
+   PASS  crossings    6 of 6 items passed, 1462 s
+   PASS  power        4 of 4 items passed, 1786 s
+   PASS  macros       7 of 7 items passed, 1792 s
+   FAIL  drc          3 of 4 items passed, 1832 s
+   PASS  mutants      2 of 2 items passed, 1914 s
+   PASS  parasitics   3 of 3 items passed, 2075 s
+   OPEN  electrical   1 of 19 items passed, 2075 s
+   OPEN  slack        46 of 54 items passed, 2080 s
+   PASS  corners      14 of 14 items passed, 2082 s
+   PASS  ir           2 of 2 items passed, 2795 s
+   PASS  exceptions   3 of 3 items passed, 3080 s
+   PASS  constrained  26 of 26 items passed, 3081 s
+   FAIL  clocks       24 of 25 items passed, 3081 s
+   FAIL  sdc          28 of 30 items passed, 3082 s
+   OPEN  routing      4 of 9 items passed, 3742 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL carluke_cps (not signed off): 21 passed; failed: drc, clocks, sdc; open: routing, lvs, slack, ele
+
+Findings, by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Findings
+   * - slack
+     - open
+     - setup -122.0 ps at SS in func and mbist, 942 of 21,947 endpoints, 33.5 ns in all (from
+       ``u_odd_list.list_q[247]`` to ``u_final_merge.mid_entries_q[322]``); hold -25.4 ps at FF and
+       -7.2 ps at TT in func and mbist, 9 endpoints, SI pins behind the lockup latch
+       ``scan_lockup_3_7``; shift hold -4.9 ps at FF and -2.0 ps at TT on one SI pin. Shift setup
+       and every other item pass.
+   * - electrical
+     - open
+     - 1,047 pins over the 320 ps slew limit at SS (worst 421 ps), 8 at TT, 1 at FF (the test enable
+       of ``u_even_list.list_gate``, 353 ps); 20 pins over the capacitance limit (worst 29.6 fF
+       against 23.04 fF), in every mode
+   * - routing
+     - open
+     - 11 shorts (9 on M3, 2 on M2), 3 end-of-line keep-outs and one spacing on M2: the 15 violations
+       that the detailed router left after iteration 6; no open net
+   * - lvs
+     - open
+     - 2 shorts, VDD and VSS each to signal nets, at those router violations (no device extraction:
+       the kit has no LVS deck)
+   * - drc
+     - fail, only on the stale pending row
+     - none judged: 58,043 markers lie in 18 rules that, as the command notes, stock blocks break too
+       and are not judged (99 of 494 windows). The V6 spacing and M7 width classes of the first pass
+       are gone.
+   * - clocks
+     - fail, only on the stale pending row
+     - none: clock-pin slew 35.0 ps at TT, port registers within 24.8 ps of the mean
+   * - sdc
+     - fail
+     - the ``scan_in`` budgets of func and mbist had no ``[[timing.port]]`` entry; the entry is added
+       in ``signoff/carluke_cps.toml`` after this run
+   * - ir
+     - pass
+     - 1.76% on VDD and 1.52% on VSS (limit 2%), worst at banks 15 and 5, an estimate (typical-only
+       SRAM view, SRAM power from the specification's setting). The first pass read 1.27% and 1.10%
+       with the full-width via stacks.
+   * - power
+     - pass
+     - 92.84 mW at TT on the workload test, an estimate for the same reason
+
+Every other check passed, or had nothing to judge: lock, size, structure (the AXI and ingest bits are
+listed under ``[[allow]]``), design, bench, placement, coverage, equiv, grid, gatesim, rtl,
+crossings, macros, mutants, parasitics, corners, exceptions, constrained (``scan_in`` now has its
+budget) and goals.
+
+First pass (commit fdd1e21)
+---------------------------
+
+``make signoff`` on the databases of runs cts-2 and route-2 ended in SIGNOFF FAIL after 54 minutes:
+setup -473.5 ps, hold -88.6 ps, 2,396 slew and 34 capacitance misses, clock-pin slew 82.6 ps at TT,
+66,457 V6 spacing and 3,091 M7 width markers in the supply via stacks, 60 LVS shorts, 24 of 28 routing
+rule items, 8 constant and 17 unread AXI bits not listed, and ``scan_in`` without an input delay in
+func and mbist. ``runs/route.rst`` has the causes.

@@ -8,65 +8,66 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
 ![routed layout: banks blue, flip-flops red, other cells yellow](runs/final_layout.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The first full pass has taken the design
-from RTL to a GDS and through a complete sign-off run, and it is far from closed. Global routing
-cleared its overflow only by long detours through the centre of the block, so setup at SS misses by
-473.5 ps after extraction and the detailed router, stopped after three iterations, left 19,991 routing violations.
-The sign-off run found the classes of violation listed below. Every miss is listed in `signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen (see below). A second full pass, `make signoff`
+from a clean checkout (commit `c4a4cf9`, runs place-6, cts-3 and route-3), ended in SIGNOFF FAIL.
+Spreading the centre of the block and narrowing the supply via stacks made the design routable: the
+detailed router went from 52,449 to 15 violations in seven iterations, and setup at SS now misses
+by 122.0 ps after extraction, against 473.5 ps in the first pass. The ECO stage still only measures.
+The figures below come from that run unless the Run column says otherwise. Every miss is listed in
+`signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | lanes | 8 to 16, nearest 52,000 cells | 8 | `runs/trial_synthesis.rst` |
-| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,611 after synthesis, 115,116 logic cells after the tree and hold repair | place-2, cts-2 |
-| core clock setup, func and mbist | 1,176 ps at SS, met | -0.4 ps after the tree (placement parasitics), -389.7 ps at global route, -473.5 ps extracted | cts-2, route-1, route-2 |
-| scan shift setup | 10 ns | +1,701.7 ps extracted | route-2 |
-| hold at FF | met in every mode | func and mbist -33.4 ps after the tree (six SI pins behind lockup latches), -88.6 ps extracted; shift +4.2 ps after the tree, -45.9 ps extracted | cts-2, route-2 |
-| routing | no violation | 19,991 router violations after iteration 3, 15,810 of them shorts on M3 | route-2 |
-| users per cycle | one per lane | 8.0 | function run, `workload` |
-| latency | at most 4,096/lanes + 32 = 544 | 535 cycles | function run, `workload` |
-| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found | function run, `bist` |
-| utilization | 53% at the start | 54.2% placed, 56.2% after the tree (cells, taps and macros over the core) | place-2, cts-2 |
-| outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | `make own-checks`, route-2 |
-| SLVT share | at most 32% of cells | 22.4% | `make own-checks`, route-2 |
-| clock-pin slew | 60 ps at TT | 52.9 ps at SS after the tree, 83.0 ps at FF extracted (an estimate of a layout with shorts) | cts-2, route-2 |
-| static IR drop | 2% per rail | 1.27% on VDD, 1.10% on VSS, an estimate (typical-only SRAM view) | sign-off run, commit `fdd1e21` |
-| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 14 lockup latches, shift simulation passes on the final netlist | route-2 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | function run |
-| coverage | 90% of lines and branches | 99.65% lines, 99.26% branches | function run |
+| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,595 after synthesis, 116,463 logic cells on the final database | sign-off run, `c4a4cf9` |
+| core clock setup, func and mbist | 1,176 ps at SS, met | +0.1 ps after the tree (placement parasitics), -18.6 ps at global route, -122.0 ps extracted (942 endpoints) | cts-3, route-3, sign-off run |
+| scan shift setup | 10 ns | +1,687.5 ps extracted | route-3 |
+| hold | met in every mode | func and mbist -25.4 ps at FF (9 SI pins behind one lockup latch), shift -4.9 ps at FF (one SI pin); estimates where an SRAM pin is involved | sign-off run |
+| routing | no violation | 15 router violations left after iteration 6 (11 shorts), 2 LVS shorts | route-3, sign-off run |
+| slew and capacitance | Liberty's limits | 1,047 pins over 320 ps at SS (worst 421 ps), 20 pins over the capacitance limit | sign-off run |
+| users per cycle | one per lane | 8.0 | sign-off run, `bench` |
+| latency | at most 4,096/lanes + 32 = 544 | 535 cycles | sign-off run, `bench` |
+| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found | sign-off run, `bench` |
+| utilization | 53% at the start | 54% placed, 56.5% final (cells, taps and macros over the core) | place-6, `make own-checks` |
+| outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | `make own-checks` |
+| SLVT share | at most 32% of cells | 22.2% | `make own-checks` |
+| clock-pin slew | 60 ps at TT | 35.0 ps | sign-off run |
+| clock trees | balanced to each other, port registers within the window | means 10.4 ps apart at SS, 5.6 ps at FF; port registers within 24.8 ps of the mean | `make own-checks`, sign-off run |
+| static IR drop | 2% per rail | 1.76% on VDD, 1.52% on VSS, an estimate (typical-only SRAM view) | sign-off run |
+| power | none set | 92.84 mW at TT on the workload test, an estimate | sign-off run |
+| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 14 lockup latches, shift simulation passes on the final netlist | `make own-checks` |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | sign-off run |
+| coverage | 90% of lines and branches | 99.65% lines, 99.26% branches | function run, commit `5200306` |
 
-Runs cts-2, route-1 and route-2 are described in `runs/cts.rst` and `runs/route.rst`. The
-function run is `make function` at commit `5200306`, repeated inside the sign-off run. Hold and IR
-figures rest on the typical-only SRAM view, so they are estimates where an SRAM pin is involved.
+The runs are described in `runs/place.rst`, `runs/cts.rst`, `runs/route.rst` and `runs/signoff.rst`.
+Hold, power and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM
+is involved.
 
 ## Sign-off run
 
-`make signoff` ran from the committed scripts of commit `fdd1e21` on the databases of runs cts-2
-and route-2 (global routing and the tree were reused from their stage stamps, every later stage
-was rebuilt). It ended in SIGNOFF FAIL after 54 minutes and wrote `runs/signoff.csv` (power 92.9 mW, setup -473.5 ps, hold -88.6 ps). Constrained failed on a new miss, and ten checks that pass failed only on stale pending rows, now removed. These are the violation classes it found, by check:
+`make signoff` ran from a fresh clone with an empty build folder. It was started at commit
+`06a3ed9` and, during the tree stage, moved to `c4a4cf9`, which changed only the global-route
+settings; the stages before the tree kept their content stamps (`runs/signoff.rst`). The sign-off
+command took 62 minutes and wrote `runs/signoff.csv` (setup -122.0 ps, hold -25.4 ps, power 92.84
+mW). These are the violation classes it found, by check:
 
 | Check | Result | Violations |
 |---|---|---|
-| slack | open | setup -473.5 ps at SS in func and mbist (2,557 endpoints, 288 ns in all) and -13.3 ps at TT; hold -88.6 ps at FF in func (599 endpoints) and mbist (523), -22.8 ps at SS; hold in shift -11.4 ps at SS, -20.4 ps at TT |
-| electrical | open | 2,396 pins over the 320 ps slew limit at SS (worst 898 ps), 32 to 34 pins over the capacitance limit (worst 43.5 fF against 23.04 fF) |
-| clocks | open | clock-pin slew 82.6 ps at TT against 60 ps, on 13 of 10,378 pins, in every mode |
-| constrained | fail | the 16 `scan_in` ports have no input delay in func and mbist |
-| drc | open | in 99 of 494 windows: V6 spacing 66,457, M7 maximum width 3,091, M4 spacing 24, M5 spacing 8, M7 bends 4, V4 spacing 4, V5 spacing 1 |
-| lvs | open | 60 shorts, VDD to VSS among them |
-| structure | open | 8 constant outputs and 17 unread inputs of the AXI4-Lite port, not yet listed with their reasons |
-| routing | open | 24 of 28 rule items fail on the unfinished route (cut shorts, cut spacing and the router's other rules, places in the run's violations.txt); the router's own count after iteration 3 is 19,991, 15,810 of them shorts on M3 |
-| lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, exceptions | pass | none. The stale pending rows of antenna, equiv, rtl, gatesim, crossings, power, ir, parasitics, corners and record made those checks fail on this run, and they have been removed. Goals pass |
+| slack | open | setup -122.0 ps at SS in func and mbist (942 endpoints, 33.5 ns in all, `u_odd_list` to `u_final_merge`); hold -25.4 ps at FF and -7.2 ps at TT in func and mbist (9 SI pins behind `scan_lockup_3_7`); shift hold -4.9 ps at FF, -2.0 ps at TT (one SI pin) |
+| electrical | open | 1,047 pins over the 320 ps slew limit at SS (worst 421 ps), 8 at TT, 1 at FF; 20 pins over the capacitance limit (worst 29.6 fF against 23.04 fF) |
+| routing | open | 11 shorts (9 on M3, 2 on M2), 3 end-of-line keep-outs and 1 spacing on M2, the router's 15 violations left after iteration 6 |
+| lvs | open | 2 shorts, VDD and VSS each to signal nets, at those violations |
+| sdc | fail | the `scan_in` budget of func and mbist had no `[[timing.port]]` entry; it is added in `signoff/carluke_cps.toml` after the run |
+| drc | fail on a stale pending row | none judged; the V6 spacing and M7 width classes of the first pass are gone |
+| clocks | fail on a stale pending row | none; clock-pin slew 35.0 ps at TT |
+| lock, size, structure, design, bench, placement, coverage, equiv, grid, gatesim, rtl, crossings, power, macros, mutants, parasitics, corners, ir, exceptions, constrained, goals | pass | none |
 
-The static drop is 1.27% on VDD and 1.10% on VSS (limit 2%), an estimate, because the SRAM power is
-the 2.5 mW of the specification's setting and its view is typical only. The own checks passed on the
-final database (scan chains, collar muxes, Vt mix at 22.4% SLVT, outline and utilization, shift
-simulation through all 16 chains, four-state reset simulation), except the clock check, which finds
-the trees' means 43.1 ps apart at SS and 50.1 ps at FF, port registers up to 38.5 ps from the mean,
-and 83.0 ps of clock-pin slew at FF. `signoff/pending` lists every miss with its figure.
+The stale rows of drc and clocks have been removed. The own checks all passed on the final
+database, the clock check included. The first full pass (commit `fdd1e21`) and the causes it
+showed are summarized in `runs/signoff.rst` and `runs/route.rst`.
 
-The causes, and what the next pass changes, are in `runs/route.rst`. The placement packs the
-kept lists, the final merge and the sorter into the centre of the band between the bank rows.
-Global routing then clears its M3 overflow only by long detours, which cost 470 ps of setup and
-leave the detailed router far from converged. The next pass spreads that area before routing.
+What remains for closure: let the detailed router run to the end and the ECO stage repair setup,
+slew, capacitance and the SI hold misses on the routed database, then run `make signoff` again.
 
 ## What you need
 
@@ -75,7 +76,7 @@ leave the detailed router far from converged. The next pass spreads that area be
   OpenROAD, Yosys, KLayout, Verilator and Icarus Verilog, Python 3 and GNU make.
 - A `build` folder or link in the checkout. Make it a link to a cache folder to keep results
   between checkouts. Every stage is redone when the content of its inputs changes.
-- For a whole run, about 30 GB of memory. Detailed routing alone takes 26 GB on 14 threads.
+- For a whole run, about 30 GB of memory. Detailed routing alone took 23 GB on 14 threads.
 
 ## How to test
 
@@ -89,12 +90,13 @@ bench, coverage and mutant checks. The flow part synthesizes, places and stitche
 the floorplan and the constraints of every mode (`scripts/check_floorplan.tcl`,
 `scripts/check_design.tcl`), runs `signoff run --early` on the placed database, and runs the own
 scan, collar and Vt checks and the scan shift simulation on the stitched database. `.ci/run` calls
-it. From a clean clone at commit `5200306`, before the stitch and its checks were added, it took
-29 minutes.
+it. CI passed in 27.5 minutes on the landing of commit `2d0077e`; placement has been
+routability-driven since, which makes the flow part longer.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
-the whole sign-off run, which it records in `runs/signoff.csv`. It takes about four hours on 15
-cores, of which detailed routing is 45 minutes and the sign-off run over 40.
+the whole sign-off run, which it records in `runs/signoff.csv`. From a clean checkout it took three
+hours on 15 cores (`runs/signoff.rst`), of which detailed routing was 31 minutes and the sign-off
+run 62.
 
 | Target | What it builds or runs |
 |---|---|
@@ -104,9 +106,10 @@ cores, of which detailed routing is 45 minutes and the sign-off run over 40.
 | `make views` | the Liberty views at SS and FF and the SDC of each mode in `build/final/` |
 | `make handoff` | `final`, `gds` and `views` |
 | `make signoff` | the hand-off, `make own-checks` and the full sign-off run |
-| `make reports TIMING_STAGE=cts` | timing of every mode, setup at SS and hold at FF, in `build/cts/timing_*.rpt` |
+| `make reports TIMING_STAGE=cts` (also run by `make cts`) | timing of every mode, setup at SS and hold at FF, in `build/cts/timing_*.rpt` |
 | `make own-checks` | scan chains, collar muxes, Vt mix, outline and utilization, clock trees, shift simulation, four-state reset simulation (`CHECK_STAGE` picks the database) |
 | `make picture` | `build/final/carluke_cps.png` (`PICTURE_STAGE` picks the database) |
+| `make congestion CONGESTION_STAGE=place` | a global route of a stage's database, with its overflow and setup, to judge a placement |
 | `make check` | the floorplan check |
 | `make function` | the sign-off command's function checks |
 
@@ -124,7 +127,7 @@ cores, of which detailed routing is 45 minutes and the sign-off run over 40.
 
 ## RTL freeze
 
-The RTL is frozen at its state of commit `5200306` (run place-2), which the first full pass took to a GDS without calling for an RTL change. The die is 259.470 by 186.840 um (48,479.4 um2), the
+The RTL is frozen at its state of commit `5200306` (run place-2), which the first and second full passes took to a GDS without calling for an RTL change. The die is 259.470 by 186.840 um (48,479.4 um2), the
 core 255.150 by 182.520 um at (2.160, 2.160) um, and the pins lie in the order given under Pins in
 `doc/plan.rst`. A later RTL change needs a reason from a report, a review finding or a failing test.
 
