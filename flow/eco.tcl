@@ -179,7 +179,11 @@ if {[llength $fixes] > 0 && !$::env(ECO_REPAIR)} {
         }
     }
     puts "eco: $changed nets new or changed"
-    global_route -end_incremental
+    # The first repair of a routed database (run eco-1) stopped here with GRT-0116: the incremental
+    # global route of 452 changed nets left congestion, which it does not remove by extra
+    # iterations. The detailed router below works from the guides either way, and the routing and
+    # drc checks judge its result.
+    global_route -end_incremental -allow_congestion -congestion_iterations 50 -verbose
     detailed_route -output_drc $build/eco/drc.rpt -verbose 1
     filler_placement $::env(ROUTE_FILL_CELLS)
     global_connect

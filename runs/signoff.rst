@@ -103,8 +103,9 @@ Findings, by check:
      - none: clock-pin slew 35.0 ps at TT, port registers within 24.8 ps of the mean
    * - sdc
      - fail
-     - the ``scan_in`` budgets of func and mbist had no ``[[timing.port]]`` entry; the entry is added
-       in ``signoff/carluke_cps.toml`` after this run
+     - the ``scan_in`` budgets of func and mbist had no ``[[timing.port]]`` entry. With the entry
+       added to ``signoff/carluke_cps.toml``, ``signoff run --only sdc`` on the same build passed
+       30 of 30 items (35 minutes, its own ``--out``).
    * - ir
      - pass
      - 1.76% on VDD and 1.52% on VSS (limit 2%), worst at banks 15 and 5, an estimate (typical-only

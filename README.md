@@ -57,7 +57,7 @@ mW). These are the violation classes it found, by check:
 | electrical | open | 1,047 pins over the 320 ps slew limit at SS (worst 421 ps), 8 at TT, 1 at FF; 20 pins over the capacitance limit (worst 29.6 fF against 23.04 fF) |
 | routing | open | 11 shorts (9 on M3, 2 on M2), 3 end-of-line keep-outs and 1 spacing on M2, the router's 15 violations left after iteration 6 |
 | lvs | open | 2 shorts, VDD and VSS each to signal nets, at those violations |
-| sdc | fail | the `scan_in` budget of func and mbist had no `[[timing.port]]` entry; it is added in `signoff/carluke_cps.toml` after the run |
+| sdc | fail | the `scan_in` budget of func and mbist had no `[[timing.port]]` entry; with the entry added to `signoff/carluke_cps.toml`, `signoff run --only sdc` on the same build passed 30 of 30 items |
 | drc | fail on a stale pending row | none judged; the V6 spacing and M7 width classes of the first pass are gone |
 | clocks | fail on a stale pending row | none; clock-pin slew 35.0 ps at TT |
 | lock, size, structure, design, bench, placement, coverage, equiv, grid, gatesim, rtl, crossings, power, macros, mutants, parasitics, corners, ir, exceptions, constrained, goals | pass | none |
