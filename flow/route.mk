@@ -15,12 +15,13 @@ export GRT_RESISTANCE_AWARE = 1
 export ROUTE_ANY_TIMING = 1
 
 # The detailed router stops after ROUTE_END_ITERATION iterations (0 lets it run to the end). In
-# run route-1 it had 91,473, 46,727 and 46,468 violations after iterations 0 to 2, about ten
-# minutes each, and was not converging: global routing had cleared its overflow only by detours
-# through the centre band, and the supply via stacks closed M3 under every strap. With the band
-# spread and the stacks narrowed, six iterations bound the stage to about an hour.
-export ROUTE_END_ITERATION = 6
+# run route-1 it had 91,473, 46,727 and 46,468 violations after iterations 0 to 2 and was not
+# converging. With the centre band spread and the supply via stacks narrowed, run route-3 stopped
+# at the old bound of six iterations with 15 violations, and run route-4, the same run left to the
+# end, reached none after iteration 8 (41 minutes on a shared machine).
+export ROUTE_END_ITERATION = 0
 
-# The ECO stage only measures (ECO_REPAIR = 0): its repair path waits for a routed database without
-# router violations, and has not run yet.
+# The ECO stage only measures (ECO_REPAIR = 0). Its repair path ran twice on the clean route of
+# route-4: eco-1 stopped in the incremental global route (GRT-0116, now allowed), eco-2 in the
+# detailed router (DRT-1231, an SI pin without an access point), so make signoff keeps it off.
 export ECO_REPAIR = 0

@@ -178,3 +178,31 @@ extracted route:
 
 Setup lost about 100 ps between global route and extraction, on the same paths from ``u_odd_list``
 to ``u_final_merge``. The layout picture of this run is ``runs/final_layout.png``.
+
+Trial runs route-4, eco-1 and eco-2
+-----------------------------------
+
+These ran on a copy of the clean run's build, from a local branch of commit ``c4a4cf9`` that
+changed only ``flow/route.mk`` (``ROUTE_END_ITERATION = 0``, ``ECO_REPAIR = 1``) and, for eco-2,
+``flow/eco.tcl`` as below. The branch was not landed; its changes are on main. The stages up to
+global routing kept their content stamps. They shared the machine with the
+sign-off run of route-3, at the pinned 14 threads.
+
+Run route-4 repeated route-3 exactly up to iteration 6 (15 violations), then had 15 after
+iteration 7 and none after iteration 8, in 41 minutes. Its extracted timing equals route-3's
+(setup -122.0 ps, hold -25.4 ps; shift hold -4.9 ps).
+
+Run eco-1 then repaired every mode in ``flow/eco.tcl``: in func, sizing and Vt swaps resized 1,257
+cells (1,011 of them Vt swaps), the SI pass put 88 buffers ahead of 72 SI pins and ``repair_timing
+-hold`` added 147 buffers; in mbist 41 cells were resized; shift needed nothing. After legalizing
+(1,393 cells, at most 7.1 um), the incremental global route of the 452 new or changed nets stopped
+with ``GRT-0116`` (congestion left), 29 minutes in. ``flow/eco.tcl`` now ends the incremental route
+with ``-allow_congestion`` (commit ``2df7802``).
+
+Run eco-2 repeated eco-1 with that change. The incremental global route passed, and the detailed
+router went from 15,835 violations after iteration 0 to 1,188 after iteration 1, then stopped in
+iteration 2 with ``DRT-1231`` (``u_even_list.mid_entries_q[327]/SI`` has no access point), the
+fault that ``signoff help closing`` describes for ECO routes. Its remedy, destroying those nets'
+wires and routing again, is not yet in the stage. No ECO result exists, so ``ECO_REPAIR`` stays 0
+on main and the repaired setup and hold figures are unknown. ``ROUTE_END_ITERATION`` is 0 on main
+from the commit that records these runs.

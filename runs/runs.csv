@@ -13,3 +13,6 @@ place-5,06a3ed9,global placement (density 0.56) and congestion probe,8,-12.9,,,,
 place-6,06a3ed9,global placement (routability-driven 0.58 on the narrow via stacks) and congestion probe,8,-4.5,,,,0,,,,54,runs/place.rst
 cts-3,c4a4cf9,clock trees and repair,8,0.1,,0.1,,,,116463,,56,runs/cts.rst
 route-3,c4a4cf9,global and detailed routing stopped after iteration 6,14,-122.0,-33490,-122.0,-25.4,0,15,116463,14851.9,56.5,runs/route.rst
+route-4,c4a4cf9 with route.mk changed,detailed routing to the end (trial on the build of route-3),14,-122.0,,-122.0,-25.4,0,0,,,,runs/route.rst
+eco-1,c4a4cf9 with route.mk changed,ECO repair on route-4 (stopped in incremental global route with GRT-0116),14,,,,,,,,,,runs/route.rst
+eco-2,c4a4cf9 with route.mk and eco.tcl changed,ECO repair on route-4 (stopped in detailed routing with DRT-1231),14,,,,,,,,,,runs/route.rst

@@ -66,8 +66,13 @@ The stale rows of drc and clocks have been removed. The own checks all passed on
 database, the clock check included. The first full pass (commit `fdd1e21`) and the causes it
 showed are summarized in `runs/signoff.rst` and `runs/route.rst`.
 
-What remains for closure: let the detailed router run to the end and the ECO stage repair setup,
-slew, capacitance and the SI hold misses on the routed database, then run `make signoff` again.
+After this run, trial run route-4 let the detailed router run on to no violation (iteration 8), and
+`flow/route.mk` now routes to the end. The ECO stage's repair was tried twice on that route and did
+not finish (eco-1: congestion left in the incremental global route, now allowed; eco-2: `DRT-1231`,
+an SI pin without an access point, in the detailed router), so it stays switched off and no repaired
+figure exists (`runs/route.rst`). What remains for closure: route the ECO's changes past `DRT-1231`,
+repair setup, slew, capacitance and the SI hold misses on the routed database, then run
+`make signoff` again.
 
 ## What you need
 
