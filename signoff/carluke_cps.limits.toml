@@ -99,3 +99,9 @@ max = 32
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3000
+
+# frozen outline: die 259.470 by 186.840 um, from 53% starting utilization at about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 48479
+max = 48480
