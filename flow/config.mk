@@ -32,8 +32,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION = 53
-export CORE_ASPECT = 1.4
+# The outline was frozen at RTL freeze, from 53% utilization at an aspect of about 1.4.
+export DIE_WIDTH_UM = 259.470
+export DIE_HEIGHT_UM = 186.840
 export MACRO_HALO_UM = 1.0
 export POCKET_WIDTH_UM = 24
 

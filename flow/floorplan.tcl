@@ -48,32 +48,35 @@ set bank_area [expr {16 * $bank_width * $bank_height}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, SRAMs %.1f um2" \
     $cell_area $scan_growth $bank_area]
 
-# Size the core
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
+# Place the frozen outline
+# The die is held at its frozen size, so that a change of the RTL cannot move the outline or the
+# pins. The core of 4,725 sites by 676 rows stands 2.16 um inside the die.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $scan_growth + $bank_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set margin 2.16
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $scan_growth + $bank_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f %%" \
+    $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
-# Align both bank rows to the M4 tracks
+# Check both bank rows against the M4 tracks
 # A bank's M4 pins must sit on M4 tracks when it stands flush with either core edge. The margin
 # is a multiple of both the row height and the M4 pitch, so the south row is aligned, and the
-# row count is stepped until a flipped bank under the top edge is aligned too.
+# row count decides the north row.
 set track_pitch 48
 set track_offset 12
-set margin 2.16
+set rows [expr {round($core_height / $row_height)}]
 set pin_box [lindex [[lindex [[$bank_master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
 set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-while {(round(($margin + $rows * $row_height) * 1000) - $pin_centre - $track_offset) % $track_pitch != 0} {
-    incr rows
+if {(round(($margin + $rows * $row_height) * 1000) - $pin_centre - $track_offset) % $track_pitch != 0} {
+    error "floorplan: $rows rows leave the north banks' pins off the M4 tracks"
 }
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-    $core_width $core_height $die_width $die_height]
+if {abs($rows * $row_height - $core_height) > 1e-6 || abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6} {
+    error "floorplan: the core is not a whole number of rows and sites"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

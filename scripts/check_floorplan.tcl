@@ -23,7 +23,7 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # Utilization
 # The placed design may exceed the starting 53% by the repair buffers, up to 5 points.
-set target $::env(CORE_UTILIZATION)
+set target $::env(CHECK_UTILIZATION)
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -35,8 +35,8 @@ judge utilization [expr {$utilization >= $target - 1 && $utilization <= $target 
 
 # Aspect
 set aspect [expr {$core_width / $core_height}]
-judge aspect [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.05}] \
-    [format "core %.2f x %.2f um, %.3f (allowed %.2f +/- 0.05)" $core_width $core_height $aspect $::env(CORE_ASPECT)]
+judge aspect [expr {abs($aspect - $::env(CHECK_ASPECT)) <= 0.05}] \
+    [format "core %.2f x %.2f um, %.3f (allowed %.2f +/- 0.05)" $core_width $core_height $aspect $::env(CHECK_ASPECT)]
 
 # Collect the banks
 set banks {}
