@@ -111,6 +111,7 @@ final: $(BUILD)/final/carluke_cps.odb
 $(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256
 	$(call RUN,final)
 	$(ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
+	$(MAKE) --no-print-directory reports TIMING_STAGE=final
 
 $(BUILD)/final/carluke_cps.spef $(BUILD)/final/carluke_cps.def $(BUILD)/final/carluke_cps.v: \
 	$(BUILD)/final/carluke_cps.odb
