@@ -19,6 +19,7 @@ if {$stage == "cts"} {
 }
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 source $::env(PROJECT_DIR)/flow/layers.tcl
 
 # Before the tree, the clock nets reach thousands of registers, so nets of that fanout are left out.

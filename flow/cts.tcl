@@ -19,6 +19,7 @@ read_sdc $::env(FLOW_SDC)
 # Free scan_en so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(FLOW_DONT_USE)
 

@@ -16,6 +16,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(FLOW_DONT_USE)
 set_wire_rc -clock -layer M5

@@ -15,6 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 source $::env(PROJECT_DIR)/flow/layers.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 

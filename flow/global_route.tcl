@@ -16,6 +16,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 
 # Keep signals on M2 to M7
 # M8 and M9 carry the supply mesh. Clock nets start at M4, the layer the tree was estimated on.

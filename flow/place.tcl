@@ -19,6 +19,7 @@ read_sdc $::env(FLOW_SDC)
 # untouched, and the scan enable must still get its buffer tree.
 unset_case_analysis [get_ports scan_en]
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 source $::env(PROJECT_DIR)/flow/layers.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 

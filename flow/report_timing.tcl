@@ -15,6 +15,7 @@ foreach lib $libraries {
 set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 
 # Estimate the wires, or read the extracted ones
 # Before routing, clock wires are estimated on M5 as in the tree stage.

@@ -15,6 +15,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
+source $::env(PROJECT_DIR)/flow/rc.tcl
 source $::env(PROJECT_DIR)/flow/layers.tcl
 
 # Time the global routes
