@@ -13,6 +13,7 @@ RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS := flow/config.mk
+ESTIMATES := flow/rc.tcl
 ROUTE_SETTINGS := flow/route.mk
 include $(ROUTE_SETTINGS)
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/carluke_cps/base
@@ -34,21 +35,21 @@ $(BUILD)/stamps/synth.sha256: $(RTL) $(SDC) $(SETTINGS) flow/synth_keep.tcl desi
 $(BUILD)/stamps/floorplan.sha256: $(BUILD)/synth/carluke_cps.v flow/floorplan.tcl $(SETTINGS)
 $(BUILD)/stamps/scan.sha256: $(BUILD)/floorplan/carluke_cps.odb flow/scan_swap.tcl $(SETTINGS)
 $(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/pdn.tcl $(SETTINGS)
-$(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl flow/layers.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
-$(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS)
-$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS) \
+$(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
+$(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
+$(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) \
 	$(ROUTE_SETTINGS)
-$(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl flow/layers.tcl $(SDC) $(SETTINGS) \
+$(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/route.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) \
 	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tcl $(ROUTE_SETTINGS)
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
 $(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl flow/layers.tcl \
-	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
+	$(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
 $(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
 $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
-$(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
+$(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
 
 # Synthesis
 synth: $(BUILD)/synth/carluke_cps.v
