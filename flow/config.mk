@@ -52,6 +52,10 @@ export PLACE_DENSITY = 0.58
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN ?= 0
 export HOLD_SLACK_MARGIN = 15
+# Slew and capacitance targets of repair_design after the clock tree, in percent below the
+# Liberty limits, so that 20 aims at 256 ps where the limit is 320 ps (runs/electrical.rst).
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_TNS_PERCENT ?= 20
 export MIN_ROUTING_LAYER = M2

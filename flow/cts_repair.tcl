@@ -32,64 +32,79 @@ proc load_mode {mode} {
     unset_case_analysis [get_ports scan_en]
     read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
     unset_case_analysis [get_ports scan_en]
-
-    # Lift hold from the lockup latches outside shift
-    # A latch passes data only while scan_en is high. With the func and mbist clocks its opening
-    # edge, the fall of axi_clk, meets a rise of core_clk, a race that the equal clocks of shift do
-    # not have, and repair stalled on it. The exception is the flow's own and no sign-off SDC has it.
-    set latches [get_cells -quiet scan_lockup_*]
-    if {$mode eq "shift"} {
-        unset_path_exceptions -hold -from $latches
-    } else {
-        set_false_path -hold -from $latches
-    }
     estimate_parasitics -placement
 }
 
 # Time against the built tree
 # The port budgets count from the mean register arrival once the flag is set.
 set ::clock_tree_built 1
+
+# Repair slew and capacitance in func and mbist
+# Case analysis holds the collar selects in both modes, and repair_design passes over a constant
+# net, so shift gets a pass of its own after setup repair. The margins leave room for the routed
+# wires: on the nets that missed the 320 ps limit in run route-3, the extracted slew was a median
+# 21% above this stage's estimate (runs/electrical.rst).
+foreach mode {func mbist} {
+    load_mode $mode
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+}
 load_mode func
 
 # Repair setup at both corners
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -verbose
+
+# Repair slew and capacitance in shift
+load_mode shift
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 
 # Delay the scan inputs that miss hold
 # Consecutive chain stages often sit on different leaves, and 3,652 SI pins missed hold by up to
 # 60 ps. repair_timing stalled on them for thousands of buffers, because most drivers also feed a
 # functional path. A string of BUFx2 ahead of the SI pin alone delays only the shift path. Each
 # buffer counts 10 ps, the least that a BUFx2 gives at FF with one SI pin as its load.
-load_mode shift
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set scan_buffers 0
-set scan_pins 0
-foreach pin [sta::all_registers -data_pins] {
-    if {![string match */SI [get_full_name $pin]]} {
-        continue
+proc delay_scan_inputs {mode} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set added 0
+    set pins 0
+    foreach pin [sta::all_registers -data_pins] {
+        if {![string match */SI [get_full_name $pin]]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
+            continue
+        }
+        set count [expr {min(6, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0)))}]
+        set iterm [sta::sta_to_db_pin $pin]
+        set flop [$iterm getInst]
+        set source [$iterm getNet]
+        $iterm disconnect
+        for {set step 0} {$step < $count} {incr step} {
+            set name scan_hold_${mode}_$added
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set delayed [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $delayed
+            $buffer setLocation {*}[$flop getLocation]
+            $buffer setPlacementStatus PLACED
+            set source $delayed
+            incr added
+        }
+        $iterm connect $source
+        incr pins
     }
-    set slack [get_property $pin slack_min]
-    if {$slack >= $::env(HOLD_SLACK_MARGIN)} {
-        continue
-    }
-    set count [expr {min(6, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 10.0)))}]
-    set iterm [sta::sta_to_db_pin $pin]
-    set flop [$iterm getInst]
-    set source [$iterm getNet]
-    $iterm disconnect
-    for {set step 0} {$step < $count} {incr step} {
-        set buffer [odb::dbInst_create $block $buffer_master scan_hold_$scan_buffers]
-        set delayed [odb::dbNet_create $block scan_hold_${scan_buffers}_net]
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $delayed
-        $buffer setLocation {*}[$flop getLocation]
-        $buffer setPlacementStatus PLACED
-        set source $delayed
-        incr scan_buffers
-    }
-    $iterm connect $source
-    incr scan_pins
+    puts "cts: $mode, $added hold buffers ahead of $pins SI pins"
 }
-puts "cts: $scan_buffers hold buffers ahead of $scan_pins SI pins"
+
+# Delay them in every mode
+# In func and mbist a lockup latch opens on the fall of axi_clk, which is also a rise of core_clk,
+# so the SI pin after it has a zero-cycle hold check across the two trees. The latch feeds that
+# SI pin alone, so its delay string is timed in func and touches no functional path.
+foreach mode {shift func mbist} {
+    load_mode $mode
+    delay_scan_inputs $mode
+}
 detailed_placement
 
 # Repair hold in every mode

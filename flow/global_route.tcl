@@ -43,3 +43,31 @@ if {$routed != 0} {
     error "route: global routing overflows, see $build/route/congestion.rpt ($message)"
 }
 puts "route: global routing finished without overflow"
+
+# Read one mode's constraints
+proc load_mode {mode} {
+    foreach register [all_registers -cells] {
+        if {[string match *bist_select_q* [get_full_name $register]]} {
+            unset_case_analysis [get_pins -of_objects $register -filter "direction == output"]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -global_routing
+}
+
+# Repair slew and capacitance on the global routes
+# The placement estimate put the scan enable net of u_even_list.list_gate at 186 ps, against
+# 322 ps on the global routes and 345 ps extracted, so the nets get a second pass here.
+set_dont_use $::env(FLOW_DONT_USE)
+global_route -start_incremental
+foreach mode {func mbist shift} {
+    load_mode $mode
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+}
+detailed_placement
+global_route -end_incremental -congestion_iterations 50 -verbose
+check_placement -verbose
+global_connect
+write_db $build/route/carluke_cps_global.odb
