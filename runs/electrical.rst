@@ -119,7 +119,7 @@ is in func at SS.
 The eight pins left at placement are the loads of one tie cell (``_176566_``), which repair_design
 does not touch and which sign-off does not report. After the repair at the tree stage, the 1,047
 pins are estimated at most 255.7 ps. That is 309 ps at the median ratio to the extraction, but
-the ratio reaches 1.37 on single nets and 1.86 on the ``scan_en`` net, so the tree stage alone
+the ratio reaches 1.48 on single nets and 1.86 on the ``scan_en`` net, so the tree stage alone
 does not settle the limit. After the repair on the global routes, the ``scan_en`` pin is 174 ps
 and the others are at most 256.5 ps. The global routes were 15% below the extraction at the median
 and 37% at most. The figures are estimates, since neither database was routed again or extracted,
@@ -189,7 +189,34 @@ estimate and lost it to the extracted wires.
 The exception is now gone, and the string of BUFx2 ahead of a failing SI pin, which was added in
 shift alone, is added in shift, func and mbist in turn. Each latch drives only its SI pin, so
 the buffers delay the scan path alone and need no change to either tree, nor any buffer on an SRAM
-pin. The worst pin takes five buffers, counted at 10 ps each, for the 15 ps margin. The ECO stage
+pin. The worst pin takes five buffers, counted at 10 ps each, for the 15 ps margin.
+
+The same trial session, on a copy of ``cts/carluke_cps.odb`` with placement estimates and without
+the exception, added the strings in shift, func and mbist in turn:
+
+.. list-table:: SI delay strings in every mode (trial on the run cts-3 database)
+   :header-rows: 1
+
+   * - Mode
+     - Hold WNS at FF before
+     - SI pins below zero before
+     - BUFx2 added
+     - Hold WNS at FF after
+   * - shift
+     - 9.6 ps
+     - 0
+     - 83 on 83 pins (inside the 15 ps margin)
+     - 13.9 ps, no SI pin below zero
+   * - func
+     - -31.6 ps
+     - 7
+     - 28 on 9 pins
+     - 13.9 ps, no SI pin below zero
+   * - mbist
+     - -31.6 ps
+     - 7
+     - none (func had covered them)
+     - 13.9 ps, no SI pin below zero The ECO stage
 already delays SI pins in every mode from the extracted wires, so with ``ECO_REPAIR`` on it would
 take up the ninth pin.
 
