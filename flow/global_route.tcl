@@ -68,7 +68,11 @@ foreach mode {func mbist shift} {
     repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 }
 detailed_placement
-global_route -end_incremental -congestion_iterations 50 -verbose
+
+# Reroute the changed nets
+# Congestion left by the few hundred changed nets is allowed here and left to the detailed router,
+# whose violations the routing check judges.
+global_route -end_incremental -allow_congestion -congestion_iterations 50 -verbose
 check_placement -verbose
 global_connect
 write_db $build/route/carluke_cps_global.odb
