@@ -46,6 +46,8 @@ $(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tc
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
 $(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl flow/layers.tcl \
 	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco_route.sha256: $(BUILD)/eco/carluke_cps_repaired.odb flow/eco_route.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
 $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
 $(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
@@ -104,8 +106,11 @@ $(BUILD)/route/carluke_cps.spef: $(BUILD)/stamps/route_spef.sha256
 	$(ORFS) run RUN_LOG_NAME_STEM=extract_route RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=route
 
 eco: $(BUILD)/eco/carluke_cps.odb
-$(BUILD)/eco/carluke_cps.odb: $(BUILD)/stamps/eco.sha256
+$(BUILD)/eco/carluke_cps_repaired.odb: $(BUILD)/stamps/eco.sha256
 	$(call RUN,eco)
+
+$(BUILD)/eco/carluke_cps.odb: $(BUILD)/stamps/eco_route.sha256
+	$(call RUN,eco_route)
 
 final: $(BUILD)/final/carluke_cps.odb
 $(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256

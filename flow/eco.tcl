@@ -133,7 +133,7 @@ if {[llength $fixes] > 0 && !$::env(ECO_REPAIR)} {
     global_route -start_incremental
     foreach mode $fixes {
         load_mode $mode
-        repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) \
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
         delay_scan_inputs $mode
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
@@ -184,15 +184,11 @@ if {[llength $fixes] > 0 && !$::env(ECO_REPAIR)} {
     # iterations. The detailed router below works from the guides either way, and the routing and
     # drc checks judge its result.
     global_route -end_incremental -allow_congestion -congestion_iterations 50 -verbose
-    detailed_route -output_drc $build/eco/drc.rpt -verbose 1
-    filler_placement $::env(ROUTE_FILL_CELLS)
-    global_connect
-    check_placement -verbose
 } else {
     puts "eco: every mode meets timing, nothing to repair"
 }
 puts "eco: [expr {[llength [$block getInsts]] - $instances_before}] instances added"
 
-# Write the database before any extraction
-write_db $build/eco/carluke_cps.odb
-write_def $build/eco/carluke_cps.def
+# Write the repaired placement with its guides
+# The changed nets are routed in flow/eco_route.tcl, in a session of its own.
+write_db $build/eco/carluke_cps_repaired.odb

@@ -3,6 +3,7 @@
 # Decap cells are left out of the fill, because decap added after routing can break spacing to the wires.
 export ROUTE_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_MARGIN = 5
 
 # Detailed routing takes most of the flow's time, so it runs on 14 threads, pinned so that a run
 # repeats exactly.
@@ -21,7 +22,8 @@ export ROUTE_ANY_TIMING = 1
 # end, reached none after iteration 8 (41 minutes on a shared machine).
 export ROUTE_END_ITERATION = 0
 
-# The ECO stage only measures (ECO_REPAIR = 0). Its repair path ran twice on the clean route of
-# route-4: eco-1 stopped in the incremental global route (GRT-0116, now allowed), eco-2 in the
-# detailed router (DRT-1231, an SI pin without an access point), so make signoff keeps it off.
-export ECO_REPAIR = 0
+# The ECO stage repairs setup at SS and hold at FF in every mode on the extracted route. Its
+# detailed route can stop with DRT-1231 on a pin without access point, and then runs again with
+# that cell's nets cleared, up to ECO_ROUTE_ATTEMPTS times.
+export ECO_REPAIR = 1
+export ECO_ROUTE_ATTEMPTS = 4
