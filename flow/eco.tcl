@@ -55,7 +55,17 @@ foreach mode {func mbist shift} {
         lappend fixes $mode
     }
 }
-set instances_before [llength [$block getInsts]]
+# Count the instances without fill
+proc logic_instances {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match FILLER* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set instances_before [logic_instances $block]
 
 # Note each net's pins, to find the nets that the repair changes
 proc net_pins {block} {
@@ -187,7 +197,7 @@ if {[llength $fixes] > 0 && !$::env(ECO_REPAIR)} {
 } else {
     puts "eco: every mode meets timing, nothing to repair"
 }
-puts "eco: [expr {[llength [$block getInsts]] - $instances_before}] instances added"
+puts "eco: [expr {[logic_instances $block] - $instances_before}] instances added, fill aside"
 
 # Write the repaired placement with its guides
 # The changed nets are routed in flow/eco_route.tcl, in a session of its own.

@@ -25,12 +25,18 @@ proc unrouted_nets {block} {
 # and the router runs again, up to ECO_ROUTE_ATTEMPTS times.
 set unrouted [llength [unrouted_nets $block]]
 puts "eco_route: $unrouted signal nets without wires"
+proc route_changes {} {
+    detailed_route -output_drc $::env(BUILD_DIR)/eco/drc.rpt -verbose 1
+}
 set attempt 0
 while {$unrouted > 0} {
     incr attempt
     set log $build/eco/route_attempt_$attempt.log
-    if {![catch {tee -file $log detailed_route -output_drc $build/eco/drc.rpt -verbose 1} error]} {
+    if {![catch {tee -file $log route_changes} error]} {
         break
+    }
+    if {![file exists $log]} {
+        error "eco_route: detailed route stopped in attempt $attempt ($error)"
     }
     set text [read [set channel [open $log]]][close $channel]
     if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS) \
