@@ -47,7 +47,8 @@ $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.t
 $(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl flow/layers.tcl \
 	$(SDC) $(SETTINGS) $(ROUTE_SETTINGS)
 $(BUILD)/stamps/final.sha256: $(BUILD)/eco/carluke_cps.odb flow/final.tcl flow/extract.tcl
-$(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl $(SDC)
+$(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl \
+	flow/timing_model.tcl $(SDC)
 $(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS)
 
 # Synthesis
@@ -124,16 +125,30 @@ $(BUILD)/final/carluke_cps.gds: $(BUILD)/final/carluke_cps.def
 	$(ORFS) do-gds GDS_ALLOW_EMPTY=fakeram_256x64
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# Timing views and constraints, one corner and mode a session
+# Constraints of each mode and timing models at SS and FF
+# Each mode's SDC is written in a session of its own, and each corner's timing model in another
+# that loads only that corner, from the func SDC without the clock ports' drivers.
 views: $(BUILD)/final/views.done
 $(BUILD)/final/views.done: $(BUILD)/stamps/views.sha256
-	for view in slow:func fast:func slow:mbist slow:shift; do \
-		$(ORFS) run RUN_LOG_NAME_STEM=views_$${view/:/_} RUN_SCRIPT=flow/views.tcl \
-			VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:}; \
+	for mode in func mbist shift; do \
+		$(ORFS) run RUN_LOG_NAME_STEM=views_$$mode RUN_SCRIPT=flow/views.tcl VIEW_MODE=$$mode; \
+	done
+	for corner in slow fast; do \
+		$(ORFS) run RUN_LOG_NAME_STEM=timing_model_$$corner RUN_SCRIPT=flow/timing_model.tcl VIEW_CORNER=$$corner; \
 	done
 	touch $@
 
-handoff: final gds views
+# Hand-off views, collected from the final database
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := carluke_cps.gds carluke_cps.lef carluke_cps_slow.lib carluke_cps_fast.lib carluke_cps.v \
+	carluke_cps.spef carluke_cps_func.sdc carluke_cps_mbist.sdc carluke_cps_shift.sdc
+handoff: $(HANDOFF)/SHA256SUMS
+$(HANDOFF)/SHA256SUMS: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.gds $(BUILD)/final/views.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(addprefix $(BUILD)/final/,$(HANDOFF_FILES)) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) >SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 # Sign-off
 # The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
