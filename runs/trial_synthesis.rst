@@ -5,7 +5,7 @@ The lane count is the one parameter that moves the size of the block. It was set
 synthesis of the full RTL at both values that the specification allows, with the flow's own
 settings (``flow/config.mk``: LVT and SLVT, no ABC adder map, ``-noabc``, ``DFFHQx4`` barred), at
 commit ``ce0778f``. Both runs used ``VERILOG_TOP_PARAMS="LANES N"`` and wrote their reports to
-``build/lead/trialN``.
+``build/trial_synthesis/lanesN``.
 
 .. list-table::
    :header-rows: 1
