@@ -1,0 +1,250 @@
+Integration notes
+=================
+
+carluke-cps is a flat hard block of 259.470 by 186.840 um with 16 ``fakeram_256x64`` macros, one of
+four engines in a row of the accelerator. It takes ingest words on its west edge, sends candidate
+lists from its east edge, is controlled over AXI4-Lite on its north edge and has its scan pins on
+its south edge. This page gives what you need to place it, clock it, reset it and time it at the
+level above. The ports and registers are specified in ``interface.rst``.
+
+The block is not signed off yet, and closure runs are in progress. Figures marked with a run come
+from the final database of the sign-off run of commit ``c4a4cf9`` (runs place-6, cts-3 and route-3,
+``runs/signoff.rst``), and they will change with the next closure run.
+
+Pins
+----
+
+The outline and the pins are frozen since the RTL freeze. ``carluke_cps.lef`` places 324 signal
+pins. Every pin is a rectangle of 0.192 by 0.024 um on M4 on the west and east edges, and of 0.024
+by 0.192 um on M5 on the north and south edges. Within a bus the bits run from bit 0.
+
+.. list-table:: Pin order in the LEF abstract (sign-off run of c4a4cf9)
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Span
+   * - west, north to south
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_data[0]`` to ``in_data[79]``
+     - M4
+     - y = 141.084 to 45.756 um
+   * - east, north to south
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[0]`` to ``out_data[95]``
+     - M4
+     - y = 141.180 to 45.660 um
+   * - north, west to east
+     - ``axi_aclk``, one empty place, ``axi_awaddr``, ``axi_awready``, ``axi_awvalid``, ``axi_wdata``,
+       ``axi_wready``, ``axi_wstrb``, ``axi_wvalid``, ``axi_bready``, ``axi_bresp``, ``axi_bvalid``,
+       ``axi_araddr``, ``axi_aresetn``, ``axi_arready``, ``axi_arvalid``, ``axi_rdata``, ``axi_rready``,
+       ``axi_rresp``, ``axi_rvalid``
+     - M5
+     - x = 75.756 to 183.756 um, about 1 um a pin
+   * - south, west to east
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - M5
+     - x = 13.788 to 245.676 um
+
+Note that ``axi_aresetn`` lies between ``axi_araddr[11]`` and ``axi_arready``, not beside
+``axi_aclk`` as the port table of ``interface.rst`` lists it. The floorplan script names it for the
+place after ``axi_aclk`` and again in the ``axi_ar*`` group, and the second placement stands, so
+the place after ``axi_aclk`` is empty. The LEF is the frozen pin plan, so take the order above.
+
+The supply pins are the M9 straps, 1.6 um wide and running the full height of the block: 21 for
+``VDD`` and 22 for ``VSS``, alternating, with a pitch of 12.15 um for each net. The abstract
+obstructs every layer from M1 to M9 over the whole outline, so the level above connects to the
+straps and routes no signal across the block.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+   * - ``core_clk``
+     - ``clk``
+     - 1,176 ps (850 MHz)
+   * - ``axi_clk``
+     - ``axi_aclk``
+     - 2,352 ps (425 MHz)
+
+You must derive ``axi_aclk`` from the source of ``clk`` by division by two, so that it rises with
+every second rising edge of ``clk``, and deliver both to the block's pins with their edges aligned.
+The block times every path between the two clocks as synchronous, with one core period from
+launch to capture in both directions and no exception, so any skew between the two pins counts
+directly against those paths. In shift mode both clocks run at 10 ns with one waveform.
+
+The two trees inside the block are balanced to each other. For the balance at the level above,
+use the insertion delay from each clock pin to the register clock pins, measured with OpenSTA on
+the final database and its SPEF, one corner a session, with no driving cell on the clock ports
+(the midpoint of the early and late arrivals).
+
+.. list-table:: Insertion delay from the clock pin (sign-off run of c4a4cf9)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS mean (range)
+     - FF mean (range)
+   * - ``core_clk``
+     - 9,863 flip-flops and latches
+     - 437.5 ps (411.6 to 464.2)
+     - 266.7 ps (249.5 to 292.7)
+   * - ``core_clk``
+     - 16 SRAM clock pins
+     - 339.0 to 352.6 ps
+     - 209.5 to 222.2 ps
+   * - ``axi_clk``
+     - 519 flip-flops and latches
+     - 444.9 ps (401.1 to 453.8)
+     - 259.9 ps (235.2 to 266.0)
+
+The SRAMs are clocked about 100 ps ahead of their registers on purpose (``runs/cts.rst``). The
+clock pins load the top's tree with 1.87 fF (``clk``) and 2.30 fF (``axi_aclk``) in the SS model.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be driven in its own clock domain,
+timed like a data input of that domain. Assert both together at power-up.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Budget in ``func`` and ``mbist``
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - 530 ps
+   * - ``axi_aresetn``
+     - ``axi_aclk``
+     - 2 ``axi_aclk`` cycles
+     - 1,180 ps
+
+What a reset of one domain alone does, and the first cycle in which each port accepts a transfer
+again, is specified in ``plan.rst`` under Resets.
+
+Port budgets
+------------
+
+The input and output delays are the share of each period that belongs to the outside of the block.
+They count from the mean clock arrival at the block's registers, not from the clock pin, so they
+hold when the level above delivers its own registers' clock at the same time as the block's
+registers get theirs. The minimum input and output delays are 0 in every mode.
+
+.. list-table:: Maximum input and output delay by mode (``constraints/``)
+   :header-rows: 1
+
+   * - Ports
+     - ``func`` and ``mbist``
+     - ``shift``
+   * - ``in_valid``, ``in_data``, ``rst_n`` (in), ``in_ready`` (out)
+     - 530 ps
+     - 4 ns
+   * - ``out_ready`` (in), ``out_valid``, ``out_last``, ``out_data`` (out)
+     - 470 ps
+     - 4 ns
+   * - every ``axi_*`` port, ``axi_aresetn`` included
+     - 1,180 ps, against ``axi_clk``
+     - 4 ns, against ``axi_clk``
+   * - ``scan_in``
+     - 530 ps (its SI pins are not captured while ``scan_en`` is low)
+     - 4 ns
+   * - ``scan_en``
+     - held at 0
+     - 4 ns
+   * - ``scan_out``
+     - constant 0
+     - 4 ns, and 2 ns from ``scan_en`` to ``scan_out``
+
+The constraints assume that a ``BUFx2_ASAP7_75t_L`` drives every input and that every output sees
+4 fF. The block drives each output from a ``BUFx4_ASAP7_75t_L`` port buffer, and its data inputs
+load the driver with about 0.7 fF each. ``scan_en`` also enables every clock gate in test, so it
+must be held low in functional operation.
+
+Power and IR drop
+-----------------
+
+The sign-off run of c4a4cf9 estimated 92.84 mW at the typical corner over the workload test of the
+testbench (back-to-back commands with ``out_ready`` high), from activity without cell delays, so
+glitch power is left out. Of that, 78.81 mW is the SRAMs, which the sign-off configuration takes at
+2.5 mW each in addition to their typical Liberty, and the logic takes 14.03 mW (clock 3.50,
+sequential 4.71, combinational 5.83 mW). Both figures are estimates because the SRAM has only a
+typical view.
+
+The static IR drop with ideal supplies at the M9 straps is 1.76% on ``VDD`` (12.3 mV, at the SRAM
+of bank 15) and 1.52% on ``VSS`` (10.6 mV, at the SRAM of bank 5), against 2% on each rail. These
+are estimates for the same reason, and slightly pessimistic because of the added SRAM power. Note
+that the drops of the levels add. ``plan.rst`` planned a quarter of the 2% for the block, and this
+run used 1.76% on ``VDD``, three and a half times that share. Unless the block's drop comes down,
+the grid above must hold the straps within 0.24% (1.7 mV at 0.70 V) of the supply.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final database and collects them with their SHA-256
+sums in ``build/handoff/``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+   * - ``carluke_cps.gds``
+     - layout, streamed with the platform's layer map. The SRAM cells are empty, because the
+       platform has no SRAM layout, and must be filled from the memory's own GDS at the top.
+     - none
+   * - ``carluke_cps.lef``
+     - abstract with the pins above, obstructions on M1 to M9, and the M9 straps as supply pins
+     - none
+   * - ``carluke_cps_slow.lib``
+     - timing model in ``func``, library ``carluke_cps_slow``
+     - SS (0.63 V, 100 C), with the final SPEF
+   * - ``carluke_cps_fast.lib``
+     - timing model in ``func``, library ``carluke_cps_fast``
+     - FF (0.77 V, 0 C), with the final SPEF
+   * - ``carluke_cps.v``
+     - netlist without tap, filler and decap cells
+     - none
+   * - ``carluke_cps.spef``
+     - parasitics of the routed block. ASAP7 has one set of extraction rules, so this one file
+       serves both corners.
+     - both
+   * - ``carluke_cps_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
+     - the constraints of each mode as read on the final database
+     - written at SS, where the helper picks each clock's reference register
+
+Each timing model is written in a session that loads only its own corner's libraries and the final
+SPEF, so the FF model never carries SS delays. The session reads the ``func`` SDC without the
+driving cells of ``clk`` and ``axi_aclk``, because the model would otherwise count the external
+driver into every clock arc. The data inputs keep their ``BUFx2`` drivers, so their setup and hold
+values include that driver. Output arcs are tables over the output load, and setup and hold are
+single values that do not depend on the input slew.
+
+The timing models of the sign-off run of c4a4cf9 itself were written before this change, with the
+clock driver counted. Written again by ``flow/timing_model.tcl`` on the same database, clock to
+``out_valid`` is 16.4 ps shorter at SS and 8.0 ps shorter at FF, and the setup and hold values of
+``in_valid`` move by 8 to 9 ps at SS.
+
+Typical-only SRAM view
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x64`` has only a typical Liberty (0.70 V, 25 C), and both the SS and the FF sessions
+load it. The constraints derate the SRAM by twice the cell derate (0.90 early and 1.10 late), but
+its access time, setup, hold and pin capacitance stay typical values at both corners. You should
+read every figure that involves an SRAM pin, and the power and IR figures, as estimates:
+
+- The timing models show only the ports, and every port is registered, so no arc of either model
+  passes through an SRAM. Whether the block meets its own period at a corner still depends on the
+  SRAM view, and the sign-off run of c4a4cf9 missed setup inside the block by 122.0 ps at SS, on
+  paths between the kept lists and the final merge that no SRAM is part of.
+- Hold at FF on the SRAM input pins rests on the typical hold time.
+- Paths from the SRAMs to the read-data registers use the typical access time of 218 ps, derated
+  to 240 ps at SS and 196 ps at FF.
