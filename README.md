@@ -74,6 +74,10 @@ figure exists (`runs/route.rst`). What remains for closure: route the ECO's chan
 repair setup, slew, capacitance and the SI hold misses on the routed database, then run
 `make signoff` again.
 
+Documents: `doc/plan.rst` (specification), `doc/interface.rst`, `doc/test.rst` (memory BIST and
+scan), `doc/integration.rst` (integration notes and hand-off views), `doc/design_review.rst` and
+`doc/model.rst`.
+
 ## What you need
 
 - `signoff`, the sign-off command of this machine. Only its SIGNOFF PASS signs the design off.
@@ -108,8 +112,8 @@ run 62.
 | `make synth` | `build/synth/carluke_cps.v` |
 | `make floorplan`, `scan`, `pdn`, `place`, `scan_stitch`, `cts`, `route`, `eco`, `final` | the database of each stage under `build/` |
 | `make gds` | `build/final/carluke_cps.gds`, streamed with the platform's layer map |
-| `make views` | the Liberty views at SS and FF and the SDC of each mode in `build/final/` |
-| `make handoff` | `final`, `gds` and `views` |
+| `make views` | the SDC of each mode and the Liberty models at SS and FF in `build/final/`, one session each |
+| `make handoff` | every hand-off view from the final database, collected in `build/handoff/` with their SHA-256 sums |
 | `make signoff` | the hand-off, `make own-checks` and the full sign-off run |
 | `make reports TIMING_STAGE=cts` (also run by `make cts`) | timing of every mode, setup at SS and hold at FF, in `build/cts/timing_*.rpt` |
 | `make own-checks` | scan chains, collar muxes, Vt mix, outline and utilization, clock trees, shift simulation, four-state reset simulation (`CHECK_STAGE` picks the database) |
@@ -120,15 +124,14 @@ run 62.
 
 ## Hand-off
 
-| File in `build/final/` | Contents |
+| File in `build/handoff/` | Contents |
 |---|---|
 | `carluke_cps.gds` | layout, with the SRAM cells empty (the platform has no SRAM layout) |
-| `carluke_cps.lef` | abstract, with the pins in the order of `doc/plan.rst` and the M9 supply straps as pins |
-| `carluke_cps_slow.lib`, `carluke_cps_fast.lib` | timing views at SS and FF in func, each written in a session with only its corner loaded |
+| `carluke_cps.lef` | abstract, with the pins in the order given in `doc/integration.rst` and the M9 supply straps as pins |
+| `carluke_cps_slow.lib`, `carluke_cps_fast.lib` | timing models at SS and FF in func, each written in a session with only its corner loaded, without the clock ports' drivers |
 | `carluke_cps.v` | netlist without fill and tap cells |
 | `carluke_cps.spef` | extracted parasitics (ASAP7 has one set of extraction rules) |
-| `carluke_cps_func.sdc`, `_mbist.sdc`, `_shift.sdc` | the constraints of each mode as read after the tree |
-| `carluke_cps.odb`, `carluke_cps.def` | the final database |
+| `carluke_cps_func.sdc`, `_mbist.sdc`, `_shift.sdc` | the constraints of each mode as read on the final database |
 
 ## RTL freeze
 
@@ -148,5 +151,5 @@ core 255.150 by 182.520 um at (2.160, 2.160) um, and the pins lie in the order g
 | `flow/` | flow settings and the Tcl stages after synthesis |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, model guide |
+| `doc/` | specification (`plan.rst`), interface, design review, model guide, BIST and scan, integration notes |
 | `runs/` | the run table (`runs.csv`), the sign-off record (`signoff.csv`) and a record of each run that decided something |
