@@ -219,7 +219,7 @@ sums in ``build/handoff/``.
      - both
    * - ``carluke_cps_func.sdc``, ``_mbist.sdc``, ``_shift.sdc``
      - the constraints of each mode as read on the final database
-     - written at SS, where the helper picks each clock's reference register
+     - written at SS, where ``at_mean_arrival`` picks each clock's reference register
 
 Each timing model is written in a session that loads only its own corner's libraries and the final
 SPEF, so the FF model never carries SS delays. The session reads the ``func`` SDC without the

@@ -5,9 +5,9 @@ set mode $::env(VIEW_MODE)
 set_thread_count $::env(NUM_CORES)
 
 # Load the slow corner and the final parasitics
-# The port budgets refer to a register near the mean clock arrival, which the helper picks from the
-# propagated tree, so the session times the extracted database as sign-off does. Each mode has a
-# session of its own, so that no constraint of another mode is left in its SDC.
+# The port budgets refer to a register near the mean clock arrival, which at_mean_arrival picks
+# from the propagated tree, so the session times the extracted database as sign-off does. Each
+# mode has a session of its own, so that no constraint of another mode is left in its SDC.
 read_db $build/final/carluke_cps.odb
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
