@@ -24,7 +24,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 write_verilog -remove_cells $physical $build/final/carluke_cps.v
 
 # Write the abstract
-# Occupied layers are bloated into whole obstructions, so the top routes over the block only on M8
-# and M9, where the supply straps are its pins.
+# Occupied layers are bloated into whole obstructions, M8 and M9 included, so the top does not
+# route over the block.
 write_abstract_lef -bloat_occupied_layers $build/final/carluke_cps.lef
 report_design_area
