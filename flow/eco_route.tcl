@@ -19,10 +19,24 @@ proc unrouted_nets {block} {
     return $nets
 }
 
-# Route the changed nets
-# On a routed database the router can stop with DRT-1231 on a pin that has no access point, on a
-# net that the repair did not touch (run eco-2). Every net of that pin's cell then loses its wires
-# and the router runs again, up to ECO_ROUTE_ATTEMPTS times.
+# Clear every signal and clock wire
+# Routing only the changed nets did not converge in run eco-3: the detailed router held 602
+# violations from its sixth iteration to its 64th, shorts and end-of-line spacing between new
+# wires and untouched ones. Every net keeps its guides, so the router starts over on them, as the
+# route stage does, and the global routes of the ECO change only the nets that it touched.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco_route: wires of $cleared signal and clock nets cleared"
+
+# Route again
+# The router can stop with DRT-1231 on a pin without access point (run eco-2, on a net that the
+# repair did not touch). Every net of that pin's cell then loses the wires of the attempt and the
+# router runs again, up to ECO_ROUTE_ATTEMPTS times.
 set unrouted [llength [unrouted_nets $block]]
 puts "eco_route: $unrouted signal nets without wires"
 proc route_changes {} {
@@ -58,9 +72,14 @@ while {$unrouted > 0} {
             lappend cleared [$net getName]
         }
     }
+    if {[llength $cleared] == 0} {
+        error "eco_route: DRT-1231 at [$instance getName], whose nets have no wires to clear"
+    }
     puts "eco_route: attempt $attempt stopped with DRT-1231 at [$instance getName], wires of [join $cleared {, }] removed"
 }
 puts "eco_route: [llength [unrouted_nets $block]] signal nets without wires after $attempt attempts"
+set report [read [set channel [open $build/eco/drc.rpt]]][close $channel]
+puts "eco_route: [regexp -all {violation type:} $report] router violations left"
 
 # Fill and connect the supplies
 filler_placement $::env(ROUTE_FILL_CELLS)

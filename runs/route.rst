@@ -206,3 +206,47 @@ fault that ``signoff help closing`` describes for ECO routes. Its remedy, destro
 wires and routing again, is not yet in the stage. No ECO result exists, so ``ECO_REPAIR`` stays 0
 on main and the repaired setup and hold figures are unknown. ``ROUTE_END_ITERATION`` is 0 on main
 from the commit that records these runs.
+
+Trial runs eco-3 and eco-4
+--------------------------
+
+These ran on the build of route-4 (the clean route of the sign-off run's placement) with the
+scripts of the merge commit ``7b0bb33``, at 8 threads and then 6, while the closure run used the
+rest of the machine. The ECO now runs in two sessions: ``flow/eco.tcl`` measures, repairs,
+legalizes and ends the incremental global route, and writes ``eco/carluke_cps_repaired.odb``;
+``flow/eco_route.tcl`` routes it. Setup is repaired on every failing endpoint
+(``-repair_tns 100``) with a margin of 5 ps (``ECO_SETUP_MARGIN``).
+
+Run eco-3 repaired as follows (27 minutes)::
+
+   eco: func setup at SS -122.0 ps, hold at FF -25.4 ps
+   eco: mbist setup at SS -122.0 ps, hold at FF -25.4 ps
+   eco: shift setup at SS 1687.5 ps, hold at FF -4.9 ps
+   [INFO RSZ-0051] Resized 761 instances: 351 up, 0 up match, 0 down, 410 VT
+   eco: func, 95 buffers ahead of 79 SI pins
+   [INFO RSZ-0032] Inserted 146 hold buffers.
+   eco: 464 nets new or changed
+
+Sizing and Vt swaps alone took setup in func from -122.0 ps to +5.0 ps on the route-4 SPEF, and a
+first try with no margin had reached -0.4 ps with 684 cells. mbist needed one more resize and shift
+nothing. The incremental global route passed with ``-allow_congestion``.
+
+Its routing session left 1,986 signal nets without wires (the changed nets and every net of a
+resized or moved cell). The first attempt stopped in iteration 2 with ``DRT-1231`` on
+``u_even_list.mid_entries_q[327]/SI``, the pin of eco-2, whose cell and neighbours are placed as in
+route-4. With the wires of that cell's three signal nets cleared, the second attempt passed it but
+did not converge:
+
+======================= ======= ======= ======= ======= ======= ===========
+Iteration               0       1       2       3       4       5 to 63
+======================= ======= ======= ======= ======= ======= ===========
+violations, attempt 2   11,442  1,396   1,138   620     604     603 to 602
+======================= ======= ======= ======= ======= ======= ===========
+
+The 602 violations left after 64 iterations (39 minutes) were 282 shorts (89 of them to VDD or
+VSS), 187 end-of-line keep-outs, 60 metal spacings and 33 end-of-line spacings, scattered over the
+core on M2 and M3, each between a new wire and an untouched one. The router does not rip up the
+untouched wires around them. ``flow/eco_route.tcl`` therefore clears every signal and clock wire
+and routes the whole design again on its guides, which every net keeps (117,831 nets with guides,
+none without), as ``signoff help closing`` describes for ECO routes. The ``DRT-1231`` retry stays in
+the stage for a pin that fails on such a route. Run eco-4 is that route.
