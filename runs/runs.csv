@@ -16,3 +16,7 @@ route-3,c4a4cf9,global and detailed routing stopped after iteration 6,14,-122.0,
 route-4,c4a4cf9 with route.mk changed,detailed routing to the end (trial on the build of route-3),14,-122.0,,-122.0,-25.4,0,0,,,,runs/route.rst
 eco-1,c4a4cf9 with route.mk changed,ECO repair on route-4 (stopped in incremental global route with GRT-0116),14,,,,,,,,,,runs/route.rst
 eco-2,c4a4cf9 with route.mk and eco.tcl changed,ECO repair on route-4 (stopped in detailed routing with DRT-1231),14,,,,,,,,,,runs/route.rst
+eco-3,7b0bb33,ECO repair on route-4 and route of the changed nets only (602 violations after 64 iterations),8,5.0,,,,,602,,,,runs/route.rst
+eco-4,82ed02e,ECO route of eco-3's repair with every wire cleared and routed again on the guides,6,,,,,,0,,,,runs/route.rst
+route-5,06648ba,closure run: global route (estimates of flow/rc.tcl) and detailed route to the end,14,-47.3,-4150.7,-47.3,-7.7,0,0,116440,,,runs/route.rst
+eco-5,06648ba,closure run: ECO repair and route of the changed nets; sign-off SIGNOFF FAIL,14,-43.6,-5408.3,-43.6,6.9,0,0,,14995,,runs/signoff.csv

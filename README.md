@@ -8,13 +8,15 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
 ![routed layout: banks blue, flip-flops red, other cells yellow](runs/final_layout.png)
 
-**Status: not signed off.** The RTL is frozen (see below). A second full pass, `make signoff`
-from a clean checkout (commit `c4a4cf9`, runs place-6, cts-3 and route-3), ended in SIGNOFF FAIL.
-Spreading the centre of the block and narrowing the supply via stacks made the design routable: the
-detailed router went from 52,449 to 15 violations in seven iterations, and setup at SS now misses
-by 122.0 ps after extraction, against 473.5 ps in the first pass. The ECO stage still only measures.
-The figures below come from that run unless the Run column says otherwise. Every miss is listed in
-`signoff/pending` with its figure.
+**Status: not signed off.** The closure run, `make signoff` from a clean checkout of commit
+`06648ba` (runs place-7, cts-4, route-5 and eco-5), ended in SIGNOFF FAIL with two classes open:
+setup at SS misses by 43.6 ps (333 endpoints, 5.4 ns in all) and 11 pins exceed the 320 ps slew
+limit (worst 379.7 ps). Routing and LVS are clean (0 router violations), hold is met in every mode
+(+6.9 ps at FF), no pin exceeds the capacitance limit, and the own checks all passed. The ECO
+stage now repairs: it took setup from -89.3 ps to +5 ps on the route's SPEF, but routing its
+changes again lost about 49 ps. Every miss is listed in `signoff/pending` with its figure. The
+table below still gives the figures of the earlier sign-off run of `c4a4cf9` where the Run column
+says so; the closure run's figures are in `runs/signoff.csv` and `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
