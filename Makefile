@@ -19,7 +19,7 @@ include $(ROUTE_SETTINGS)
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/carluke_cps/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/carluke_cps/base
 
-.PHONY: all synth floorplan scan pdn place scan_stitch cts route eco final gds views handoff signoff \
+.PHONY: all synth floorplan scan pdn place scan_stitch cts route eco drc_repair final gds views handoff signoff \
 	reports picture check ci clean FORCE
 all: handoff
 
@@ -52,7 +52,9 @@ $(BUILD)/stamps/eco_route.sha256: $(BUILD)/eco/carluke_cps_repaired.odb flow/eco
 $(BUILD)/stamps/eco_spef.sha256: $(BUILD)/eco/carluke_cps.odb flow/extract.tcl
 $(BUILD)/stamps/eco_swap.sha256: $(BUILD)/eco/carluke_cps.odb $(BUILD)/eco/carluke_cps.spef flow/eco_swap.tcl \
 	flow/eco_swap_apply.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
-$(BUILD)/stamps/final.sha256: $(BUILD)/eco_swap/carluke_cps.odb flow/final.tcl flow/extract.tcl
+$(BUILD)/stamps/drc_repair.sha256: $(BUILD)/eco_swap/carluke_cps.odb flow/drc_repair.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/final.sha256: $(BUILD)/drc_repair/carluke_cps.odb flow/final.tcl flow/extract.tcl
 $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps.spef flow/views.tcl \
 	flow/timing_model.tcl $(SDC)
 $(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
@@ -125,6 +127,12 @@ $(BUILD)/eco/carluke_cps.spef: $(BUILD)/stamps/eco_spef.sha256
 $(BUILD)/eco_swap/carluke_cps.odb: $(BUILD)/stamps/eco_swap.sha256
 	$(call RUN,eco_swap)
 	$(call RUN,eco_swap_apply)
+
+# The router's own check of the whole die, and a detailed reroute of every signal net that it
+# finds too close to the supply grid (flow/drc_repair.tcl).
+drc_repair: $(BUILD)/drc_repair/carluke_cps.odb
+$(BUILD)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/drc_repair.sha256
+	$(call RUN,drc_repair)
 
 final: $(BUILD)/final/carluke_cps.odb
 $(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256

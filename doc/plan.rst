@@ -594,6 +594,10 @@ changes.
      - ``flow/extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_swap.tcl``
      - extraction of the route, setup and hold repair on it, a detailed route of its own, and Vt
        swaps on the extraction of that route
+   * - ``drc_repair``
+     - ``flow/drc_repair.tcl``
+     - the router's own check of the whole die, and a detailed reroute of each signal net that it
+       finds too close to the supply grid
    * - ``final``
      - ``flow/final.tcl``, ``flow/extract.tcl``
      - final database, netlist, LEF abstract, extraction and the timing reports of every mode
@@ -640,6 +644,17 @@ implant layers, so no wire changes and the extraction stays exact. The stage sto
 a swap was done, and takes the swaps back if hold at FF got worse in any mode. The final stage
 extracts the result again, and sign-off judges that extraction. Note that the ECO does not repair
 slew or capacitance by itself.
+
+``flow/drc_repair.tcl`` runs the detailed router's own check (``drt::check_drc``) over the whole
+routed die. The router closes each routing stage with its count of violations, and that count was 0
+in the release run of ``a0131a0``, yet the same router's check of the finished database found a
+signal wire ending 12 nm from the M4 landing of a ``VSS`` via stack, which sign-off's drc and routing
+checks failed on. The stage takes every marker between a supply net and a signal net, blocks the
+marker's layer 0.1 um around it, clears the wires of those signal nets and routes them again on
+their kept guides, lifts the blockages and checks the whole die once more. It stops if a marker
+between a supply and a signal net is left or a net has no wires. The check also lists about 1,400
+markers between signal nets on the release run's database; the stage leaves those alone, since the
+router closed with none and sign-off's routing check reported none of them.
 
 ``make handoff`` collects the hand-off views from the final database in ``build/handoff/``, with
 their SHA-256 sums in ``SHA256SUMS``: the GDS, the LEF abstract, the timing models at SS and FF,

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 file mkdir $build/final
 
-read_db $build/eco_swap/carluke_cps.odb
+read_db $build/drc_repair/carluke_cps.odb
 set block [ord::get_db_block]
 
 # Check the placement and supplies once more
