@@ -1,14 +1,4 @@
-# Repair of the router's spacing misses against the supply grid, on the routed database
-#
-# The detailed router of the ECO closed with 0 violations in the release run of a0131a0, yet the
-# router's own check of the finished database (drt::check_drc) found an M4 spacing and end-of-line
-# keep-out violation between a signal wire end and the M4 landing of a VSS via stack, which
-# sign-off's drc and routing checks then failed on. This stage checks the whole die, takes every
-# marker between a supply net and a signal net, blocks the marker's layer around it, reroutes
-# those signal nets in detail on their kept guides, lifts the blockages again, and checks the
-# repaired spots once more. It stops if a spot is still marked or a net is left without wires.
-# It moves no cell and changes no other net on purpose; the router may still touch neighbours
-# while it settles the rerouted nets.
+# Reroute of signal wires too close to the supply grid
 
 set build $::env(BUILD_DIR)
 set out $build/drc_repair
@@ -21,15 +11,13 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PROJECT_DIR)/flow/layers.tcl
 
-# Blockage margin around each marker, in um: wider than the M4 to M7 end-of-line keep-out, small
-# enough to leave the neighbouring tracks open.
+# Blockage margin around each marker, in um
 set margin 0.1
 
 # Markers of the router's check, as lists of type, layer, box in dbu and source names
 proc read_markers {file dbu} {
     set text [read [set channel [open $file]]][close $channel]
     set markers {}
-    set count 0
     foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
         {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
         $text] {
@@ -92,6 +80,10 @@ proc check_die_after {} {
 }
 
 # Check the whole die
+# The router closed the ECO's route with 0 violations in the release run of a0131a0, yet its own
+# check of the finished database marked a signal wire ending 12 nm from the M4 landing of a VSS via
+# stack, which sign-off then failed. Only markers between a supply and a signal net are taken; the
+# markers between signal nets, about 1,400, are left to the router, which closed with none.
 tee -file $out/check_before.log check_die
 set markers [read_markers $out/markers_before.rpt $dbu]
 set found [supply_markers $block $markers]
@@ -107,6 +99,8 @@ close $channel
 
 if {[llength $found] > 0} {
     # Block the marker's layer around each spot and clear the signal nets' wires
+    # Without the blockage the router may lay the same wire end again, as its rules do not see
+    # the spacing.
     set bloat [expr {round($margin * $dbu)}]
     set obstructions {}
     set nets {}
