@@ -262,18 +262,26 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 ci-flow: place check scan_stitch
-	for mode in func mbist shift; do \
-		$(ORFS) run RUN_LOG_NAME_STEM=check_design_$$mode RUN_SCRIPT=scripts/check_design.tcl \
-			CHECK_ODB=$(abspath $(BUILD))/place/carluke_cps.odb CHECK_MODE=$$mode; \
-	done
+	$(MAKE) --no-print-directory -j4 ci-design-func ci-design-mbist ci-design-shift ci-early ci-scan ci-scan-sim
+
+# The checks after placement are independent of each other, so they run side by side.
+ci-design-%:
+	$(ORFS) run RUN_LOG_NAME_STEM=check_design_$* RUN_SCRIPT=scripts/check_design.tcl \
+		CHECK_ODB=$(abspath $(BUILD))/place/carluke_cps.odb CHECK_MODE=$*
+
+ci-early:
 	signoff run signoff/carluke_cps.toml --early $(BUILD)/place/carluke_cps.odb
+
+ci-scan:
 	$(MAKE) --no-print-directory check-scan check-collar check-vt CHECK_STAGE=scan_stitch
+
+ci-scan-sim:
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/scan_stitch/carluke_cps.v
 
 # Bench, model and own simulations
 # The sign-off command runs the testbench, coverage and mutants itself. The model's self-checks and
 # the four-state reset simulation are the project's own.
-.PHONY: ci-function ci-flow model-test xcheck function
+.PHONY: ci-function ci-flow ci-early ci-scan ci-scan-sim model-test xcheck function
 model-test:
 	python3 -m unittest discover -s model -v
 
