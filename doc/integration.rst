@@ -7,12 +7,12 @@ lists from its east edge, is controlled over AXI4-Lite on its north edge and has
 its south edge. This page gives what you need to place it, clock it, reset it and time it at the
 level above. The ports and registers are specified in ``interface.rst``.
 
-The figures on this page come from the release run of ``a0131a0``, a ``make signoff`` from a clean
-checkout, and most of them from its final database. That run is not signed off. Its sign-off command
-gave SIGNOFF FAIL on one M4 spacing violation between ``VSS`` and the net
-``u_final_merge.first_half[526]`` at (160.230, 60.462) um, which both the routing and the DRC check
-report, and on the pending rows of the slack and electrical checks, under which nothing failed.
-Every timing, slew and capacitance item passed, and so did the other 24 checks.
+The figures on this page come from the release run of ``9447e03``, a ``make signoff`` from a clean
+checkout that gave SIGNOFF PASS, and most of them from its final database. That run took the stages
+up to the Vt swaps from the build of the release run of ``a0131a0``, whose inputs are the same, so
+figures that those stages set are also that run's. It differs from the ``a0131a0`` database in the
+wires of one net, which the routing repair stage rerouted away from a ``VSS`` via stack, and every
+timing report of the two is the same.
 
 Pins
 ----
@@ -23,7 +23,7 @@ pins in the order that ``interface.rst`` gives under Pin order, where ``axi_ares
 0.024 um on M4 on the west and east edges, and of 0.024 by 0.192 um on M5 on the north and south
 edges.
 
-.. list-table:: Pin spans in the LEF abstract (release run of a0131a0)
+.. list-table:: Pin spans in the LEF abstract (release run of 9447e03)
    :header-rows: 1
 
    * - Edge
@@ -81,7 +81,7 @@ database and its SPEF, one corner a session, as the midpoint of the early and la
 reads the ``func`` constraints, so the delays include the ``BUFx2_ASAP7_75t_L`` that they assume
 at each clock port.
 
-.. list-table:: Insertion delay from the clock pin (release run of a0131a0)
+.. list-table:: Insertion delay from the clock pin (release run of 9447e03)
    :header-rows: 1
 
    * - Clock
@@ -171,7 +171,7 @@ must be held low in functional operation.
 Power and IR drop
 -----------------
 
-The sign-off command of the release run of ``a0131a0`` estimated 93.12 mW at the typical corner
+The sign-off command of the release run of ``9447e03`` estimated 93.12 mW at the typical corner
 over the workload test of the testbench (back-to-back commands with ``out_ready`` high), from
 activity without cell delays, so glitch power is left out. Of that, 78.81 mW is the SRAMs, which
 the sign-off configuration takes at 2.5 mW each in addition to their typical Liberty, and the logic
@@ -231,11 +231,11 @@ single values that do not depend on the input slew.
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The final reports of the release run of ``a0131a0`` (``build/final/timing_*.rpt``, on the final
+The final reports of the release run of ``9447e03`` (``build/final/timing_*.rpt``, on the final
 SPEF) give these worst slacks. They time setup at SS and hold at FF only. The slack check of the
 sign-off command, which also times hold at SS and setup at FF and TT, found the same worst slacks.
 
-.. list-table:: Worst slack on the final database (release run of a0131a0)
+.. list-table:: Worst slack on the final database (release run of 9447e03)
    :header-rows: 1
 
    * - Mode
@@ -261,7 +261,7 @@ read every figure that involves an SRAM pin, and the power and IR figures, as es
 
 - The timing models show only the ports, and every port is registered, so no arc of either model
   passes through an SRAM. Whether the block meets its own period at a corner still depends on the
-  SRAM view. In the release run of ``a0131a0`` the worst setup paths at SS run from the kept lists
+  SRAM view. In the release run of ``9447e03`` the worst setup paths at SS run from the kept lists
   into the final merge (``u_even_list.list_q[362]`` to ``u_final_merge.mid_entries_q[560]``), and
   no SRAM is part of them.
 - Hold at FF on the SRAM input pins rests on the typical hold time of 50 ps, and the worst hold

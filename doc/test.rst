@@ -6,7 +6,8 @@ carluke-cps is tested by two structures. A memory BIST controller in the core do
 over the AXI4-Lite port. Every flip-flop is a scan flip-flop on one of 16 chains, which the flow
 stitches after placement. This page tells you how both work, how you run them and what the runs
 of the design have shown. Unless a figure names another run, it comes from the release run of
-``a0131a0``, a ``make signoff`` from a clean checkout.
+``9447e03``, a ``make signoff`` from a clean checkout that gave SIGNOFF PASS. Its stages up to the
+Vt swaps came from the build of the release run of ``a0131a0``, whose inputs are the same.
 
 Memory BIST
 -----------
@@ -184,7 +185,7 @@ starts (during a scan, with a list waiting at the output, during a core reset an
 ingest word), two runs aborted by a core reset, a command held off during a run, and an AXI reset
 during a run.
 
-.. list-table:: Runs of the ``bist`` test in the release run of a0131a0
+.. list-table:: Runs of the ``bist`` test in the release run of 9447e03
    :header-rows: 1
 
    * - Design
@@ -227,7 +228,7 @@ it starts and ends near the south edge, where the scan pins are. ``SDFH`` has on
 output, so every stage inverts, and a chain of odd length inverts as a whole. The stitch writes
 ``build/scan_stitch/chains.txt``, which lists every stage of every chain.
 
-.. list-table:: Chains of the release run of a0131a0
+.. list-table:: Chains of the release run of 9447e03
    :header-rows: 1
 
    * - Chains
@@ -322,7 +323,7 @@ compares the lengths with it.
 
    make scan-sim NETLIST=build/final/carluke_cps.v
 
-.. list-table:: Shift simulation of the final netlist (own checks of the release run of a0131a0)
+.. list-table:: Shift simulation of the final netlist (own checks of the release run of 9447e03)
    :header-rows: 1
 
    * - Figure
@@ -338,4 +339,4 @@ compares the lengths with it.
    * - cycles
      - 1,853
    * - result
-     - SCAN PASS, 171 s with 10 s of compilation
+     - SCAN PASS, 200 s with 11 s of compilation

@@ -1,27 +1,29 @@
-run,commit,stage,lanes,wns_func_ps,tns_func_ps,wns_mbist_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record
-trial-synthesis-16,ce0778f,synthesis,16,,,,,,,116271,14271,,runs/trial_synthesis.rst
-trial-synthesis-8,ce0778f,synthesis,8,,,,,,,101519,12485,,runs/trial_synthesis.rst
-place-1,134998d,global placement,8,-160.4,-76368.5,-160.4,,,,101519,12485,54.1,runs/place.rst
-place-2,5200306,global placement,8,-3.7,-8.6,-3.7,,,,102611,12650,54.2,runs/place.rst
-cts-1,134998d,clock tree,8,-83.6,-1000.6,-83.6,-70.3,,,,,57,runs/cts.rst
-cts-2,2594754,clock trees and repair,8,-0.4,-0.4,-0.4,-33.4,,,115116,14917,56.2,runs/cts.rst
-route-1,2594754,global and detailed routing,8,-389.7,-158995.3,-389.7,-80.5,0,46468,,,,runs/route.rst
-route-2,fdd1e21,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst
-place-3,06a3ed9,global placement (routability-driven 0.62) and congestion probe,8,-47.9,,,,1,,,,55,runs/place.rst
-place-4,06a3ed9,global placement (routability-driven 0.58) and congestion probe,8,-86.2,,,,0,,,,55,runs/place.rst
-place-5,06a3ed9,global placement (density 0.56) and congestion probe,8,-12.9,,,,96,,,,54,runs/place.rst
-place-6,06a3ed9,global placement (routability-driven 0.58 on the narrow via stacks) and congestion probe,8,-4.5,,,,0,,,,54,runs/place.rst
-cts-3,c4a4cf9,clock trees and repair,8,0.1,,0.1,,,,116463,,56,runs/cts.rst
-route-3,c4a4cf9,global and detailed routing stopped after iteration 6,14,-122.0,-33490,-122.0,-25.4,0,15,116463,14851.9,56.5,runs/route.rst
-route-4,c4a4cf9 with route.mk changed,detailed routing to the end (trial on the build of route-3),14,-122.0,,-122.0,-25.4,0,0,,,,runs/route.rst
-eco-1,c4a4cf9 with route.mk changed,ECO repair on route-4 (stopped in incremental global route with GRT-0116),14,,,,,,,,,,runs/route.rst
-eco-2,c4a4cf9 with route.mk and eco.tcl changed,ECO repair on route-4 (stopped in detailed routing with DRT-1231),14,,,,,,,,,,runs/route.rst
-eco-3,7b0bb33,ECO repair on route-4 and route of the changed nets only (602 violations after 64 iterations),8,5.0,,,,,602,,,,runs/route.rst
-eco-4,82ed02e,ECO route of eco-3's repair with every wire cleared and routed again on the guides,6,,,,,,0,,,,runs/route.rst
-route-5,06648ba,closure run: global route (estimates of flow/rc.tcl) and detailed route to the end,14,-47.3,-4150.7,-47.3,-7.7,0,0,116440,,,runs/route.rst
-eco-5,06648ba,closure run: ECO repair and route of the changed nets; sign-off SIGNOFF FAIL,14,-43.6,-5408.3,-43.6,6.9,0,0,,14995,,runs/signoff.csv
-grt-1,debbbd4 with flow/global_route.tcl changed,trial: global route of cts-4 with the resistance-aware incremental route after repair (not taken),6,-49.6,-3290.2,,-7.5,0,,,,,runs/eco.rst
-swap-1,debbbd4,trial: Vt repair on eco-5's routed database and its final extraction,6,-37.6,-952.2,-37.6,8.0,,,,,,runs/eco.rst
-eco-6,debbbd4,trial: ECO on a copy of route-5 with the resistance-aware incremental route; route with every wire cleared; Vt and flip-flop swaps,8,2.6,,2.6,6.9,,0,,,,runs/eco.rst
-route-6,c89040a,release run: global route (no overflow) and detailed route to the end,14,-47.3,-4150.7,-47.3,-7.7,0,0,,,,runs/signoff.rst
-eco-7,a0131a0,release run: ECO repair -91.3 to +5.1 ps; route with every wire cleared (0 violations) -10.3 ps; 33 Vt and flip-flop swaps +5.2 ps; sign-off SIGNOFF FAIL on one M4 spacing,14,5.2,0.0,5.2,6.0,0,1,116769,14997.5,56.8,runs/signoff.rst
+run,commit,stage,lanes,wns_func_ps,tns_func_ps,wns_mbist_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record,threads
+trial-synthesis-16,ce0778f,synthesis,16,,,,,,,116271,14271,,runs/trial_synthesis.rst,
+trial-synthesis-8,ce0778f,synthesis,8,,,,,,,101519,12485,,runs/trial_synthesis.rst,
+place-1,134998d,global placement,8,-160.4,-76368.5,-160.4,,,,101519,12485,54.1,runs/place.rst,
+place-2,5200306,global placement,8,-3.7,-8.6,-3.7,,,,102611,12650,54.2,runs/place.rst,
+cts-1,134998d,clock tree,8,-83.6,-1000.6,-83.6,-70.3,,,,,57,runs/cts.rst,
+cts-2,2594754,clock trees and repair,8,-0.4,-0.4,-0.4,-33.4,,,115116,14917,56.2,runs/cts.rst,
+route-1,2594754,global and detailed routing,8,-389.7,-158995.3,-389.7,-80.5,0,46468,,,,runs/route.rst,
+route-2,fdd1e21,detailed routing stopped after iteration 3,8,-473.5,,-473.5,-88.6,0,19991,,,,runs/route.rst,
+place-3,06a3ed9,global placement (routability-driven 0.62) and congestion probe,8,-47.9,,,,1,,,,55,runs/place.rst,
+place-4,06a3ed9,global placement (routability-driven 0.58) and congestion probe,8,-86.2,,,,0,,,,55,runs/place.rst,
+place-5,06a3ed9,global placement (density 0.56) and congestion probe,8,-12.9,,,,96,,,,54,runs/place.rst,
+place-6,06a3ed9,global placement (routability-driven 0.58 on the narrow via stacks) and congestion probe,8,-4.5,,,,0,,,,54,runs/place.rst,
+cts-3,c4a4cf9,clock trees and repair,8,0.1,,0.1,,,,116463,,56,runs/cts.rst,
+route-3,c4a4cf9,global and detailed routing stopped after iteration 6,8,-122.0,-33490,-122.0,-25.4,0,15,116463,14851.9,56.5,runs/route.rst,14
+route-4,c4a4cf9 with route.mk changed,detailed routing to the end (trial on the build of route-3),8,-122.0,,-122.0,-25.4,0,0,,,,runs/route.rst,14
+eco-1,c4a4cf9 with route.mk changed,ECO repair on route-4 (stopped in incremental global route with GRT-0116),8,,,,,,,,,,runs/route.rst,14
+eco-2,c4a4cf9 with route.mk and eco.tcl changed,ECO repair on route-4 (stopped in detailed routing with DRT-1231),8,,,,,,,,,,runs/route.rst,14
+eco-3,7b0bb33,ECO repair on route-4 and route of the changed nets only (602 violations after 64 iterations),8,5.0,,,,,602,,,,runs/route.rst,8
+eco-4,82ed02e,ECO route of eco-3's repair with every wire cleared and routed again on the guides,8,,,,,,0,,,,runs/route.rst,6
+route-5,06648ba,closure run: global route (estimates of flow/rc.tcl) and detailed route to the end,8,-47.3,-4150.7,-47.3,-7.7,0,0,116440,,,runs/route.rst,14
+eco-5,06648ba,closure run: ECO repair and route of the changed nets; sign-off SIGNOFF FAIL,8,-43.6,-5408.3,-43.6,6.9,0,0,,14995,,runs/signoff.csv,14
+grt-1,debbbd4 with flow/global_route.tcl changed,trial: global route of cts-4 with the resistance-aware incremental route after repair (not taken),8,-49.6,-3290.2,,-7.5,0,,,,,runs/eco.rst,6
+swap-1,debbbd4,trial: Vt repair on eco-5's routed database and its final extraction,8,-37.6,-952.2,-37.6,8.0,,,,,,runs/eco.rst,6
+eco-6,debbbd4,trial: ECO on a copy of route-5 with the resistance-aware incremental route; route with every wire cleared; Vt and flip-flop swaps,8,2.6,,2.6,6.9,,0,,,,runs/eco.rst,8
+route-6,c89040a,release run: global route (no overflow) and detailed route to the end,8,-47.3,-4150.7,-47.3,-7.7,0,0,,,,runs/signoff.rst,14
+eco-7,a0131a0,release run: ECO repair -91.3 to +5.1 ps; route with every wire cleared (0 violations) -10.3 ps; 33 Vt and flip-flop swaps +5.2 ps; sign-off SIGNOFF FAIL on one M4 spacing,8,5.2,0.0,5.2,6.0,0,1,116769,14997.5,56.8,runs/signoff.rst,14
+drc-1,34490ea,trial: routing repair on a copy of eco-7's swapped database; router's check 2 supply markers to 0; one net rerouted; timing reports unchanged; sign-off drc on its GDS nothing under the row,8,5.2,0.0,5.2,6.0,,0,116769,,,runs/drc_repair.rst,4
+drc-2,9447e03,release run: routing repair on eco-7's swapped database (2 supply markers to 0); sign-off SIGNOFF PASS (28 passed),8,5.2,0.0,5.2,6.0,0,0,116769,14997.5,56.8,runs/signoff.rst,14

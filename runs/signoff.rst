@@ -5,6 +5,44 @@ Each run is ``make signoff``: the hand-off (GDS, LEF abstract, Liberty at SS and
 and each mode's SDC), the project's own checks, and ``signoff run signoff/carluke_cps.toml --record
 -j 8``. The figures of the last run are in ``runs/signoff.csv``.
 
+Release run (commit 9447e03)
+----------------------------
+
+The run gave SIGNOFF PASS. It is ``make signoff`` in a fresh clone of ``9447e03`` whose build
+folder was a copy of the build folder of the release run of ``a0131a0``. The stages up to the Vt swaps have the same inputs
+as there, so their content stamps kept them, and their figures are those of that run. The new
+stage ``drc_repair`` and the final database, its extraction and timing reports ran at ``f7f845f``,
+whose flow files are those of ``9447e03``, and the GDS, views, hand-off, own checks and the sign-off
+command ran at ``9447e03``. The sign-off command ran from 00:43 to 01:38 UTC.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1248 s
+   PASS  electrical   19 of 19 items passed, 1690 s
+   PASS  slack        54 of 54 items passed, 1696 s
+   PASS  ir           2 of 2 items passed, 2527 s
+   PASS  clocks       24 of 24 items passed, 2865 s
+   PASS  routing      6 of 6 items passed, 3440 s
+   figures: ... power_mw=93.124 period_ns=1.176 setup_slack_ns=0.005166 hold_slack_ns=0.00605 ...
+   SIGNOFF PASS carluke_cps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off command read setup +5.166 ps (SS, func and mbist) and hold +6.05 ps (FF, func and
+shift). Power, 93.12 mW at TT, and IR drop, 1.76% (12.3 mV) on ``VDD``, are estimates on the
+typical-only SRAM view. The drc check ran its deck on 99 of the die's 494 windows, as the command
+draws them, and the routing check covers the whole die.
+
+``drc_repair`` found the 2 markers between ``VSS`` and ``u_final_merge.first_half[526]`` among the
+router's 1,400 and rerouted that net in 13.8 minutes on 14 threads (two router iterations, 4
+violations and then 0, 7.1 minutes). Its second check found 1,398 markers and none involving a
+supply net. The final reports are the same as those of the a0131a0 run: setup +5.2 ps at SS in
+func and mbist, hold +6.0 ps at FF in func and shift and +6.2 ps in mbist, shift setup +1,748.6 ps.
+The worst path of each mode is in ``runs/release_worst_paths.txt`` (written by
+``scripts/worst_paths.py``). The own checks all passed with the figures of the a0131a0 run: 16
+chains of 647 or 648 with 18 lockup latches, 1,184 collar muxes, 22.5% SLVT, the frozen outline at
+56.8% utilization, tree means 4.5 ps apart at SS and 9.5 ps at FF, and the shift simulation on the
+final netlist (200 s). The layout picture, ``runs/release_layout.png``, is the same file as that of the a0131a0
+run, because no cell moved.
+
 Release run (commit a0131a0)
 ----------------------------
 

@@ -8,26 +8,25 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
 ![routed layout: banks blue, flip-flops red, other cells yellow](runs/release_layout.png)
 
-**Status: not signed off.** The release run, `make signoff` from a clean checkout (commit
-`a0131a0` from the Vt swaps on; the ECO and its route ran at `e7f17c1` and the earlier stages at
-`c89040a`, whose inputs for those stages are the same, so their content stamps kept them), ended in SIGNOFF FAIL on one real finding: the DRC
-deck found 2 markers of M4.S.1 (M4 vertical spacing) at (160.23, 60.46) um, where a signal wire ends
-12 nm below the M4 landing of a `VSS` via stack, in the 99 of 494 windows that it sampled. Setup,
-hold, slew and capacitance were met in every mode and corner: the final reports read setup +5.2 ps
-at SS and hold +6.0 ps at FF, and slack and electrical had nothing failing under them. These two
-checks were still marked FAIL in the recorded run only because their old pending rows stood when it
-started; the rows are removed, and `signoff run --only slack,electrical` on the same hand-off
-passed both (setup +5.166 ps, hold +6.05 ps, 19 of 19 electrical items). The sign-off routing check found the same single spot over the whole die (an M4 spacing and end-of-line keep-out between `VSS` and `u_final_merge.first_half[526]`). LVS, clocks, sdc, power, IR and every other check passed, as did
-the own checks. Each open item is listed in `signoff/pending` with its figure.
+**Status: signed off.** The release run, `make signoff` from a clean checkout of `9447e03`, gave
+SIGNOFF PASS with 28 checks passed and 6 not applicable (`runs/signoff.rst`). Its build folder was
+a copy of that of the previous release run (`a0131a0`). The stages up to the Vt swaps have the same
+inputs there, so their content stamps kept them and their figures are that run's. The routing
+repair stage (`drc_repair`) and the final database ran at `f7f845f`, whose flow files are those of
+`9447e03`, and everything after them at `9447e03`. The routing repair removed the one M4 spacing
+violation of the previous run between `VSS` and `u_final_merge.first_half[526]` and changed no
+timing report (`runs/drc_repair.rst`). Setup, hold, slew and capacitance are met in every mode and
+corner, and the own checks passed. `signoff/pending` still lists two open items of the
+project's own tests (see Release 1.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | lanes | 8 to 16, nearest 52,000 cells | 8 | `runs/trial_synthesis.rst` |
 | cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,595 after synthesis, 116,769 logic cells on the final database | release run |
-| core clock setup, func and mbist | 1,176 ps at SS, met | -91.3 ps on the route's extraction, +5.2 ps after the ECO (final extraction) | release run, `runs/eco.rst` |
+| core clock setup, func and mbist | 1,176 ps at SS, met | -91.3 ps on the route's extraction, +5.2 ps after the ECO (final extraction), +5.166 ps in the sign-off command | release run, `runs/eco.rst` |
 | scan shift setup | 10 ns | +1,748.6 ps | release run |
-| hold | met in every mode | +6.0 ps at FF in func and shift, +6.2 ps in mbist; estimates where an SRAM pin is involved | release run |
-| routing | no violation | 0 router violations after the ECO's route; DRC 2 markers of M4.S.1 in 99 of 494 windows | release run |
+| hold | met in every mode | +6.0 ps at FF in func and shift, +6.2 ps in mbist (+6.05 ps in the sign-off command); estimates where an SRAM pin is involved | release run, `runs/release_worst_paths.txt` |
+| routing | no violation | 0 in the routing check over the whole die; 0 DRC violations in the 99 of 494 windows that the deck sampled | release run, `runs/drc_repair.rst` |
 | slew and capacitance | Liberty's limits | no pin over either limit | release run |
 | users per cycle | one per lane | 8.0 | release run, `bench` |
 | latency | at most 4,096/lanes + 32 = 544 | 535 cycles | release run, `bench` |
@@ -39,28 +38,30 @@ the own checks. Each open item is listed in `signoff/pending` with its figure.
 | clock trees | balanced to each other, port registers within the window | means 4.5 ps apart at SS, 9.5 ps at FF; port registers within 19.1 ps of the mean | release run, `make own-checks` |
 | static IR drop | 2% per rail | 1.76% on `VDD` (12.3 mV), 1.52% on `VSS`, an estimate (typical-only SRAM view) | release run |
 | power | none set | 93.12 mW at TT on the workload test, an estimate | release run |
-| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 18 lockup latches, shift simulation passes on the final netlist (171 s) | release run, `make own-checks` |
+| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 18 lockup latches, shift simulation passes on the final netlist (200 s) | release run, `make own-checks` |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic | release run |
 | coverage | 90% of lines and branches | 99.65% lines, 99.26% branches | release run |
 
-Hold, power and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM
-is involved. The runs are described in `runs/place.rst`, `runs/cts.rst`, `runs/route.rst`,
-`runs/eco.rst` and `runs/signoff.rst`, and listed in `runs/runs.csv`.
+"Release run" in this table is the run of `9447e03` above. Hold, power and IR figures rest on the
+typical-only SRAM view, so they are estimates where an SRAM is involved. The runs are described in `runs/place.rst`, `runs/cts.rst`, `runs/route.rst`,
+`runs/eco.rst`, `runs/drc_repair.rst` and `runs/signoff.rst`, and listed in `runs/runs.csv`.
 
 ## Release 1.0
 
-Version 1.0 is not tagged yet. The issue's condition for it is closure landed, signed off or with
-only misses left after three well-founded attempts, and the M4 spacing at (160.23, 60.46) um has had
-no attempt yet. The next step is a scripted ECO on the routed database that clears and reroutes
-`u_final_merge.first_half[526]`, followed by `make signoff`; the tag then goes on the commit of
-that run with its verdict. What a 1.0 would contain is what `make handoff` builds today (see
-Hand-off), with the open items of `signoff/pending`:
+Version 1.0 is tagged `v1.0`. Its release run is the run of `9447e03` described above, with the
+verdict SIGNOFF PASS. It contains the RTL, constraints, flow and checks of this repository, and the
+hand-off views that `make handoff` builds from the final database (see Hand-off). The design is
+signed off by the sign-off command in func, mbist and shift at SS, TT and FF. These items of the
+project's own tests stay open in `signoff/pending`:
 
 | Item | Figure |
 |---|---|
-| `carluke_cps:drc`, `carluke_cps:routing` | 1 spot of M4 spacing (2 DRC markers), `VSS` against `u_final_merge.first_half[526]` at (160.23, 60.46) um |
-| `scan-sim-models` | the shift simulation uses the RVT models for every flavour |
-| `mutant-beat-reset` | 1 equivalent survivor, counted as a survivor (29 of 30) |
+| `scan-sim-models` | the shift simulation uses the RVT models for every flavour, so it checks connectivity and function, not the flavours' models |
+| `mutant-beat-reset` | 1 equivalent survivor (rtl/cps_output.v:101), counted as a survivor (29 of 30 caught) |
+
+Also open: the pin order of `axi_aresetn` differs from the specification's (see Pin order in
+`doc/interface.rst`), CI takes longer than the aim of 20 minutes, and the hold, power and IR
+figures that involve an SRAM are estimates on its typical-only view.
 
 Documents: `doc/plan.rst` (specification and flow), `doc/interface.rst` (ports, pin order and
 registers), `doc/test.rst` (memory BIST and scan), `doc/integration.rst` (integration notes and
@@ -84,22 +85,24 @@ make ci
 `make ci` runs two parts side by side. The function part runs the reference model's self-checks,
 the four-state reset simulation (`scripts/xcheck.sh`) and the sign-off command's lock, design,
 bench, coverage and mutant checks. The flow part synthesizes, places and stitches the design, checks
-the floorplan and the constraints of every mode (`scripts/check_floorplan.tcl`,
-`scripts/check_design.tcl`), runs `signoff run --early` on the placed database, and runs the own
-scan, collar and Vt checks and the scan shift simulation on the stitched database. `.ci/run` calls
-it. CI passed in 2,090 s (34.8 minutes) on the landing of
-`c89040a`, against the aim of 20 minutes; no breakdown by part was recorded.
+the floorplan, and then runs its checks side by side: the constraints of every mode
+(`scripts/check_design.tcl`), `signoff run --early` on the placed database, the own scan, collar
+and Vt checks and the scan shift simulation on the stitched database. `.ci/run` calls it. CI passed
+in 2,178 s (36.3 minutes) on the landing of `725a80d`, when the flow part still ran its checks one
+after another, against the aim of 20 minutes. Run side by side on 4 cores, those checks took 6.6
+minutes on the release build's placed and stitched databases.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
-the whole sign-off run, which it records in `runs/signoff.csv`. In the release run the stages up to the tree took
-66 minutes, routing and its extraction 56, the ECO with its route about 70, the stages from the
-swaps to the own checks 40, and the sign-off command 67, on 15 cores shared with trial runs
-(`runs/signoff.rst`).
+the whole sign-off run, which it records in `runs/signoff.csv`. From an empty build folder, in the
+release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
+the ECO with its route about 70, and the stages from the swaps to the own checks 40. In the release
+run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign-off command 55, on
+15 cores shared with trial runs (`runs/signoff.rst`).
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth` | `build/synth/carluke_cps.v` |
-| `make floorplan`, `scan`, `pdn`, `place`, `scan_stitch`, `cts`, `route`, `eco`, `final` | the database of each stage under `build/` (`make eco` runs the repair, its route, the extraction of that route and the Vt swaps) |
+| `make floorplan`, `scan`, `pdn`, `place`, `scan_stitch`, `cts`, `route`, `eco`, `drc_repair`, `final` | the database of each stage under `build/` (`make eco` runs the repair, its route, the extraction of that route and the Vt swaps; `make drc_repair` reroutes the signal wires that the router's check marks against the supply grid) |
 | `make gds` | `build/final/carluke_cps.gds`, streamed with the platform's layer map |
 | `make views` | the SDC of each mode and the Liberty models at SS and FF in `build/final/`, one session each |
 | `make handoff` | every hand-off view from the final database, collected in `build/handoff/` with their SHA-256 sums |
