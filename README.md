@@ -89,8 +89,10 @@ the floorplan, and then runs its checks side by side: the constraints of every m
 (`scripts/check_design.tcl`), `signoff run --early` on the placed database, the own scan, collar
 and Vt checks and the scan shift simulation on the stitched database. `.ci/run` calls it. CI passed
 in 2,178 s (36.3 minutes) on the landing of `725a80d`, when the flow part still ran its checks one
-after another, against the aim of 20 minutes. Run side by side on 4 cores, those checks took 6.6
-minutes on the release build's placed and stitched databases.
+after another, against the aim of 20 minutes. With those checks side by side (6.6 minutes on 4
+cores), `.ci/run` of `a4d4774` in a fresh clone with an empty build folder and an empty `HOME` passed
+in 2,024 s (33.7 minutes) on this machine's 15 cores. Synthesis and placement take about 21 of
+those minutes.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
 the whole sign-off run, which it records in `runs/signoff.csv`. From an empty build folder, in the
