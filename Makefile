@@ -250,6 +250,25 @@ $(BUILD)/$(PICTURE_STAGE)/carluke_cps.png: $(BUILD)/$(PICTURE_STAGE)/carluke_cps
 	PICTURE_ODB=$(abspath $<) PICTURE_BOXES=$(abspath $(@D))/boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(@D)/boxes.txt -rd png=$@ -rd width=700
 
+# Content digests of every stage's database, to compare two builds stage by stage
+# The netlist's digest leaves out the source paths that synthesis writes into it.
+DIGEST_STAGES := floorplan/carluke_cps scan/carluke_cps pdn/carluke_cps place/carluke_cps \
+	scan_stitch/carluke_cps cts/carluke_cps_tree cts/carluke_cps route/carluke_cps_global \
+	route/carluke_cps_routed route/carluke_cps eco/carluke_cps_repaired eco/carluke_cps \
+	eco_swap/carluke_cps drc_repair/carluke_cps final/carluke_cps
+.PHONY: digests
+digests:
+	mkdir -p $(BUILD)/digests
+	sed 's#(\* src = "[^"]*" \*)##' $(BUILD)/synth/carluke_cps.v | sha256sum | \
+		sed 's/ *-$$/ synth netlist/' >$(BUILD)/digests/synth.txt
+	for stage in $(DIGEST_STAGES); do \
+		[ -f $(BUILD)/$$stage.odb ] && echo $$stage || echo "digests: no $$stage.odb, left out" >&2; \
+	done | xargs -P 4 -I STAGE sh -c 'name=$$(echo STAGE | tr / _); \
+		DIGEST_ODB=$(abspath $(BUILD))/STAGE.odb DIGEST_OUT=$(abspath $(BUILD))/digests/$$name.txt \
+		openroad -exit -no_init scripts/db_digest.tcl >$(BUILD)/digests/$$name.log 2>&1 || \
+		{ echo "digests: STAGE failed, see $(BUILD)/digests/$$name.log"; exit 255; }'
+	for file in $(BUILD)/digests/*.txt; do sed "s#^#$$(basename $$file .txt) #" $$file; done
+
 # Floorplan and placement checks
 check: $(BUILD)/place/carluke_cps.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl \
