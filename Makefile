@@ -60,12 +60,14 @@ $(BUILD)/stamps/views.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carl
 $(BUILD)/stamps/reports.sha256: $(BUILD)/$(TIMING_STAGE)/carluke_cps.odb flow/report_timing.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
 
 # Synthesis
+# The netlist is copied without Yosys's source attributes, which hold the checkout's path, so that
+# two checkouts of one commit give the later stages the same input.
 synth: $(BUILD)/synth/carluke_cps.v
 $(BUILD)/synth/carluke_cps.v: $(BUILD)/stamps/synth.sha256
 	rm -rf $(BUILD)/orfs/results/asap7/carluke_cps/base/1_*
 	$(ORFS) synth
 	mkdir -p $(@D)
-	cp $(BUILD)/orfs/results/asap7/carluke_cps/base/1_2_yosys.v $@
+	sed 's#(\* src = "[^"]*" \*)##' $(BUILD)/orfs/results/asap7/carluke_cps/base/1_2_yosys.v >$@
 	cp $(BUILD)/orfs/reports/asap7/carluke_cps/base/synth_stat.txt $(@D)/synth_stat.txt
 
 # Physical stages
@@ -251,7 +253,6 @@ $(BUILD)/$(PICTURE_STAGE)/carluke_cps.png: $(BUILD)/$(PICTURE_STAGE)/carluke_cps
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(@D)/boxes.txt -rd png=$@ -rd width=700
 
 # Content digests of every stage's database, to compare two builds stage by stage
-# The netlist's digest leaves out the source paths that synthesis writes into it.
 DIGEST_STAGES := floorplan/carluke_cps scan/carluke_cps pdn/carluke_cps place/carluke_cps \
 	scan_stitch/carluke_cps cts/carluke_cps_tree cts/carluke_cps route/carluke_cps_global \
 	route/carluke_cps_routed route/carluke_cps eco/carluke_cps_repaired eco/carluke_cps \
@@ -259,8 +260,7 @@ DIGEST_STAGES := floorplan/carluke_cps scan/carluke_cps pdn/carluke_cps place/ca
 .PHONY: digests
 digests:
 	mkdir -p $(BUILD)/digests
-	sed 's#(\* src = "[^"]*" \*)##' $(BUILD)/synth/carluke_cps.v | sha256sum | \
-		sed 's/ *-$$/ synth netlist/' >$(BUILD)/digests/synth.txt
+	sha256sum <$(BUILD)/synth/carluke_cps.v | sed 's/ *-$$/ synth netlist/' >$(BUILD)/digests/synth.txt
 	for stage in $(DIGEST_STAGES); do \
 		[ -f $(BUILD)/$$stage.odb ] && echo $$stage || echo "digests: no $$stage.odb, left out" >&2; \
 	done | xargs -P 4 -I STAGE sh -c 'name=$$(echo STAGE | tr / _); \

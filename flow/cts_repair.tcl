@@ -120,8 +120,10 @@ foreach mode {func mbist shift} {
 load_mode func
 
 # Legalize
+# The cells keep the orientation that legalization gives them. optimize_mirroring took ties between
+# nets of equal wirelength in the order of their addresses in memory, so two builds of the same
+# inputs flipped different cells here (runs/repeatability.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
