@@ -263,6 +263,10 @@ are 0 unless the table says otherwise.
      - STATUS
      - RO
      - 0 scan active, 1 list place 0 taken, 2 list place 1 taken, 3 core in reset, 4 BIST running
+   * - 0x008
+     - ELIGIBLE (from release 1.1)
+     - RO
+     - 12:0 users that passed the gating in the last scan that ran to its end (0 to 4,096)
    * - 0x010
      - COMMIT
      - WO
@@ -318,6 +322,46 @@ refused. It is also high while the core runs BIST after an AXI reset.
    * - core reset after the core accepted the start
      - running 0, aborted 1, the other result fields cleared
 
+Eligible count (from release 1.1)
+---------------------------------
+
+ELIGIBLE tells software how many users passed the mask, DRX and gap gating in the last scan that
+ran to its end, so that an empty list place can be told from a short list. A user passes the gating
+when its key is not 0 (see Candidate output), so the count of a command's scan is the number of its
+4,096 users that would have been candidates had the list no limit. In release 1.0 the address reads
+0 with SLVERR, like any unmapped address.
+
+The core keeps the count. It adds up the users of a scan as their keys leave the key lanes, and the
+whole count of a scan replaces the old one once the scan's last step has been gated. The AXI side
+keeps a copy that follows the core's value with a delay of at most two ``axi_aclk`` cycles, as
+STATUS does. Take ``C_k`` as the edge at which command ``k`` is accepted, ``S`` as 4096/``LANES``,
+and ``F_k`` as the edge at which the first beat of command ``k``'s list is first presented
+(``out_valid`` high). A scan's count can reach the AXI side no earlier than ``C_k + S`` and always
+reaches it before ``F_k``. A read whose read address handshake is at edge ``R`` therefore returns
+the count of scan ``j``, where ``j`` lies between the latest ``k`` with ``F_k`` at or before ``R``
+and the latest ``k`` with ``C_k + S`` before ``R``. Where both are the same scan, the value is
+exact. Before any scan has run to its end, ELIGIBLE reads 0.
+
+.. list-table:: Eligible count on resets and other events
+   :header-rows: 1
+
+   * - Event
+     - ELIGIBLE
+   * - core reset
+     - the core's count and the running sum are cleared when ``rst_n`` is first sampled low, and
+       the AXI side reads 0 at most two ``axi_aclk`` cycles later. A scan cut by the reset leaves 0.
+       The count stays 0 until a scan accepted after the reset runs to its end.
+   * - AXI reset alone
+     - only the AXI side's copy is cleared. From the first ``axi_aclk`` edge at which
+       ``axi_aresetn`` is sampled high it follows the core's value again, so the first read after
+       the reset returns the core's count
+   * - both resets
+     - 0, as for the core reset
+   * - BIST run, whole or aborted
+     - no change. No scan runs during BIST
+   * - write to ELIGIBLE
+     - OKAY, no change (read-only register)
+
 Where requests meet
 -------------------
 
@@ -347,3 +391,9 @@ Where requests meet
      - refused
    * - both list places taken
      - no word is accepted until a list's last beat is taken
+   * - a read of ELIGIBLE at the edge at which its AXI copy takes a new count (from release 1.1)
+     - the read returns the count from before that edge. The next read returns the new one
+   * - the last step of one scan and the first step of the next in consecutive cycles (from
+       release 1.1)
+     - each scan is counted apart. The first scan's count is complete before the second one's
+       first user is added
