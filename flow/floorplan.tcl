@@ -153,15 +153,25 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Place the pins
 # Every edge lists its pins in order, from north to south on the side edges and from west to
-# east on the others. Side pins use the band between the bank rows.
+# east on the others. Side pins use the band between the bank rows. An empty element in a list
+# keeps one pin place free.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
+        if {$pattern eq ""} {
+            lappend names {}
+            continue
+        }
         set matched [lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
             expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
         }]]
         if {![llength $matched]} {
             error "no port matches $pattern"
+        }
+        foreach name $matched {
+            if {$name in $names} {
+                error "port $name matches $pattern and an earlier pattern"
+            }
         }
         lappend names {*}$matched
     }
@@ -173,25 +183,32 @@ proc place_edge {names edge layer first last} {
     set step [expr {($last - $first) / $count}]
     set position [expr {$first + $step / 2}]
     foreach name $names {
-        switch $edge {
-            west  { set location [list 0 $position] }
-            east  { set location [list $::die_width $position] }
-            north { set location [list $position $::die_height] }
-            south { set location [list $position 0] }
+        if {$name ne ""} {
+            switch $edge {
+                west  { set location [list 0 $position] }
+                east  { set location [list $::die_width $position] }
+                north { set location [list $position $::die_height] }
+                south { set location [list $position 0] }
+            }
+            set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         }
-        set size [expr {$edge in {west east} ? {0.192 0.024} : {0.024 0.192}}]
-        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         set position [expr {$position + $step}]
     }
 }
 
+# Assign every port to one edge
+# The place after axi_aclk stays empty, because the pins are frozen as release 1.0 placed them.
 set west [port_names {clk rst_n in_valid in_ready in_data*}]
 set east [port_names {out_valid out_ready out_last out_data*}]
-set north [port_names {axi_aclk axi_aresetn axi_aw* axi_w* axi_b* axi_ar* axi_r*}]
+set north [port_names {axi_aclk {} axi_aw* axi_w* axi_b* axi_araddr* axi_aresetn axi_arready axi_arvalid axi_r*}]
 set south [port_names {scan_en scan_in* scan_out*}]
-set placed [concat $west $east $north $south]
-if {[llength [lsort -unique $placed]] != [llength [$block getBTerms]]} {
-    error "[llength [$block getBTerms]] ports, but [llength [lsort -unique $placed]] are assigned to edges"
+set placed [lsearch -all -inline -exact -not [concat $west $east $north $south] {}]
+if {[llength [lsort -unique $placed]] != [llength $placed]} {
+    error "a port is assigned to two edges"
+}
+if {[llength $placed] != [llength [$block getBTerms]]} {
+    error "[llength [$block getBTerms]] ports, but [llength $placed] are assigned to edges"
 }
 place_edge $west west M4 $band_top $band_bottom
 place_edge $east east M4 $band_top $band_bottom
