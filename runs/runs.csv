@@ -27,3 +27,4 @@ route-6,c89040a,release run: global route (no overflow) and detailed route to th
 eco-7,a0131a0,release run: ECO repair -91.3 to +5.1 ps; route with every wire cleared (0 violations) -10.3 ps; 33 Vt and flip-flop swaps +5.2 ps; sign-off SIGNOFF FAIL on one M4 spacing,8,5.2,0.0,5.2,6.0,0,1,116769,14997.5,56.8,runs/signoff.rst,14
 drc-1,34490ea,trial: routing repair on a copy of eco-7's swapped database; router's check 2 supply markers to 0; one net rerouted; timing reports unchanged; sign-off drc on its GDS nothing under the row,8,5.2,0.0,5.2,6.0,,0,116769,,,runs/drc_repair.rst,4
 drc-2,9447e03,release run: routing repair on eco-7's swapped database (2 supply markers to 0); sign-off SIGNOFF PASS (28 passed),8,5.2,0.0,5.2,6.0,0,0,116769,14997.5,56.8,runs/signoff.rst,14
+pins-1,882a0b8,floorplan: rebuilt from the release netlist with the explicit pin lists; DEF digests and pin lists equal to the release floorplan and LEF,8,,,,,,,,,,runs/pin_order.rst,4
