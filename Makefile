@@ -272,7 +272,7 @@ digests:
 # Floorplan and placement checks
 check: $(BUILD)/place/carluke_cps.odb
 	$(ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl \
-		CHECK_ODB=$(abspath $<) CHECK_UTILIZATION=53 CHECK_ASPECT=1.4
+		CHECK_ODB=$(abspath $<) CHECK_UTILIZATION=53 CHECK_ASPECT=1.4 CHECK_SPEC=$(abspath doc/interface.rst)
 
 # Continuous integration
 # The flow runs through global placement, and the checks below fail on an unconstrained

@@ -155,10 +155,12 @@ channel the ports follow in the order of their names.
    * - east, north to south
      - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[0]`` to ``out_data[95]``
    * - north, west to east
-     - ``axi_aclk``, an empty place, ``axi_awaddr``, ``axi_awready``, ``axi_awvalid``,
-       ``axi_wdata``, ``axi_wready``, ``axi_wstrb``, ``axi_wvalid``, ``axi_bready``,
-       ``axi_bresp``, ``axi_bvalid``, ``axi_araddr``, ``axi_aresetn``, ``axi_arready``,
-       ``axi_arvalid``, ``axi_rdata``, ``axi_rready``, ``axi_rresp``, ``axi_rvalid``
+     - ``axi_aclk``, an empty place, ``axi_awaddr[0]`` to ``axi_awaddr[11]``, ``axi_awready``,
+       ``axi_awvalid``, ``axi_wdata[0]`` to ``axi_wdata[31]``, ``axi_wready``, ``axi_wstrb[0]`` to
+       ``axi_wstrb[3]``, ``axi_wvalid``, ``axi_bready``, ``axi_bresp[0]`` to ``axi_bresp[1]``,
+       ``axi_bvalid``, ``axi_araddr[0]`` to ``axi_araddr[11]``, ``axi_aresetn``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_rdata[0]`` to ``axi_rdata[31]``, ``axi_rready``, ``axi_rresp[0]`` to
+       ``axi_rresp[1]``, ``axi_rvalid``
    * - south, west to east
      - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
 

@@ -63,3 +63,27 @@ The summary file ``floorplan.txt`` of the two runs is the same. The north edge o
 The later stages were not run on the new floorplan. Their inputs differ from those of the
 release run only in the text of ``flow/floorplan.tcl``, and its database is the same in every
 section above.
+
+Pin order check
+---------------
+
+``scripts/check_floorplan.tcl`` (``make check``, part of CI) now reads the Pin order table of
+``doc/interface.rst``, which lists every edge as port names, bit ranges and empty places. It sorts
+the placed pins of each edge in the direction in which the table reads that edge, and reads a gap
+of more than one pitch as empty places, the pitch being the median gap of the edge. Every edge must match the table place
+for place. The check was run on the placed database of the release run, as ``make check`` runs
+it, with ``CHECK_SPEC`` pointing at copies of the specification:
+
+=========================================================== ====== =================================================
+Pin order table                                             Result Line of the north edge
+=========================================================== ====== =================================================
+``axi_aresetn`` directly after ``axi_aclk``, no empty place FAIL   place 2 holds (empty), specified axi_aresetn
+frozen order, empty place after ``axi_aclk``                pass   108 pins and 1 empty place in the specified order
+release 1.0 table, buses without bit ranges                 FAIL   place 3 holds axi_awaddr[0], specified axi_awaddr
+frozen order with one item that is not a name or a range    FAIL   pin-table lists the item
+no specification file                                       error  cannot read the specification
+=========================================================== ====== =================================================
+
+The west, east and south edges passed in every run that could read their rows (84, 99 and 33
+pins, no empty place). The run on the new floorplan database was not made, because the check
+reads the placed database and the later stages were not run.

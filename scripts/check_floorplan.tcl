@@ -118,6 +118,7 @@ judge keep-outs [expr {![llength $intruders]}] \
 # Pin sides
 set wrong {}
 set counted 0
+array set on_edge {west {} east {} north {} south {}}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -139,12 +140,97 @@ foreach bterm [$block getBTerms] {
             if {$side ne $wanted} {
                 lappend wrong "$name on $side"
             }
+            lappend on_edge($side) [list [expr {$side in {west east} ? -$y : $x}] $name]
             incr counted
         }
     }
 }
 judge pin-sides [expr {$counted > 0 && ![llength $wrong]}] \
     "$counted pin shapes, [llength $wrong] on the wrong edge [lrange $wrong 0 3]"
+
+# Read the specified pin order
+# The Pin order table of the interface specification lists every edge as port names, bit ranges
+# such as ``in_data[0]`` to ``in_data[79]``, and empty places.
+set spec_file $::env(CHECK_SPEC)
+if {![file readable $spec_file]} {
+    error "check_floorplan: cannot read the specification $spec_file"
+}
+set handle [open $spec_file r]
+set lines [split [read $handle] \n]
+close $handle
+set rows {}
+set start [lsearch -exact $lines "Pin order"]
+set table [expr {$start < 0 ? -1 : [lsearch -start $start $lines ".. list-table::*"]}]
+if {$table >= 0} {
+    foreach line [lrange $lines [expr {$table + 1}] end] {
+        if {[regexp {^\S} $line]} break
+        if {[regexp {^   \* - (.*)$} $line -> cell]} {
+            lappend rows [list $cell]
+        } elseif {[regexp {^     - (.*)$} $line -> cell] && [llength $rows]} {
+            lset rows end [concat [lindex $rows end] [list $cell]]
+        } elseif {[regexp {^       +(\S.*)$} $line -> more] && [llength $rows]} {
+            lset rows end end "[lindex $rows end end] $more"
+        }
+    }
+}
+array set specified {}
+set unread {}
+foreach row [lrange $rows 1 end] {
+    lassign $row heading pins
+    set edge [lindex [split $heading ,] 0]
+    set specified($edge) {}
+    foreach item [split $pins ,] {
+        set item [string trim $item]
+        if {$item eq "an empty place"} {
+            lappend specified($edge) (empty)
+        } elseif {[regexp {^``(\w+)\[(\d+)\]`` to ``(\w+)\[(\d+)\]``$} $item -> bus first bus_again last] &&
+                  $bus eq $bus_again && $first <= $last} {
+            for {set bit $first} {$bit <= $last} {incr bit} {
+                lappend specified($edge) "$bus\[$bit\]"
+            }
+        } elseif {[regexp {^``([^`]+)``$} $item -> name]} {
+            lappend specified($edge) $name
+        } else {
+            lappend unread "$edge: $item"
+        }
+    }
+}
+judge pin-table [expr {[lsort [array names specified]] eq "east north south west" && ![llength $unread]}] \
+    "edges [lsort [array names specified]] read from Pin order in [file tail $spec_file] [lrange $unread 0 2]"
+
+# Compare each edge with the specification
+# A gap of more than one pitch between neighbouring pins is read as empty places. The pitch is the
+# median gap of the edge, because place_pin snaps every pin to a track.
+foreach edge {west east north south} {
+    set sorted [lsort -real -index 0 $on_edge($edge)]
+    set gaps {}
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        lappend gaps [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 0]}]
+    }
+    set pitch [expr {[llength $gaps] ? [lindex [lsort -real $gaps] [expr {[llength $gaps] / 2}]] : 1}]
+    set placed_order {}
+    foreach entry $sorted gap [concat 0 $gaps] {
+        for {set empty 1} {$empty < round($gap / $pitch)} {incr empty} {
+            lappend placed_order (empty)
+        }
+        lappend placed_order [lindex $entry 1]
+    }
+    set wanted_order [expr {[info exists specified($edge)] ? $specified($edge) : ""}]
+    set i 0
+    while {$i < [llength $placed_order] && [lindex $placed_order $i] eq [lindex $wanted_order $i]} {
+        incr i
+    }
+    set matched [expr {[llength $sorted] > 0 && $i == [llength $placed_order] && $i == [llength $wanted_order]}]
+    set empties [llength [lsearch -all -exact $placed_order (empty)]]
+    if {$matched} {
+        set detail "[llength $sorted] pins and $empties empty [expr {$empties == 1 ? "place" : "places"}] in the specified order"
+    } else {
+        set placed_name [lindex [concat $placed_order nothing] $i]
+        set wanted_name [lindex [concat $wanted_order nothing] $i]
+        set detail "place [expr {$i + 1}] holds $placed_name, specified $wanted_name"
+    }
+    judge pin-order $matched "$edge: $detail"
+}
 
 # Routing layers
 # Signals may use M1 to M7. Supply wires lie on M1, M2, M8 and M9. On M3 to M7 a supply net
