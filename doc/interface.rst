@@ -140,10 +140,9 @@ high, and a valid signal, once high, stays high with stable data until the trans
 Pin order
 ~~~~~~~~~
 
-The LEF abstract places the 324 signal pins on M4 on the west and east edges and on M5 on the north
-and south edges. The table gives their order in the LEF of the closure run of ``06648ba``, which is
-the same file as that of run route-3. Within a bus the bits run from bit 0, and within an AXI4-Lite
-channel the ports follow in the order of their names.
+The block has 324 signal pins, on M4 on the west and east edges and on M5 on the north and south
+edges. The table gives their order on each edge, which is the order of the frozen LEF abstract of
+release 1.0 (release run of ``9447e03``). Within a bus the bits run from bit 0.
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +163,10 @@ channel the ports follow in the order of their names.
    * - south, west to east
      - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
 
-The specification orders the pins of each edge by the groups of the port table, with
-``axi_aresetn`` directly after ``axi_aclk`` and the five AXI4-Lite channels after them. The LEF
-differs from it in one place: ``axi_aresetn`` stands between ``axi_araddr[11]`` and
-``axi_arready``, and the place after ``axi_aclk`` is left empty. The floorplan script places
-``axi_aresetn`` once by name and again with the ``axi_ar*`` group, which also matches it, and the
-second placement stands. This is an open item. The pins are frozen, so until it is settled you
-should take the order of the LEF.
+The place after ``axi_aclk`` is empty, and ``axi_aresetn`` stands between ``axi_araddr[11]`` and
+``axi_arready``. The pins are frozen with the layout, so this order holds for every later build of
+the block. The floorplan check (``make check``) compares the placed pins of every edge with this
+table place for place, so every entry must stay a port name, a bit range or an empty place.
 
 Ingest word
 -----------

@@ -495,9 +495,8 @@ Pins
      - M5
      - the whole edge less 8 um at each end
 
-The order of the 324 signal pins in the LEF abstract, and where it differs from this plan, is
-given in ``interface.rst`` under Pin order. AXI4-Lite pins route over the north row on M5 to M7,
-which the banks leave free.
+The 324 signal pins are frozen in the order that ``interface.rst`` gives under Pin order.
+AXI4-Lite pins route over the north row on M5 to M7, which the banks leave free.
 
 Power
 -----
