@@ -127,3 +127,32 @@ Second review
      - A start is refused while the core is in reset. An accepted start clears the old result, and
        a run ended by a core reset is reported as aborted.
      - bench ``bist`` (start during a core reset, core reset during a run)
+
+After release 1.0
+-----------------
+
+This case came from comparing the LEF abstract of release 1.0 with the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The specification put ``axi_aresetn`` directly after ``axi_aclk`` on the north edge, but
+       the LEF abstract has an empty place there and ``axi_aresetn`` between ``axi_araddr[11]``
+       and ``axi_arready``. The floorplan script named ``axi_aresetn`` and then ``axi_ar*``, which
+       also matches it, and the second placement stood. The floorplan check compared pin sides
+       only.
+     - minor
+     - The pins are frozen, so the specification takes the order of the LEF, empty place included.
+       The floorplan script names every pin once, writes the empty place as an empty slot of the
+       north list, and stops on a port that two patterns match.
+     - ``make check``, which compares every edge with the Pin order table of ``interface.rst``. On
+       the release run's placed database it fails on the old order (north place 2 holds an empty
+       place) and passes on the frozen one. Run pins-1 rebuilt the floorplan with the same DEF
+       digest and pin list as release 1.0 (``runs/pin_order.rst``).
