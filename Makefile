@@ -179,6 +179,41 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) >SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
+# ECO 1: eligible-user count
+# The ECO's RTL, testbench and model are those of release 1.0 with the patches of eco/eco1 applied in
+# the order of their names, in a copy under build/eco1/src. Its synthesis uses the flow's own settings.
+ECO1 := $(BUILD)/eco1
+ECO1_COPIED := rtl tb model design.json
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SOURCE_FILES := $(shell find rtl tb model -type f -not -name '*.pyc') design.json $(ECO1_PATCHES) \
+	scripts/eco_design.py
+$(BUILD)/stamps/eco1_sources.sha256: $(ECO1_SOURCE_FILES)
+$(BUILD)/stamps/eco1_synth.sha256: $(ECO1_SOURCE_FILES) $(SDC) $(SETTINGS) flow/synth_keep.tcl
+
+.PHONY: eco1-sources eco1-synth
+eco1-sources: $(ECO1)/design.json
+$(ECO1)/design.json: $(BUILD)/stamps/eco1_sources.sha256
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src
+	cp -r $(ECO1_COPIED) $(ECO1)/src/
+	test -n "$(ECO1_PATCHES)"
+	for patch in $(abspath $(ECO1_PATCHES)); do \
+		patch -p1 -d $(ECO1)/src --no-backup-if-mismatch <$$patch; \
+	done
+	scripts/eco_design.py $(ECO1)/src/design.json $(ECO1)/src >$@
+
+eco1-synth: $(ECO1)/synth/carluke_cps.v
+$(ECO1)/synth/carluke_cps.v: $(BUILD)/stamps/eco1_synth.sha256 $(ECO1)/design.json
+	rm -rf $(ECO1)/orfs/results/asap7/carluke_cps/base/1_*
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		BUILD_DIR=$(abspath $(ECO1)) WORK_HOME=$(abspath $(ECO1))/orfs \
+		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+		VERILOG_FILES="$(abspath $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1)/design.json 2>/dev/null))" \
+		synth
+	mkdir -p $(@D)
+	sed 's#(\* src = "[^"]*" \*)##' $(ECO1)/orfs/results/asap7/carluke_cps/base/1_2_yosys.v >$@
+	cp $(ECO1)/orfs/reports/asap7/carluke_cps/base/synth_stat.txt $(@D)/synth_stat.txt
+
 # Sign-off
 # The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
 signoff: handoff
