@@ -127,3 +127,114 @@ Second review
      - A start is refused while the core is in reset. An accepted start clears the old result, and
        a run ended by a core reset is reported as aborted.
      - bench ``bist`` (start during a core reset, core reset during a run)
+
+ECO 1 review
+------------
+
+Release 1.1 adds the read-only register ELIGIBLE at 0x008 as an ECO on the routed database of
+release 1.0. Its specification in ``interface.rst`` was worked through against the plan with
+concrete cases. In the cases, edges are ``clk`` edges, ``axi_aclk`` rises at the even ones, and
+``LANES`` is 8, so a scan takes ``S`` = 512 cycles. Edge ``e`` is the first at which ``rst_n`` is
+sampled low, and ``f`` the first at which the reset pin of the case is sampled high. The review
+found no conflict with release 1.0, where 0x008 is unmapped and answers SLVERR, and no fault that
+it could show in the scan chains or in the count's crossing to ``axi_clk``, which is timed as
+synchronous like the other status paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - Commands 1 and 2 are accepted back to back at edges 0 and 512, and ``e`` is 1,025, after
+       scan 2's last step is issued and before it is gated. A read at edge 1,060 must return 0 by
+       the reset table, but the window rule allows only scan 1 (``F_1`` is before the read) to
+       scan 2 (``C_2 + S`` is before it). After a delivered scan and a later core reset, the window
+       rule even calls the old count exact. A testbench that scores reads with the window flags
+       the correct 0.
+     - minor
+     - Add: "A core reset ends the window. A read 6 ``clk`` cycles or more after ``e`` returns 0
+       until the count of a command accepted after the reset reaches the AXI copy, and the window
+       rule then applies to those commands alone."
+     - bench ``reset_core`` (core reset in each cycle from scan 2's last step to its first beat,
+       with a read at every ``axi_aclk`` edge) and ``reset_both``
+   * - E1-2
+     - A scan counted 100, and ``e`` is 1,000 with ``rst_n`` low for the minimum four cycles. The
+       plan clears every reset flip-flop other than the ready and valid outputs at ``e + 1``, and
+       the copy can take the 0 two ``axi_aclk`` cycles later, at 1,004. A read at 1,004, the edge
+       at which the reset ends and two ``axi_aclk`` cycles after ``e``, returns 100 by the row for
+       a read that meets an update, and 0 by the reset table. "Cleared when ``rst_n`` is first
+       sampled low" also reads as edge ``e``, against the plan's ``e + 1``.
+     - minor
+     - Replace with: "The count and the running sum are cleared at ``e + 1``, like every other
+       reset flip-flop. A read whose address handshake is 6 ``clk`` cycles or more after ``e``
+       returns 0, and an earlier one can return the old count."
+     - bench ``reset_core`` at the minimum length with ``e`` odd and even, and a read at every
+       ``axi_aclk`` edge from ``e`` to ``e + 8``
+   * - E1-3
+     - The core count is 100, and ``axi_aresetn`` is low for the minimum two ``axi_aclk`` cycles.
+       The slave's flip-flops leave reset at ``f + 1`` (in ``axi_aclk`` edges), ``axi_arready``
+       rises there at the earliest, and the first read is taken at ``f + 2``. A copy that
+       follows the core with the STATUS delay of two ``axi_aclk`` cycles from ``f`` can first load
+       at ``f + 2``, so that read returns 0. The rule "follows the core's value again" allows
+       this, while "the first read after the reset returns the core's count" does not, and a
+       testbench takes the second.
+     - minor
+     - Replace with: "The copy holds the core's count again from edge ``f + 1``, so a read at
+       ``f + 2``, the first that the slave takes, returns the core's count."
+     - bench ``reset_axi`` at the minimum length with a nonzero count and a read at ``f + 2``
+   * - E1-4
+     - A scan counted 100 and its list was taken. A BIST start is accepted, and ``rst_n`` is held
+       low for four cycles 1,000 cycles into the run, so BIST_STATUS.aborted is set. The row
+       "BIST run, whole or aborted" gives 100, and the core reset row gives 0. A core reset is the
+       only event that aborts a run, so the two rows disagree in every such case.
+     - minor
+     - Split the row: "BIST run that completes, or a start that is refused: no change. A run
+       aborted by a core reset: 0, as for the core reset."
+     - bench ``bist`` (ELIGIBLE read before the start and after a core reset during a run)
+   * - E1-5
+     - ``out_ready`` is held low, and commands 1 and 2 are accepted at edges 0 and 512, so both
+       list places are taken. List 1 is presented at about edge 527, and list 2 only after list
+       1's eight beats are taken once ``out_ready`` rises at 5,000. Scan 2's last step is gated
+       near edge 1,030, so by "the last scan that ran to its end" and the two-cycle delay a read at
+       3,000 must return scan 2's count. The window rule allows scan 1 or scan 2 until ``F_2``
+       after 5,008, so a design that publishes each count with its list's first beat passes every
+       check. No edge is given at which the copy takes a count, so the row for a read that meets
+       an update cannot be aimed at either. While list 1 is being taken, ELIGIBLE already holds
+       scan 2's count, and nothing tells software which scan it counts.
+     - serious
+     - Give the edge: "The count of command ``k`` replaces the old one at ``C_k + S + d`` and is
+       in the AXI copy from ``C_k + S + d + 4`` at the latest", with ``d`` taken from the pipeline.
+       The window then closes at that edge instead of ``F_k``. If software must pair a count with
+       a list, add the command's slot number to ELIGIBLE (bits 27:16).
+     - new bench run ``eligible``: back-to-back commands with ``out_ready`` low for 4,000 cycles
+       and a read at every ``axi_aclk`` edge, each checked against the stated edge
+   * - E1-6
+     - The row for a read that meets an update ends "The next read returns the new one". A read
+       at the edge at which the copy takes scan 2's count returns scan 1's count. If the next read
+       comes after scan 3's count has arrived (commands back to back and the read 530 cycles
+       later) or after a core reset, it returns scan 3's count or 0, and a testbench that takes
+       the row as written fails.
+     - minor
+     - Replace the second sentence with: "A later read returns that count or a newer one, or 0
+       after a core reset."
+     - new bench run ``eligible`` (reads at the update edge found from E1-5, then after the next
+       scan and after a core reset)
+   * - E1-7
+     - The ECO clocks each new flip-flop from a nearby leaf of the existing trees and does not say
+       from which tree, or whether the leaf may be gated. No flip-flop has an asynchronous reset.
+       If the core count hangs on a leaf behind a clock gate that is closed while the engine is
+       idle, a core reset gives it no edge. After a scan that counted 100, 1,000 idle cycles and a
+       four-cycle ``rst_n``, ELIGIBLE still reads 100 instead of 0. An AXI copy on such a leaf
+       misses the two-cycle delay in the same way, and a leaf of the other tree puts a flip-flop
+       in the wrong domain.
+     - serious
+     - State in the ECO's structure note: "Each new flip-flop takes its clock from a leaf of its
+       own domain's tree that is ungated, or behind a gate that is open in every cycle in which
+       the flip-flop can load, including every cycle of its domain's reset."
+     - bench ``reset_core`` and ``reset_axi`` on the ECO netlist, each with 1,000 idle cycles
+       before the reset and reads of ELIGIBLE before and after it
