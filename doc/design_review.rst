@@ -156,3 +156,114 @@ This case came from comparing the LEF abstract of release 1.0 with the specifica
        the release run's placed database it fails on the old order (north place 2 holds an empty
        place) and passes on the frozen one. Run pins-1 rebuilt the floorplan with the same DEF
        digest and pin list as release 1.0 (``runs/pin_order.rst``).
+
+ECO 1 review
+------------
+
+Release 1.1 adds the read-only register ELIGIBLE at 0x008 as an ECO on the routed database of
+release 1.0. Its specification in ``interface.rst`` was worked through against the plan with
+concrete cases. In the cases, edges are ``clk`` edges, ``axi_aclk`` rises at the even ones, and
+``LANES`` is 8, so a scan takes ``S`` = 512 cycles. Edge ``e`` is the first at which ``rst_n`` is
+sampled low, and ``f`` the first at which the reset pin of the case is sampled high. The review
+found no conflict with release 1.0, where 0x008 is unmapped and answers SLVERR, and no fault that
+it could show in the scan chains or in the count's crossing to ``axi_clk``, which is timed as
+synchronous like the other status paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - Commands 1 and 2 are accepted back to back at edges 0 and 512, and ``e`` is 1,025, after
+       scan 2's last step is issued and before it is gated. A read at edge 1,060 must return 0 by
+       the reset table, but the window rule allows only scan 1 (``F_1`` is before the read) to
+       scan 2 (``C_2 + S`` is before it). After a delivered scan and a later core reset, the window
+       rule even calls the old count exact. A testbench that scores reads with the window flags
+       the correct 0.
+     - minor
+     - The window rule is gone. The specification gives the edges: a core reset clears the count
+       at ``e + 1``, a read at or after ``e + 4`` returns 0, and the count stays 0 until a command
+       accepted after the reset has its count replace it.
+     - bench ``reset_core`` (core reset in each cycle from scan 2's last step to its first beat,
+       with a read at every ``axi_aclk`` edge) and ``reset_both``
+   * - E1-2
+     - A scan counted 100, and ``e`` is 1,000 with ``rst_n`` low for the minimum four cycles. The
+       plan clears every reset flip-flop other than the ready and valid outputs at ``e + 1``, and
+       the copy can take the 0 two ``axi_aclk`` cycles later, at 1,004. A read at 1,004, the edge
+       at which the reset ends and two ``axi_aclk`` cycles after ``e``, returns 100 by the row for
+       a read that meets an update, and 0 by the reset table. "Cleared when ``rst_n`` is first
+       sampled low" also reads as edge ``e``, against the plan's ``e + 1``.
+     - minor
+     - The count and the running sum are cleared at ``e + 1``. A read at or before ``e + 3``
+       returns the old count and one at or after ``e + 4`` returns 0.
+     - bench ``reset_core`` at the minimum length with ``e`` odd and even, and a read at every
+       ``axi_aclk`` edge from ``e`` to ``e + 8``
+   * - E1-3
+     - The core count is 100, and ``axi_aresetn`` is low for the minimum two ``axi_aclk`` cycles.
+       The slave's flip-flops leave reset at ``f + 1`` (in ``axi_aclk`` edges), ``axi_arready``
+       rises there at the earliest, and the first read is taken at ``f + 2``. A copy that
+       follows the core with the STATUS delay of two ``axi_aclk`` cycles from ``f`` can first load
+       at ``f + 2``, so that read returns 0. The rule "follows the core's value again" allows
+       this, while "the first read after the reset returns the core's count" does not, and a
+       testbench takes the second.
+     - minor
+     - The copy takes the core's count again at the ``axi_aclk`` edge after ``f``, so the first
+       read that the slave can take returns it.
+     - bench ``reset_axi`` at the minimum length with a nonzero count and a read at ``f + 2``
+   * - E1-4
+     - A scan counted 100 and its list was taken. A BIST start is accepted, and ``rst_n`` is held
+       low for four cycles 1,000 cycles into the run, so BIST_STATUS.aborted is set. The row
+       "BIST run, whole or aborted" gives 100, and the core reset row gives 0. A core reset is the
+       only event that aborts a run, so the two rows disagree in every such case.
+     - minor
+     - The row is split. A completed run or a refused start changes nothing, and a run aborted
+       by a core reset leaves 0, as every core reset does.
+     - bench ``bist`` (ELIGIBLE read before the start and after a core reset during a run)
+   * - E1-5
+     - ``out_ready`` is held low, and commands 1 and 2 are accepted at edges 0 and 512, so both
+       list places are taken. List 1 is presented at about edge 527, and list 2 only after list
+       1's eight beats are taken once ``out_ready`` rises at 5,000. Scan 2's last step is gated
+       near edge 1,030, so by "the last scan that ran to its end" and the two-cycle delay a read at
+       3,000 must return scan 2's count. The window rule allows scan 1 or scan 2 until ``F_2``
+       after 5,008, so a design that publishes each count with its list's first beat passes every
+       check. No edge is given at which the copy takes a count, so the row for a read that meets
+       an update cannot be aimed at either. While list 1 is being taken, ELIGIBLE already holds
+       scan 2's count, and nothing tells software which scan it counts.
+     - serious
+     - The specification gives the edge. The core's count takes scan ``k``'s value at
+       ``C_k + S + 6`` and the AXI copy at the next ``axi_aclk`` edge, so a read at or after
+       ``C_k + S + 9`` returns it and a read at or before ``C_k + S + 8`` does not. The slot
+       number was not added, because a read at a known edge after the command already pairs the
+       count with it.
+     - new bench run ``eligible``: back-to-back commands with ``out_ready`` low for 4,000 cycles
+       and a read at every ``axi_aclk`` edge, each checked against the stated edge
+   * - E1-6
+     - The row for a read that meets an update ends "The next read returns the new one". A read
+       at the edge at which the copy takes scan 2's count returns scan 1's count. If the next read
+       comes after scan 3's count has arrived (commands back to back and the read 530 cycles
+       later) or after a core reset, it returns scan 3's count or 0, and a testbench that takes
+       the row as written fails.
+     - minor
+     - The row now says that a later read returns that count or a newer one, or 0 after a core
+       reset.
+     - new bench run ``eligible`` (reads at the update edge found from E1-5, then after the next
+       scan and after a core reset)
+   * - E1-7
+     - The ECO clocks each new flip-flop from a nearby leaf of the existing trees and does not say
+       from which tree, or whether the leaf may be gated. No flip-flop has an asynchronous reset.
+       If the core count hangs on a leaf behind a clock gate that is closed while the engine is
+       idle, a core reset gives it no edge. After a scan that counted 100, 1,000 idle cycles and a
+       four-cycle ``rst_n``, ELIGIBLE still reads 100 instead of 0. An AXI copy on such a leaf
+       misses the two-cycle delay in the same way, and a leaf of the other tree puts a flip-flop
+       in the wrong domain.
+     - serious
+     - Each new flip-flop takes its clock from an ungated leaf of its own domain's tree. The
+       ECO's stage checks the domain and the driver of every new clock pin and stops on a gated
+       leaf, and ``doc/eco1.rst`` states the rule.
+     - bench ``reset_core`` and ``reset_axi`` on the ECO netlist, each with 1,000 idle cycles
+       before the reset and reads of ELIGIBLE before and after it

@@ -329,34 +329,37 @@ when its key is not 0 (see Candidate output), so the count of a command's scan i
 4,096 users that would have been candidates had the list no limit. In release 1.0 the address reads
 0 with SLVERR, like any unmapped address.
 
-The core keeps the count. It adds up the users of a scan as their keys leave the key lanes, and the
-whole count of a scan replaces the old one once the scan's last step has been gated. The AXI side
-keeps a copy that follows the core's value with a delay of at most two ``axi_aclk`` cycles, as
-STATUS does. Take ``C_k`` as the edge at which command ``k`` is accepted, ``S`` as 4096/``LANES``,
-and ``F_k`` as the edge at which the first beat of command ``k``'s list is first presented
-(``out_valid`` high). A scan's count can reach the AXI side no earlier than ``C_k + S`` and always
-reaches it before ``F_k``. A read whose read address handshake is at edge ``R`` therefore returns
-the count of scan ``j``, where ``j`` lies between the latest ``k`` with ``F_k`` at or before ``R``
-and the latest ``k`` with ``C_k + S`` before ``R``. Where both are the same scan, the value is
-exact. Before any scan has run to its end, ELIGIBLE reads 0.
+The core keeps the count. It adds up the users of a scan as they leave the gating, and the whole
+count of a scan replaces the old one once the scan's last step has been gated. The AXI side keeps a
+copy that samples the core's count at every ``axi_aclk`` edge, as STATUS does. Take ``C_k`` as the
+edge at which command ``k`` is accepted and ``S`` as 4096/``LANES``. The core's count takes the
+value of scan ``k`` at edge ``C_k + S + 6``, and the AXI copy takes it at the next ``axi_aclk``
+edge. A read whose read address handshake is at edge ``R`` returns the copy from before ``R``, so it
+returns scan ``k``'s count if ``R`` is at or after ``C_k + S + 9`` and the previous value if ``R`` is
+at or before ``C_k + S + 8``, until a later scan's count or a core reset replaces it in the same
+way. Before any scan has run to its end, ELIGIBLE reads 0.
 
-.. list-table:: Eligible count on resets and other events
+A core reset clears the count and the running sum at the edge after ``rst_n`` is first sampled low.
+With ``e`` as that first edge, a read at or before ``e + 3`` returns the old count and a read at or
+after ``e + 4`` returns 0. A scan whose count is due at ``e + 1`` or later is cut by the reset and
+leaves 0. The count stays 0 until a command accepted after the reset has its count replace it.
+
+An AXI reset alone clears only the AXI side's copy. With ``f`` as the first ``axi_aclk`` edge at
+which ``axi_aresetn`` is sampled high, the copy takes the core's count again at the next
+``axi_aclk`` edge, so the first read, whose handshake can come at the ``axi_aclk`` edge after that,
+returns the core's count.
+
+.. list-table:: Eligible count on other events
    :header-rows: 1
 
    * - Event
      - ELIGIBLE
-   * - core reset
-     - the core's count and the running sum are cleared when ``rst_n`` is first sampled low, and
-       the AXI side reads 0 at most two ``axi_aclk`` cycles later. A scan cut by the reset leaves 0.
-       The count stays 0 until a scan accepted after the reset runs to its end.
-   * - AXI reset alone
-     - only the AXI side's copy is cleared. From the first ``axi_aclk`` edge at which
-       ``axi_aresetn`` is sampled high it follows the core's value again, so the first read after
-       the reset returns the core's count
-   * - both resets
+   * - both resets together
      - 0, as for the core reset
-   * - BIST run, whole or aborted
+   * - BIST run completed, or BIST start refused
      - no change. No scan runs during BIST
+   * - BIST run aborted by a core reset
+     - 0, as for every core reset
    * - write to ELIGIBLE
      - OKAY, no change (read-only register)
 
@@ -390,7 +393,8 @@ Where requests meet
    * - both list places taken
      - no word is accepted until a list's last beat is taken
    * - a read of ELIGIBLE at the edge at which its AXI copy takes a new count (from release 1.1)
-     - the read returns the count from before that edge. The next read returns the new one
+     - the read returns the count from before that edge. A later read returns that count or a
+       newer one, or 0 after a core reset
    * - the last step of one scan and the first step of the next in consecutive cycles (from
        release 1.1)
      - each scan is counted apart. The first scan's count is complete before the second one's
