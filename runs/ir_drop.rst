@@ -139,6 +139,6 @@ No grid was changed and none went through sign-off. ir-3 changes a resistance on
 three-cut V5 fits the kit's rules and the routing under the straps was not checked, nor did the
 scratch pdngen run without M8 straps go on to routing, DRC or an IR analysis. The SRAM abstract
 has no internal grid, so the spread load keeps the tool's joint at the middle of the pins. The
-worst cell's drop (5.54 mV, at rows that run about 9 um past the last strap of the pocket) was not
+worst cell's drop (5.54 mV, at rows that run about 8.5 um past the last strap of the pocket) was not
 traced segment by segment. ``VSS`` was analysed in ir-0 and the local solve of bank 5 only.
 Dynamic drop was not analysed.
