@@ -515,9 +515,11 @@ first full pass broke the kit's V6 cut spacing and M7 width rules, and their M3,
 closed every vertical track under the straps (``runs/route.rst``).
 
 The static drop is budgeted at the typical corner (0.70 V), where 2% is 14 mV on each rail. The
-block was planned to take at most a quarter of it and leave the rest to the levels above. The
-derivation uses the kit's sheet and via resistances and a logic current of 3 uA/um2 over the rows
-(about 80 mW, an estimate until the workload gives the power), plus 2.5 mW for each bank.
+block was planned to take at most a quarter of it and leave the rest to the levels above, and it
+takes more. The derivation uses the sheet and via resistances that the sign-off sets and a logic
+current of 3 uA/um2 over the rows (about 80 mW, well above the 14.3 mW that the workload gave). A
+bank draws 4.93 mW, or 7.04 mA at 0.70 V, because the sign-off adds the specification's 2.5 mW to
+the 2.43 mW that the typical Liberty gives at the workload's activity.
 
 .. list-table:: Drop within the block
    :header-rows: 1
@@ -530,25 +532,43 @@ derivation uses the kit's sheet and via resistances and a logic current of 3 uA/
        ends 12 um apart: i r P^2 / 8
      - 0.81 mV
    * - rail to M9 stack
-     - 19.4 uA through one cut on each of V2 to V8 (80.7 ohm)
-     - 1.57 mV
-   * - bank to M9
-     - 3.6 mA through 55 single-cut stacks from M4 (46.3 ohm each) under one strap
-     - 3.0 mV
+     - 19.4 uA through a stack of three cuts on V2 to V8 but one on V5 (34.8 ohm)
+     - 0.67 mV
+   * - bank stacks to M9
+     - 7.04 mA through the 20 stacks from the M4 pins of bank 15 under its one strap of the net,
+       each with three cuts on V4, V6, V7 and V8 and one on V5 (23.3 ohm)
+     - 8.2 mV
+   * - bank M4 pins
+     - 0.352 mA a pin over 2.30 um of M4 (11.7 ohm), from the stack to the middle of the pin,
+       where the sign-off draws the bank's current
+     - 4.1 mV
    * - worst rail in total
      -
-     - 3.0 mV (0.43%)
+     - 1.5 mV (0.21%)
+   * - worst bank in total
+     -
+     - 12.3 mV (1.76%), an estimate
 
 Every bank has at least one whole M9 strap over it, because a bank is 16.72 um wide and the pitch
 plus a strap's width is 13.75 um. A wider pitch would save routing under the stacks but takes the
-rail drop up with its square: at 24 um the rows alone would take 6.4 mV. Note that the sign-off
-tool feeds the block over its M9 pins, so the straps' own drop belongs to the level that feeds them.
+rail drop up with its square: at 24 um the rows alone would take 4.6 mV. A bank gets M8 straps only
+of the net whose M9 straps cross it twice. A stack from an M4 pin is placed only between the places
+of the M8 straps of both nets, whether a strap is there or not, which leaves 20 to 22 of the 55
+pins under a strap with a stack. The sign-off tool holds every M9 strap at the supply over its
+whole length, so the straps' own drop belongs to the level that feeds them.
 
-The sign-off tool measures far more than this derivation: 1.76% on ``VDD`` (12.3 mV, at the SRAM of
-bank 15) and 1.52% on ``VSS`` (10.6 mV, at the SRAM of bank 5) in the closure run of ``06648ba``,
-within the 2% but well over the quarter. These figures are estimates, because the SRAM has only a
-typical view, and no run has traced the difference from the derivation. ``integration.rst`` gives
-what this leaves to the level above.
+Sign-off measures 1.76% on ``VDD`` (12.3 mV, at the SRAM of bank 15) and 1.52% on ``VSS``
+(10.6 mV, at the SRAM of bank 5) in the release run of ``9447e03``, within the 2% but three and a
+half times the quarter. These figures are estimates, because the SRAM has only a typical view. The
+table gives the same figure, and ``runs/ir_drop.rst`` traces it segment by segment. The first
+derivation took half of this bank current and 55 stacks of single cuts under a strap, and it left
+out the M4 pins. The stacks are half as resistive as it assumed, but their one V5 cut takes a third
+of the drop. The banks' M8 straps take no measurable drop, while they leave most pins without a
+stack. With the specification's 2.5 mW for each bank in all, the same analysis in OpenROAD gives
+6.2 mV at bank 15 (not a sign-off run). The rows take more than the table at the ends of the
+pockets' rows, which run about 8.5 um past the last strap and are fed from one side. The worst cell
+there measures 5.54 mV, still below every bank. ``integration.rst`` gives what this leaves to the
+level above.
 
 Flow
 ----
