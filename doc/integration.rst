@@ -178,12 +178,22 @@ the sign-off configuration takes at 2.5 mW each in addition to their typical Lib
 takes 14.32 mW (clock 3.59, sequential 4.70, combinational 6.03 mW). Both figures are estimates
 because the SRAM has only a typical view.
 
-In the same run the static IR drop with ideal supplies at the M9 straps is 1.76% on ``VDD``
-(12.3 mV, at the SRAM of bank 15) and 1.52% on ``VSS`` (10.6 mV, at the SRAM of bank 5), against 2%
-on each rail. These are estimates for the same reason, and slightly pessimistic because of the added
-SRAM power. Note that the drops of the levels add. ``plan.rst`` planned a quarter of the 2% for the
-block, and this run used 1.76% on ``VDD``, three and a half times that share. Unless the block's
-drop comes down, the grid above must hold the straps within 0.24% (1.7 mV at 0.70 V) of the supply.
+In the same run the static IR drop is 1.76% on ``VDD`` (12.3 mV, at the SRAM of bank 15) and
+1.52% on ``VSS`` (10.6 mV, at the SRAM of bank 5), against 2% on each rail. The sign-off holds every
+M9 strap at the supply over its whole length, so these figures start at the straps. They are
+estimates because the SRAM has only a typical view. The drops of the levels add, so your grid
+above the block must hold every point of its M9 straps within 0.24% (1.7 mV at 0.70 V) of ``VDD``
+and within 0.48% (3.4 mV) of ``VSS``. That includes the drop along the straps themselves.
+
+The block takes this much because of the connection of each bank to its straps, not its rows. The
+worst cell takes 5.54 mV on ``VDD`` and the average cell 0.21 mV. A bank with one strap of a net
+over it joins it through only 20 or 22 via stacks, each with one cut on V5, and sign-off draws the
+bank's current at the middle of its M4 pins, 2.3 um from the strap on the outer banks. The
+sign-off also adds the specification's 2.5 mW to each bank's Liberty power, which doubles the
+bank's current. With 2.5 mW for each bank in all, the same analysis gives 6.2 mV at bank 15
+(0.89%), an OpenROAD run and not sign-off. ``runs/ir_drop.rst`` traces the drop segment by
+segment. The plan gave the block a quarter of the 2%, but release 1.0 keeps the grid that it was
+signed off with, so the 0.24% on ``VDD`` is what you have.
 
 Hand-off views
 --------------
