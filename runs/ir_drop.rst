@@ -69,10 +69,10 @@ current of the net). The first derivation differs from the layout in four ways:
 #. Current. Sign-off adds the specification's 2.5 mW to the 2.43 mW that the typical Liberty
    gives for the workload's activity, so a bank draws 4.93 mW, 7.04 mA at 0.70 V. The derivation
    took 3.6 mA.
-#. Stack count. A stack from an M4 pin is placed only where no M8 strap of either net lies on its
-   way to M9, and about 1 um clear of the straps' edges. The banks' M8 straps, 1.6 um wide and
-   6.075 um apart when both nets are counted, leave room for a stack on only 20 to 22 of the 55
-   pins under a strap. Over a bank with one strap of a net, that net's M8 straps are absent from
+#. Stack count. A stack from an M4 pin is placed only between the places of the banks' M8
+   straps of both nets, about 1 um clear of their edges. The M8 straps, 1.6 um wide and 6.075 um
+   apart when both nets are counted, leave room for a stack on only 20 to 22 of the 55 pins under
+   a strap. Over a bank with one strap of a net, that net's M8 straps are absent from
    the final grid, but the pins at their places have no stack either. ``flow/pdn.tcl`` run again
    in a scratch folder on the release run's scan database gives the same counts, and without the
    banks' M8 straps and their M8 to M9 connection it puts a stack on all 55 pins under every
@@ -83,6 +83,16 @@ current of the net). The first derivation differs from the layout in four ways:
 #. M4 pins. Sign-off joins the middle of each M4 pin to the SRAM's one supply node through 1 mohm
    and draws the whole current there. The one strap of the outer banks lies 2.30 um from that
    point, which is 11.7 ohm of M4 for 0.352 mA.
+
+============================ ================= ===================
+Bank 15, ``VDD``             First derivation  Release run
+============================ ================= ===================
+bank current                 3.6 mA            7.04 mA
+stacks under the strap       55                20
+resistance of one stack      46.3 ohm          23.3 ohm
+M4 from stack to load point  none              2.30 um, 11.7 ohm
+drop at the bank             3.0 mV            12.3 mV
+============================ ================= ===================
 
 Together, 7.04 mA over 20 stacks of 23.3 ohm gives 8.2 mV and the M4 run 4.1 mV, the 12.3 mV of
 sign-off. The rails, the M8 straps and the M9 straps take none of the bank's drop. Node voltages of
@@ -122,7 +132,7 @@ ir-4      M8 at 1e-6 ohm per square                                 12.31 mV (15
 ir-5      SRAM power scaled to 2.5 mW a bank                        6.24 mV (15)   5.54 mV
 ir-6      M4 and V4 to V8 at 1e-6                                   0.00 mV        4.95 mV
 spread    bank 15's current spread evenly along its 55 pins,        13.01 mV max,
-          pins still joined at their middles                        11.92 mV mean
+          pins still joined at their middles                        11.92 mean
 ========= ========================================================= ============== ==========
 
 ir-6 leaves no drop at any bank, so the bank's drop lies wholly in its M4 pins and stacks. ir-4
