@@ -132,13 +132,13 @@ ir-4      M8 at 1e-6 ohm per square                                 12.31 mV (15
 ir-5      SRAM power scaled to 2.5 mW a bank                        6.24 mV (15)   5.54 mV
 ir-6      M4 and V4 to V8 at 1e-6                                   0.00 mV        4.95 mV
 spread    bank 15's current spread evenly along its 55 pins,        13.01 mV max,
-          pins still joined at their middles                        11.92 mean
+          pins still joined at their middles                        11.92 mV mean
 ========= ========================================================= ============== ==========
 
 ir-6 leaves no drop at any bank, so the bank's drop lies wholly in its M4 pins and stacks. ir-4
 changes no bank, so the banks' M8 straps carry no measurable drop while they take two thirds of
 the stack sites. Spreading the current along the pins moves the worst point to the far end of the
-pins and leaves the mean within 0.4 mV of the point load, so the point load is not the cause.
+pins and leaves the current-weighted mean within 0.4 mV of the point load, so the point load is not the cause.
 With a stack on all 55 pins, the same arithmetic gives about 3.0 mV in the stacks and 1.5 mV in
 M4 for bank 15, 4.5 mV in all. That figure is derived, not run.
 
