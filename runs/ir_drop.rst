@@ -136,11 +136,11 @@ spread    bank 15's current spread evenly along its 55 pins,        13.01 mV max
 ========= ========================================================= ============== ==========
 
 ir-6 leaves no drop at any bank, so the bank's drop lies wholly in its M4 pins and stacks. ir-4
-changes no bank, so the banks' M8 straps carry no measurable drop while they take two thirds of
-the stack sites. Spreading the current along the pins moves the worst point to the far end of the
-pins and leaves the current-weighted mean within 0.4 mV of the point load, so the point load is not the cause.
-With a stack on all 55 pins, the same arithmetic gives about 3.0 mV in the stacks and 1.5 mV in
-M4 for bank 15, 4.5 mV in all. That figure is derived, not run.
+changes no bank, so the banks' M8 straps carry no measurable drop while they take two thirds of the
+stack sites. Spreading the current along the pins moves the worst point to the far end of the pins
+and leaves the current-weighted mean within 0.4 mV of the point load, so the point load is not the
+cause. With a stack on all 55 pins, the same arithmetic gives about 3.0 mV in the stacks and 1.5 mV
+in M4 for bank 15, 4.5 mV in all. That figure is derived, not run.
 
 Not checked
 -----------
