@@ -509,9 +509,10 @@ via stacks at every crossing with a strap. The M9 straps are 1.6 um wide, altern
 the banks, because an M8 strap over the rows would block the stacks of every rail of the other net
 beneath it. Each bank's M4 supply pins join the M9 straps above it by via stacks.
 
-Each stack is three cuts wide at a 97 nm pitch, not the full strap width. The full-width arrays of the
-first full pass broke the kit's V6 cut spacing and M7 width rules, and their M3, M5 and M7 pieces
-closed every vertical track under the straps (``runs/route.rst``).
+Each stack is at most three cuts wide at a 97 nm pitch, not the full strap width. In the release
+database the V5 level of every stack holds one cut only (``runs/ir_drop.rst``). The full-width
+arrays of the first full pass broke the kit's V6 cut spacing and M7 width rules, and their M3, M5
+and M7 pieces closed every vertical track under the straps (``runs/route.rst``).
 
 The static drop is budgeted at the typical corner (0.70 V), where 2% is 14 mV on each rail. The
 block was planned to take at most a quarter of it and leave the rest to the levels above, and it
