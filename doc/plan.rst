@@ -672,9 +672,10 @@ signal wire ending 12 nm from the M4 landing of a ``VSS`` via stack, which sign-
 checks failed on. The stage takes every marker between a supply net and a signal net, blocks the
 marker's layer 0.1 um around it, clears the wires of those signal nets and routes them again on
 their kept guides, lifts the blockages and checks the whole die once more. It stops if a marker
-between a supply and a signal net is left or a net has no wires. The check also lists about 1,400
-markers between signal nets on the release run's database; the stage leaves those alone, since the
-router closed with none and sign-off's routing check reported none of them.
+between a supply and a signal net is left or a net has no wires. The check also lists 1,398
+markers on the release run's database that involve signal nets only, most of them on one net's own
+metal and all of them on the lines of the check's own tiles. The stage leaves those alone, because
+the DRC deck marks no judged rule at them (``runs/drc_repair.rst``, Markers on signal nets).
 
 ``make handoff`` collects the hand-off views from the final database in ``build/handoff/``, with
 their SHA-256 sums in ``SHA256SUMS``: the GDS, the LEF abstract, the timing models at SS and FF,
