@@ -675,7 +675,7 @@ their kept guides, lifts the blockages and checks the whole die once more. It st
 between a supply and a signal net is left or a net has no wires. The check also lists 1,398
 markers on the release run's database that involve signal nets only, most of them on one net's own
 metal and all of them on the lines of the check's own tiles. The stage leaves those alone, because
-the DRC deck marks no judged rule at them (``runs/drc_repair.rst``, Markers on signal nets).
+the DRC deck marks no judged rule at them (``runs/drc_repair.rst``, Markers of signal nets).
 
 ``make handoff`` collects the hand-off views from the final database in ``build/handoff/``, with
 their SHA-256 sums in ``SHA256SUMS``: the GDS, the LEF abstract, the timing models at SS and FF,
