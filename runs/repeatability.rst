@@ -1,0 +1,108 @@
+Repeatable builds
+=================
+
+Two builds of release 1.0 from the same inputs did not give the same layout. A from-empty build of
+``1d8d91a`` in another checkout matched the release run through global routing by its figures
+(setup -47.3 ps, TNS -4,150.7 ps, hold -7.7 ps), but came out of the ECO with +2.624 ps of setup
+slack in the sign-off command against +5.166 ps, and with 1,363 router check markers against 1,400
+on the swapped database. Its build folder is not here, so the search below uses the builds that
+are.
+
+First stage that differs
+------------------------
+
+``make digests`` (``scripts/db_digest.tcl``) writes a digest of every stage's database: the DEF's
+sections (cells and places, pins, nets with their wires, supply nets, rows, tracks) and the global
+routing guides, hashed apart. The ``.odb`` file itself cannot be compared, because it holds the
+source paths that Yosys writes into the netlist, and those name the checkout.
+
+Builds ``rel`` and ``rel2`` ran in the checkouts ``/work/rel`` (at ``c89040a``, the release run of
+``a0131a0``) and ``/work/rel2`` (at ``725a80d``). Between those commits only the ECO's scripts, the
+final stage and the Makefile changed, so every stage up to the detailed route had the same inputs.
+
+================================ ================================================================
+Stage database                   ``rel`` against ``rel2``
+================================ ================================================================
+``place``                        same digest
+``scan_stitch``                  same digest
+``cts/carluke_cps_tree``         same digest
+``cts/carluke_cps``              3 cells of 110,587 in another orientation, all places the same
+``route/carluke_cps_global``     cells and nets the same, guides differ (1,719,781 and 1,719,779
+                                 lines)
+detailed route, iteration 0 to 2 40,475, 8,365, 7,748 violations against 40,333, 8,216, 7,320
+================================ ================================================================
+
+The three cells are ``gen_bank[8].u_state/address_q[5]`` (S and FS) and two scan hold buffers
+(N and FN). The repair stage of the tree (``flow/cts_repair.tcl``) ended with
+``detailed_placement`` and ``optimize_mirroring``. The hold repair before them inserted the same
+cells at the same places in both builds, so the flips come from ``optimize_mirroring``. It sorts
+the nets by wirelength from a hash map keyed by their addresses in memory, and keeps ties in that
+order (OpenROAD pull request "dpl: make optimize_mirroring deterministic", which is not in the
+installed version). The addresses follow the allocations that come before, and the source paths in
+the database, ``/work/rel`` against ``/work/rel2``, differ in length.
+
+The global routing stage runs pin access and the first global route on that placement, and its
+own legalization after the slew repair then sets the orientation of 38,017 cells anew, the three
+among them. Cells and nets therefore agree again at the end of the stage, but the routes of the
+nets that were not rerouted differ, and the first global route shows it in its resources (979,731
+against 979,730 on M2). Every later stage starts from different routes.
+
+Trials on the release database
+------------------------------
+
+============== ================================================================== =============
+Trial          What ran                                                           Result
+============== ================================================================== =============
+pin access     pin access and the first global route of the stage, twice, on the  byte-equal
+               tree database of ``rel``, 14 threads each                          databases
+mirroring      ``optimize_mirroring`` alone on the same database, eight sessions  same cells
+               with ASLR on and off and with 1 kB to 330 kB of other allocations  and places
+               before reading the database
+============== ================================================================== =============
+
+Pin access and global routing repeat at 14 threads. The mirroring trials did not reproduce the
+flips, since that database had already been mirrored once and the command found its ties resolved.
+They show that the flips need other inputs than the order of the allocations alone, not that the
+command cannot flip differently.
+
+Fix
+---
+
+Two changes of commit ``16b7713``:
+
+- The tree's repair stage no longer runs ``optimize_mirroring``. Its flips lasted only until the
+  global routing stage's legalization, and they changed what that stage's first route saw.
+- ``make synth`` copies the netlist without Yosys's ``src`` attributes, so the database that every
+  later stage reads no longer depends on the checkout's path.
+
+The placement stage still runs ``optimize_mirroring``, whose result has been the same in every
+build that this record compares.
+
+Builds after the fix
+--------------------
+
+Builds ``rel4`` (``/work/rel4``) and ``repeat`` (``/var/cache/carluke-cps/repeat/checkout``) of
+``16b7713`` started from empty build folders at 07:53 UTC, side by side, 8 threads for the stages up
+to the tree and 14 for routing. ``repeat`` stopped after the global routing stage, 63 minutes in.
+
+================================ =========================== ==================================
+Stage database                   ``rel4`` against ``repeat`` ``rel4`` against ``rel`` (1.0)
+================================ =========================== ==================================
+synthesized netlist              same                        same but for the source attributes
+``floorplan`` to ``cts/carluke_cps_tree``
+                                 same digests                same digests
+``cts/carluke_cps``              same digest                 without the mirroring
+``route/carluke_cps_global``     same digest                 differs
+================================ =========================== ==================================
+
+The two builds agree through global routing, in checkouts of different path lengths. With the
+mirroring gone, global routing starts from the cells as legalized, and its figures moved: setup at
+SS in func -36.8 ps (1.0: -47.3 ps), TNS -2,055.0 ps (-4,150.7 ps), hold at FF -0.5 ps (-7.7 ps).
+
+Not run
+-------
+
+The detailed route of ``repeat`` was not run, because two detailed routes at 14 threads need about
+46 GB together and the machine has 47. The detailed router's own repeatability rests on the routing
+repair of the release database, which ran twice on the same input (trial drc-1 on 4 threads and the
+release run of ``9447e03`` on 14) and wrote byte-equal databases.
