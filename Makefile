@@ -278,29 +278,57 @@ check: $(BUILD)/place/carluke_cps.odb
 # The flow runs through global placement, and the checks below fail on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j2 ci-flow ci-function
 
-ci-flow: place check scan_stitch
-	$(MAKE) --no-print-directory -j4 ci-design-func ci-design-mbist ci-design-shift ci-early ci-scan ci-scan-sim
+# Build the grid and the CI placement in a serial make
+# The flow's rule for the netlist and its SDC has two targets that are not grouped, so a parallel
+# make runs Yosys once for each, at the same time. The checks after placement run side by side.
+ci-flow:
+	$(MAKE) --no-print-directory -j1 $(CI_BUILD)/place/carluke_cps.odb
+	$(MAKE) --no-print-directory -j7 ci-floorplan ci-design-func ci-design-mbist ci-design-shift ci-early \
+		ci-scan ci-scan-sim
 
-# The checks after placement are independent of each other, so they run side by side.
-ci-design-%:
-	$(ORFS) run RUN_LOG_NAME_STEM=check_design_$* RUN_SCRIPT=scripts/check_design.tcl \
-		CHECK_ODB=$(abspath $(BUILD))/place/carluke_cps.odb CHECK_MODE=$*
+# CI placement and stitch
+# flow/ci_place.tcl is the release placement without its slew and setup repair. It reads the
+# release grid through a link and writes to build/ci, which no release stage reads. The stitch
+# runs unchanged on that placement. CI_ORFS gives BUILD_DIR and WORK_HOME a second time, and make
+# takes the last value given on its command line.
+CI_BUILD := $(BUILD)/ci
+CI_ORFS = $(ORFS) BUILD_DIR=$(abspath $(CI_BUILD)) WORK_HOME=$(abspath $(CI_BUILD))/orfs
+$(BUILD)/stamps/ci_place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/ci_place.tcl flow/place.tcl flow/layers.tcl $(SDC) \
+	$(SETTINGS) $(ESTIMATES)
+$(BUILD)/stamps/ci_scan_stitch.sha256: $(CI_BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
 
-ci-early:
-	signoff run signoff/carluke_cps.toml --early $(BUILD)/place/carluke_cps.odb
+$(CI_BUILD)/place/carluke_cps.odb: $(BUILD)/stamps/ci_place.sha256
+	mkdir -p $(CI_BUILD)
+	ln -sfn ../pdn $(CI_BUILD)/pdn
+	$(CI_ORFS) run RUN_LOG_NAME_STEM=place RUN_SCRIPT=flow/ci_place.tcl
 
-ci-scan:
-	$(MAKE) --no-print-directory check-scan check-collar check-vt CHECK_STAGE=scan_stitch
+$(CI_BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/ci_scan_stitch.sha256
+	$(CI_ORFS) run RUN_LOG_NAME_STEM=scan_stitch RUN_SCRIPT=flow/scan_stitch.tcl
 
-ci-scan-sim:
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/scan_stitch/carluke_cps.v
+# Checks on the CI placement
+ci-floorplan: $(CI_BUILD)/place/carluke_cps.odb
+	$(CI_ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl \
+		CHECK_ODB=$(abspath $<) CHECK_UTILIZATION=53 CHECK_ASPECT=1.4
+
+ci-design-%: $(CI_BUILD)/place/carluke_cps.odb
+	$(CI_ORFS) run RUN_LOG_NAME_STEM=check_design_$* RUN_SCRIPT=scripts/check_design.tcl \
+		CHECK_ODB=$(abspath $<) CHECK_MODE=$*
+
+ci-early: $(CI_BUILD)/place/carluke_cps.odb
+	signoff run signoff/carluke_cps.toml --early $<
+
+ci-scan: $(CI_BUILD)/scan_stitch/carluke_cps.odb
+	$(MAKE) --no-print-directory check-scan check-collar check-vt CHECK_STAGE=ci/scan_stitch
+
+ci-scan-sim: $(CI_BUILD)/scan_stitch/carluke_cps.odb
+	scripts/scan_shift.sh $(CI_BUILD)/scan_stitch/carluke_cps.v $(CI_BUILD)/scan_sim $(CI_BUILD)/scan_stitch/chains.txt
 
 # Bench, model and own simulations
 # The sign-off command runs the testbench, coverage and mutants itself. The model's self-checks and
 # the four-state reset simulation are the project's own.
-.PHONY: ci-function ci-flow ci-early ci-scan ci-scan-sim model-test xcheck function
+.PHONY: ci-function ci-flow ci-floorplan ci-early ci-scan ci-scan-sim model-test xcheck function
 model-test:
 	python3 -m unittest discover -s model -v
 
