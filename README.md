@@ -84,15 +84,34 @@ make ci
 
 `make ci` runs two parts side by side. The function part runs the reference model's self-checks,
 the four-state reset simulation (`scripts/xcheck.sh`) and the sign-off command's lock, design,
-bench, coverage and mutant checks. The flow part synthesizes, places and stitches the design, checks
-the floorplan, and then runs its checks side by side: the constraints of every mode
-(`scripts/check_design.tcl`), `signoff run --early` on the placed database, the own scan, collar
-and Vt checks and the scan shift simulation on the stitched database. `.ci/run` calls it. CI passed
-in 2,178 s (36.3 minutes) on the landing of `725a80d`, when the flow part still ran its checks one
-after another, against the aim of 20 minutes. With those checks side by side (6.6 minutes on 4
-cores), `.ci/run` of `a4d4774` in a fresh clone with an empty build folder and an empty `HOME` passed
-in 2,024 s (33.7 minutes) on this machine's 15 cores. Synthesis and placement take about 21 of
-those minutes.
+bench, coverage and mutant checks. The flow part builds the netlist, the floorplan, the scan swap
+and the power grid as the release build does, in a make without parallel jobs. It then places the
+design with `flow/ci_place.tcl` and stitches the scan chains into `build/ci`, which no release
+stage reads. That script is the release placement without its slew and setup repair, which take
+three quarters of the placement's time and which no CI check reads. Seven checks then run side by
+side: the floorplan check, the constraints of every mode (`scripts/check_design.tcl`), `signoff run
+--early` on the placed database, and the own scan, collar and Vt checks and the scan shift
+simulation on the stitched database. `.ci/run` calls `make ci`. Note that the utilization and the
+SLVT share that CI reports are those of the unrepaired placement (53.4% and 24.9% on the grid of
+`a4d4774`, against 54.4% and 24.8% after the release placement).
+
+Both runs below are `.ci/run` in a fresh clone with an empty build folder and an empty `HOME`, on
+this machine's 15 cores. In the run of `a4d4774`, Yosys ran twice at once, because the flow's rule
+for the netlist and its SDC has two targets that are not grouped and `make ci` ran it under a
+parallel make. The run of `656d730` shared the machine with two other flow runs and simulations
+(load average 23 on the mean), so its steps took longer than alone. Alone, on the grid of
+`a4d4774`, synthesis took 309 s, the CI placement 203 s on 4 threads and the scan shift simulation
+123 s. The time of each step is broken down in `runs/ci.rst`.
+
+| Step of the flow part | `a4d4774` | `656d730` |
+|---|---|---|
+| wait for a job slot | 38 s | 0 s |
+| synthesis | 602 s | 451 s |
+| floorplan, scan swap, power grid | 32 s | 34 s |
+| placement | 973 s (release) | 334 s (CI) |
+| stitch and checks after placement | 379 s | 268 s |
+| `make ci` (the flow part) | 2,024 s (33.7 minutes) | 1,087 s (18.1 minutes) |
+| function part, beside the flow part | 277 s | 342 s |
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
 the whole sign-off run, which it records in `runs/signoff.csv`. From an empty build folder, in the
