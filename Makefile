@@ -345,7 +345,7 @@ $(CI_BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/ci_scan_stitch.sha256
 # Checks on the CI placement
 ci-floorplan: $(CI_BUILD)/place/carluke_cps.odb
 	$(CI_ORFS) run RUN_LOG_NAME_STEM=check_floorplan RUN_SCRIPT=scripts/check_floorplan.tcl \
-		CHECK_ODB=$(abspath $<) CHECK_UTILIZATION=53 CHECK_ASPECT=1.4
+		CHECK_ODB=$(abspath $<) CHECK_UTILIZATION=53 CHECK_ASPECT=1.4 CHECK_SPEC=$(abspath doc/interface.rst)
 
 ci-design-%: $(CI_BUILD)/place/carluke_cps.odb
 	$(CI_ORFS) run RUN_LOG_NAME_STEM=check_design_$* RUN_SCRIPT=scripts/check_design.tcl \
