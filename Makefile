@@ -214,6 +214,85 @@ $(ECO1)/synth/carluke_cps.v: $(BUILD)/stamps/eco1_synth.sha256 $(ECO1)/design.js
 	sed 's#(\* src = "[^"]*" \*)##' $(ECO1)/orfs/results/asap7/carluke_cps/base/1_2_yosys.v >$@
 	cp $(ECO1)/orfs/reports/asap7/carluke_cps/base/synth_stat.txt $(@D)/synth_stat.txt
 
+# ECO 1 on the routed release database
+# The patch takes the cones of the new and changed registers from the ECO's netlist into the final
+# database of release 1.0 (scripts/eco_cones.py plans it, flow/eco1_patch.tcl makes it), and only
+# the nets that it touched are routed again. The repair and its route follow, and then the release
+# stages from the Vt swaps to the final database, run unchanged on build/eco1.
+ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	BUILD_DIR=$(abspath $(ECO1)) WORK_HOME=$(abspath $(ECO1))/orfs \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" ECO1_BASE=$(abspath $(BUILD))
+ECO1_RUN = $(ECO1_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
+ECO1_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+ECO1_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)
+ECO1_CONES = scripts/eco_cones.py $(1) --lef $(ECO1_LEFS) --liberty $(ECO1_LIBERTY)
+# The ECO's final files, which the release targets below take as they are
+ECO1_FINAL := $(addprefix -o $(ECO1)/final/carluke_cps.,odb def spef v)
+
+$(BUILD)/stamps/eco1_plan.sha256: $(BUILD)/final/carluke_cps.v $(ECO1)/synth/carluke_cps.v scripts/eco_cones.py
+$(BUILD)/stamps/eco1_patch.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/scan_stitch/chains.txt \
+	$(ECO1)/patch/plan.txt flow/eco1_patch.tcl flow/layers.tcl $(SETTINGS) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_route.sha256: $(ECO1)/patch/carluke_cps.odb flow/eco1_route.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_route_spef.sha256: $(ECO1)/route/carluke_cps.odb flow/extract.tcl
+$(BUILD)/stamps/eco1_repair.sha256: $(ECO1)/route/carluke_cps.odb $(ECO1)/route/carluke_cps.spef \
+	flow/eco1_repair.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_repair_route.sha256: $(ECO1)/eco/carluke_cps_repaired.odb flow/eco1_route.tcl \
+	flow/layers.tcl $(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_spef.sha256: $(ECO1)/eco/carluke_cps.odb flow/extract.tcl
+$(BUILD)/stamps/eco1_swap.sha256: $(ECO1)/eco/carluke_cps.odb $(ECO1)/eco/carluke_cps.spef flow/eco_swap.tcl \
+	flow/eco_swap_apply.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_drc_repair.sha256: $(ECO1)/eco_swap/carluke_cps.odb flow/drc_repair.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco1_final.sha256: $(ECO1)/drc_repair/carluke_cps.odb flow/final.tcl flow/extract.tcl
+
+.PHONY: eco1 eco1-gds eco1-views eco1-handoff eco1-own-checks eco1-picture eco1-reports
+eco1: $(ECO1)/final/carluke_cps.odb
+
+# Plan the patch, make it, and check the patched netlist against the ECO's netlist
+$(ECO1)/patch/plan.txt: $(BUILD)/stamps/eco1_plan.sha256
+	mkdir -p $(@D)
+	$(call ECO1_CONES,$(BUILD)/final/carluke_cps.v $(ECO1)/synth/carluke_cps.v $@)
+
+$(ECO1)/patch/carluke_cps.odb: $(BUILD)/stamps/eco1_patch.sha256
+	$(call ECO1_RUN,eco1_patch)
+	$(call ECO1_CONES,$(ECO1)/patch/carluke_cps.v $(ECO1)/synth/carluke_cps.v - --check)
+
+$(ECO1)/route/carluke_cps.odb: $(BUILD)/stamps/eco1_route.sha256
+	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=eco1_route RUN_SCRIPT=flow/eco1_route.tcl \
+		ECO1_ROUTE_FROM=patch/carluke_cps ECO1_ROUTE_STAGE=route
+
+$(ECO1)/route/carluke_cps.spef: $(BUILD)/stamps/eco1_route_spef.sha256
+	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_route RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=route
+
+$(ECO1)/eco/carluke_cps_repaired.odb: $(BUILD)/stamps/eco1_repair.sha256
+	$(call ECO1_RUN,eco1_repair)
+
+$(ECO1)/eco/carluke_cps.odb: $(BUILD)/stamps/eco1_repair_route.sha256
+	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=eco1_repair_route RUN_SCRIPT=flow/eco1_route.tcl \
+		ECO1_ROUTE_FROM=eco/carluke_cps_repaired ECO1_ROUTE_STAGE=eco
+
+$(ECO1)/eco/carluke_cps.spef: $(BUILD)/stamps/eco1_spef.sha256
+	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_eco RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=eco
+
+# The release stages from the Vt swaps on, unchanged
+$(ECO1)/eco_swap/carluke_cps.odb: $(BUILD)/stamps/eco1_swap.sha256
+	$(call ECO1_RUN,eco_swap)
+	$(call ECO1_RUN,eco_swap_apply)
+
+$(ECO1)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/eco1_drc_repair.sha256
+	$(call ECO1_RUN,drc_repair)
+
+$(ECO1)/final/carluke_cps.odb: $(BUILD)/stamps/eco1_final.sha256
+	$(call ECO1_RUN,final)
+	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
+	$(MAKE) --no-print-directory reports BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL)
+
+# Release targets on the ECO's final database
+eco1-gds eco1-views eco1-handoff eco1-own-checks eco1-picture eco1-reports: eco1-%: $(ECO1)/final/carluke_cps.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL) $*
+
 # Sign-off
 # The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
 signoff: handoff
