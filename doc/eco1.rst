@@ -1,0 +1,168 @@
+ECO 1: eligible count
+=====================
+
+Release 1.1 adds the read-only register ELIGIBLE at 0x008 (``interface.rst``, Eligible count).
+It is made as an ECO on the routed final database of release 1.0, so the release's RTL and flow
+scripts stay as they are and ``make`` still rebuilds release 1.0. The RTL change is a patch in
+``eco/eco1``, which ``make eco1-sources eco1-synth`` applies to a copy of the sources under
+``build/eco1/src`` and synthesizes with the flow's own settings into
+``build/eco1/synth/carluke_cps.v``. ``make eco1`` then carries that netlist into the release
+database and finishes it with the release stages.
+
+What the patch changes
+----------------------
+
+The patch adds registers and changes the inputs of others. It never removes a register, a port or
+a clock gate, and it adds no clock gate. Each register keeps the name that synthesis gives it, so
+the equivalence check matches the ECO's layout against the ECO's netlist register by register.
+
+.. list-table:: Endpoints of the patch
+   :header-rows: 1
+
+   * - Kind
+     - Registers
+     - Domain
+   * - new
+     - the running sum and the count of the core, the batch count and its valid and last flags,
+       and the pipeline bits of scan control that the count reads
+     - ``core_clk``
+   * - new
+     - the AXI copy of the count
+     - ``axi_clk``
+   * - changed
+     - read data and read response of the AXI4-Lite slave, write response (0x008 becomes mapped)
+     - ``axi_clk``
+
+The run that gave these registers and their number is named under Figures.
+
+How the patch is made
+---------------------
+
+Synthesis maps the whole top module with ABC, so a small RTL change moves gates and nets far
+from it, and names of gates and nets do not carry from one netlist to the other. Register names
+do. The patch is therefore found by function, not by structure.
+
+1. ``scripts/eco_cones.py`` reads the release's final netlist and the ECO's netlist and
+   simulates both on the same random values of the ports, register outputs and SRAM outputs
+   (``scan_en`` and the clocks held at 0). Each bus is drawn as one word, in a quarter of the
+   patterns as a number below 32, so that address decodes and equal compares are exercised.
+   Eight chunks of 8,192 patterns are run. An endpoint (flip-flop data input, clock-gate enable,
+   SRAM input or output port) is new if the release lacks it and changed if any pattern gives
+   it another value.
+2. The script walks the cone of each new and changed endpoint from the ECO's netlist back to
+   registers and ports that exist in both. A net that has the same values as a net of the
+   release, and shows at least 32 ones and 32 zeros in the first chunk, is taken from the
+   release (its driving gate, not a buffered copy). Every other gate of the cone is new. The
+   result is a plan, ``build/eco1/patch/plan.txt``.
+3. ``flow/eco1_patch.tcl`` makes the plan on the release database. New gates are named
+   ``eco1_`` and the synthesized name, and new registers keep their netlist names. A new
+   flip-flop becomes the scan flip-flop ``SDFH`` of the same drive, as ``flow/scan_swap.tcl`` does.
+   A changed endpoint is moved to its new net, and every release gate that then drives nothing is
+   removed, with the gates behind it. Each new cell is placed at the mean of its neighbours
+   (drivers for inputs, loads for outputs), and ``detailed_placement`` legalizes the new cells
+   alone while every release cell is locked. The stage stops if a release cell moved.
+4. The stage writes the patched netlist, and ``eco_cones.py --check`` simulates it against the
+   ECO's netlist. Every endpoint must agree on all 65,536 patterns, or make stops.
+5. The wires of every new net and of every net whose pins changed are cleared, and only those
+   nets are routed again: an incremental global route in the patch stage, then
+   ``flow/eco1_route.tcl``, which runs the detailed router with the release wires in place. If the
+   router stops with DRT-1231 (a pin without access point), the nets of that pin's cell are
+   cleared too and it runs again, as ``flow/eco_route.tcl`` does. Such nets are listed in
+   ``build/eco1/route/cleared.txt``.
+6. ``flow/eco1_repair.tcl`` times every mode on the extraction of that route (setup at SS, hold at
+   FF) and repairs the modes that miss: slew and capacitance, setup to the 5 ps margin of the
+   release ECO (``ECO_SETUP_MARGIN``) by sizing and Vt swaps, scan inputs and then hold with the
+   10 ps margin. The repairs are routed by the same route stage.
+7. The release stages then run unchanged on ``build/eco1``: the Vt swaps
+   (``flow/eco_swap.tcl``, ``flow/eco_swap_apply.tcl``), the routing repair
+   (``flow/drc_repair.tcl``), the final database and its extraction, and the timing reports.
+
+Random simulation cannot prove that an endpoint is unchanged, and a missed change would leave the
+layout short of the ECO's function. The sign-off check ``equiv`` compares the ECO's final netlist
+with its synthesized netlist and is the proof. Run it as described under Checks.
+
+Clocks of the new flip-flops
+----------------------------
+
+No tree is built again. Each new flip-flop takes its clock from an existing leaf net, by these
+rules:
+
+- The leaf belongs to the flip-flop's own domain: the ``core_clk`` tree (port ``clk``) for the
+  count and its pipeline, the ``axi_clk`` tree (port ``axi_aclk``) for the AXI copy. The domain
+  comes from the clock of the register in the ECO's netlist, which must be a clock port reached
+  through buffers alone.
+- The leaf is ungated. Its path to the port passes buffers and inverters only, never an ``ICG``.
+  A flip-flop behind a clock gate that is shut while the engine is idle would miss the edges
+  that clear it on a core reset (design review E1-7).
+- Among the leaves that qualify, the one with a sink nearest the flip-flop is taken. A leaf takes
+  no more sinks than the widest leaf of the tree already has (20), and at most four new ones.
+
+After the connections, the stage traces every new clock pin again to its port and stops if the
+pin is driven by anything but a tree buffer, if a clock gate lies on the way, or if the port is
+not that of the flip-flop's domain. The leaf of each flip-flop is listed in
+``build/eco1/patch/clocks.txt``.
+
+Scan chains
+-----------
+
+Every new flip-flop joins one of the 16 chains of release 1.0 between two neighbours of its own
+domain, so no lockup latch is added. The stage takes the segment that adds the least wire, in a
+chain that stays within 8 flip-flops of the shortest (1.2%, against the 5% allowed). It checks
+that the segment is wired as the release's chain list says, and writes the ECO's own list,
+``build/eco1/scan_stitch/chains.txt``, in the same format. The scan shift simulation and the
+scan check read that list and the ECO's database when you run them with ``BUILD=build/eco1``.
+
+Figures
+-------
+
+The sign-off check ``frozen`` compares the ECO's final layout with the release's and gives these
+figures. Their goals in ``signoff/carluke_cps_eco1.toml`` come from the synthesized difference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derived from
+   * - ``cells_added``
+     - the new registers and gates of the plan, plus the repair's buffers
+   * - ``cells_removed``
+     - the release gates of the old cones of the changed endpoints
+   * - ``cells_moved``
+     - 0, because every release cell is locked while the new cells are legalized
+   * - ``nets_rerouted``
+     - the nets that the patch and the repair cleared, plus those that the router rips up
+       around them
+
+Running the ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds or runs
+   * - ``make eco1-sources eco1-synth``
+     - the patched copy of the sources and its netlist
+   * - ``make eco1``
+     - every stage, into ``build/eco1/final`` with timing reports of every mode
+   * - ``make eco1-gds``, ``eco1-views``, ``eco1-handoff``, ``eco1-picture``, ``eco1-reports``
+     - the release targets on the ECO's final database
+   * - ``make eco1-own-checks``
+     - the own checks on the ECO's final database and chain list
+
+``make eco1`` needs the release's final database, netlist and chain list, and builds them first
+if they are missing or stale. The ECO targets call the release targets with ``BUILD=build/eco1``
+and take the ECO's final files as they are (make's ``-o``), so those targets never rebuild a
+release stage into the ECO's folder.
+
+Checks
+------
+
+Run the sign-off command's layout comparison and equivalence on the ECO, once
+``build/eco1/final`` exists::
+
+   signoff run signoff/carluke_cps_eco1.toml --only frozen,equiv -j 4
+
+``make eco1-own-checks`` runs the scan, collar, Vt, layout and clock checks and the scan shift
+simulation on the ECO's final database. Its four-state reset simulation runs the release RTL,
+not the ECO's copy.
