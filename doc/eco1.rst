@@ -107,7 +107,8 @@ Scan chains
 
 Every new flip-flop joins one of the 16 chains of release 1.0 between two neighbours of its own
 domain, so no lockup latch is added. The stage takes the segment that adds the least wire, in a
-chain that stays within 8 flip-flops of the shortest (1.2%, against the 5% allowed). It checks
+chain that stays within 12 flip-flops of the shortest (1.8%, against the 5% allowed). The domain
+with fewer such segments (``axi_clk``) is placed first. The stage checks
 that the segment is wired as the release's chain list says, and writes the ECO's own list,
 ``build/eco1/scan_stitch/chains.txt``, in the same format. The scan shift simulation and the
 scan check read that list and the ECO's database when you run them with ``BUILD=build/eco1``.

@@ -402,8 +402,9 @@ close $channel
 
 # Insert each new flop between two neighbours of its own domain
 # Inside a segment of one domain the chain needs no lockup latch. The segment that adds the
-# least wire is taken, in a chain that then stays within 8 flops of the shortest (1.2%, against
-# the 5% allowed), so the chains stay balanced whichever domain takes the new flops.
+# least wire is taken, in a chain that then stays within 12 flops of the shortest (1.8%, against
+# the 5% allowed), so the chains stay balanced whichever domain takes the new flops. The domain
+# with fewer segments goes first, because its flops have fewer places to go.
 set lengths {}
 dict for {chain items} $chains {
     dict set lengths $chain [llength [lsearch -all -index 0 $items flop]]
@@ -412,14 +413,30 @@ set added {}
 dict for {chain items} $chains {
     dict set added $chain 0
 }
+set segments {}
+dict for {chain items} $chains {
+    for {set index 0} {$index < [llength $items] - 1} {incr index} {
+        lassign [lindex $items $index] kind_a name_a domain_a
+        lassign [lindex $items [expr {$index + 1}]] kind_b name_b domain_b
+        if {$kind_a eq "flop" && $kind_b eq "flop" && $domain_a eq $domain_b} {
+            dict incr segments $domain_a
+        }
+    }
+}
+set order [lsort -command {apply {{a b} {
+    global segments
+    set count_a [dict get $segments [lindex $a 2]]
+    set count_b [dict get $segments [lindex $b 2]]
+    expr {$count_a != $count_b ? $count_a - $count_b : [string compare [lindex $a 0] [lindex $b 0]]}
+}}} $registers]
 set positions {}
-foreach register [lsort -index 0 $registers] {
+foreach register $order {
     lassign $register name master domain
     lassign [dict get $targets $name] x y
     set best ""
     set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
     dict for {chain items} $chains {
-        if {[dict get $lengths $chain] + 1 > $shortest + 8} {
+        if {[dict get $lengths $chain] + 1 > $shortest + 12} {
             continue
         }
         for {set index 0} {$index < [llength $items] - 1} {incr index} {

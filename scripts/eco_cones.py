@@ -4,7 +4,6 @@
 import argparse
 import collections
 import gzip
-import hashlib
 import random
 import re
 import sys
