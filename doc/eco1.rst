@@ -16,24 +16,31 @@ The patch adds registers and changes the inputs of others. It never removes a re
 a clock gate, and it adds no clock gate. Each register keeps the name that synthesis gives it, so
 the equivalence check matches the ECO's layout against the ECO's netlist register by register.
 
-.. list-table:: Endpoints of the patch
+.. list-table:: Endpoints of the patch (run eco1-1)
    :header-rows: 1
 
    * - Kind
      - Registers
+     - Flip-flops
      - Domain
    * - new
-     - the running sum and the count of the core, the batch count and its valid and last flags,
-       and the pipeline bits of scan control that the count reads
+     - ``u_eligible_count``: ``lane_passed_q``, ``sum_q``, ``eligible_count``
+     - 34
      - ``core_clk``
    * - new
-     - the AXI copy of the count
+     - ``u_scan_control``: bits 11 and 12 of the step tags (``access_info_q`` to
+       ``keyed_info_q``), which release 1.0 dropped because nothing read them
+     - 7
+     - ``core_clk``
+   * - new
+     - ``u_registers``: ``eligible_sample`` and ``eligible_copy``
+     - 26
      - ``axi_clk``
    * - changed
-     - read data and read response of the AXI4-Lite slave, write response (0x008 becomes mapped)
+     - ``u_axi_slave``: ``axi_rdata[12:0]``, ``axi_rresp[1]`` and ``axi_bresp[1]``, because
+       0x008 is now mapped and read
+     - 15
      - ``axi_clk``
-
-The run that gave these registers and their number is named under Figures.
 
 How the patch is made
 ---------------------
@@ -116,23 +123,62 @@ scan check read that list and the ECO's database when you run them with ``BUILD=
 Figures
 -------
 
-The sign-off check ``frozen`` compares the ECO's final layout with the release's and gives these
-figures. Their goals in ``signoff/carluke_cps_eco1.toml`` come from the synthesized difference:
+The ECO's netlist (``make eco1-synth`` on the patch of the RTL) and the plan and patch of run
+eco1-1 give the size of the patch.
+
+.. list-table:: Patch of run eco1-1
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - new and changed endpoints
+     - 67 and 15
+   * - gates of the new cones
+     - 352, of which none is a spare
+   * - release nets that the new cones reuse
+     - 119
+   * - cells added (flip-flops and gates)
+     - 419
+   * - release cells removed (old cones of the 15 changed endpoints)
+     - 80
+   * - release cells moved
+     - 0
+   * - nets created, nets cleared for routing
+     - 419, 628
+   * - new flip-flops on chains 0 to 6
+     - 9, 11, 11, 11, 12, 2, 11 (chains 7 to 15 none)
+   * - chain lengths
+     - 647 to 659 flip-flops (1.82%), 18 lockup latches as in release 1.0
+   * - leaves that clock the new flip-flops
+     - 21, every one ungated and of the flip-flop's own tree
+
+The sign-off check ``frozen`` compares the ECO's final layout with the release's. Its goals in
+``signoff/carluke_cps_eco1.toml`` are derived from the patch, with room for the repair, which
+adds at most two delay buffers for each of the 82 new and changed endpoints and for each of the
+67 new scan inputs (298 cells, each with one new net and one split net).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Goal
      - Derived from
    * - ``cells_added``
-     - the new registers and gates of the plan, plus the repair's buffers
+     - at most 717
+     - 419 of the patch and 298 of the repair
    * - ``cells_removed``
-     - the release gates of the old cones of the changed endpoints
+     - at most 80
+     - the old cones, listed by name under ``except`` in ``[frozen]``
    * - ``cells_moved``
-     - 0, because every release cell is locked while the new cells are legalized
+     - 0
+     - every release cell is locked while new and resized cells are legalized
    * - ``nets_rerouted``
-     - the nets that the patch and the repair cleared, plus those that the router rips up
-       around them
+     - at most 1,224
+     - 628 of the patch and 596 of the repair
+
+The reused nets and the removed cells were found on the final database of the release run of
+``9447e03``. A rebuild of release 1.0 whose gates are named otherwise changes the names under
+``except``, and the check then names the cells that it does not expect.
 
 Running the ECO
 ---------------

@@ -28,3 +28,5 @@ eco-7,a0131a0,release run: ECO repair -91.3 to +5.1 ps; route with every wire cl
 drc-1,34490ea,trial: routing repair on a copy of eco-7's swapped database; router's check 2 supply markers to 0; one net rerouted; timing reports unchanged; sign-off drc on its GDS nothing under the row,8,5.2,0.0,5.2,6.0,,0,116769,,,runs/drc_repair.rst,4
 drc-2,9447e03,release run: routing repair on eco-7's swapped database (2 supply markers to 0); sign-off SIGNOFF PASS (28 passed),8,5.2,0.0,5.2,6.0,0,0,116769,14997.5,56.8,runs/signoff.rst,14
 pins-1,882a0b8,floorplan: rebuilt from the release netlist with the explicit pin lists; DEF digests and pin lists equal to the release floorplan and LEF,8,,,,,,,,,,runs/pin_order.rst,4
+eco1-dev,6326120,trial: ECO stages on a development RTL change; patch 387 cells added; 122 removed; 0 moved; detailed route killed at 19.1 GB in its first iteration (794 violations at 30%),8,,,,,0,,117034,,,runs/eco1.rst,4
+eco1-1,7fb032c,ECO 1 patch of eco/eco1/rtl.patch on the release database: 67 new and 15 changed endpoints; 419 cells added; 80 removed; 0 moved; 628 nets globally routed without overflow; detailed route and later stages not run,8,,,,,0,,117108,,,runs/eco1.rst,4

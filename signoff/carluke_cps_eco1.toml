@@ -56,3 +56,32 @@ reason = "registers are 32-bit words, so address bits 1:0 select no register; no
 [frozen]
 start = "build/final/carluke_cps.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_173362_", "_173363_", "_173364_", "_173365_", "_173367_", "_173368_", "_173369_",
+    "_173370_", "_173371_", "_173372_", "_173373_", "_173374_", "_173375_", "_173376_", "_173377_",
+    "_173378_", "_173379_", "_173380_", "_173381_", "_173382_", "_173383_", "_173399_", "_173400_",
+    "_173401_", "_173402_", "_173414_", "_173415_", "_173416_", "_173417_", "_173429_", "_173430_",
+    "_173431_", "_173432_", "_173444_", "_173445_", "_173446_", "_173447_", "_173459_", "_173461_",
+    "_173462_", "_173463_", "_173464_", "_173465_", "_173466_", "_173478_", "_173480_", "_173483_",
+    "_173484_", "_173485_", "_173486_", "_173487_", "_173488_", "_173500_", "_173501_", "_173502_",
+    "_173503_", "_173504_", "_173505_", "_173506_", "_173507_", "_173519_", "_173520_", "_173521_",
+    "_173522_", "_173523_", "_173524_", "_173525_", "_173526_", "_173538_", "_173540_", "_173541_",
+    "_173542_", "_173543_", "_173544_", "_173545_", "_173557_", "_173781_", "_176542_", "_176543_",
+    "_176544_"]
+reason = "the 80 gates of the old cones of the read data, read response and write response registers of the AXI4-Lite slave, which drive nothing once the patch gives those registers their new inputs (doc/eco1.rst, Figures)"
+
+# Goals of the ECO, derived in doc/eco1.rst (Figures) from the synthesized difference
+[[goal]]
+figure = "cells_added"
+max = 717
+
+[[goal]]
+figure = "cells_removed"
+max = 80
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1224

@@ -1,0 +1,109 @@
+ECO 1: patch of the eligible count
+==================================
+
+Run eco1-1 carried the RTL patch of ELIGIBLE (``eco/eco1/rtl.patch``) into the final database of
+release 1.0 with the stages of ``doc/eco1.rst``, at the commit ``7fb032c`` of the stage scripts. The
+release database, its netlist and its chain list were copies of the build of the release run of
+``9447e03``. Synthesis, the plan, the patch with its check, the incremental global route and an
+early sign-off run were done. The detailed route, the repair and every stage after them did not
+run, so this ECO has no final database, timing, frozen or equivalence result yet.
+
+Synthesis moves the whole top
+-----------------------------
+
+``make eco1-synth`` gave 98,481 cells against the 102,595 of release 1.0, although the patch adds
+logic. ABC maps the whole top module again, so gate and net names, and even the structure of
+unchanged cones, do not carry over from one netlist to the other. With the development input
+below, 6,754 of 22,183 endpoints had another cone structure than in the release netlist. The
+plan therefore compares function, by random simulation of the release's final netlist against
+the ECO's netlist (``scripts/eco_cones.py``). On the development input, a first version with
+8,192 uniform random patterns missed 8 of the 13 changed read-data bits, because a read of 0x008
+with the copy's bit set came up too rarely. Drawing each bus as a word, a number below 32 in a
+quarter of the patterns, over eight chunks, found all of them. On the ECO's netlist::
+
+   eco_cones: 67 new endpoints, 15 changed
+   eco_cones: 67 new registers, 15 changed endpoints, 352 new gates, 119 nets of the database reused, plan in build/eco1/patch/plan.txt
+
+Patch
+-----
+
+The patch stage took 50 s on 4 threads. Every new flip-flop found an ungated leaf of its own
+tree, and the AXI flip-flops, which have few same-domain chain segments, were placed in chains
+first::
+
+   eco1_patch: 15 endpoints rewired, 80 release cells removed
+   eco1_patch: 67 new flops on ungated leaves of their own tree
+   eco1_patch: new flops a chain 9 11 11 11 12 2 11 0 0 0 0 0 0 0 0 0
+   eco1_patch: chain lengths 647 to 659, spread 1.82%
+   eco1_patch: 419 nets created, 628 nets to route
+   eco_cones: PASS, 11804 endpoints agree on 65536 patterns
+
+The legalization moved new cells at most 22.5 um from their targets and no release cell. The
+incremental global route laid the 628 nets in 15,091 um with no overflow. The nearest sink of
+the chosen leaf was 19 um from a new flip-flop on average, but 77 to 109 um for three bits of
+``sum_q`` and two step-tag bits of scan control, whose neighbourhood has no ungated core leaf
+with room. Those clock pins hang on long leaf wires, and whether that costs skew is for the
+repair and the clock check to show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - eco1-1, patched
+   * - logic cells
+     - 116,769
+     - 117,108
+   * - scan flip-flops
+     - 10,364
+     - 10,431
+   * - chain lengths
+     - 647 to 648 (0.15%)
+     - 647 to 659 (1.82%)
+   * - lockup latches
+     - 18
+     - 18
+   * - setup at SS (func and mbist), hold at FF
+     - +5.2 ps, +6.0 ps (release run)
+     - not timed (no detailed route)
+
+``signoff run signoff/carluke_cps_eco1.toml --early build/eco1/patch/carluke_cps.odb`` passed lock,
+placement (117,108 cells on rows), sdc, constrained and exceptions.
+
+Checks seen to fail
+-------------------
+
+- ``eco_cones.py --check`` of the release's final netlist against the ECO's netlist, which the
+  patch has not touched: ``FAIL, 0 endpoints missing, 67 new, 15 changed``, exit 1.
+- The clock-leaf check: a scratch copy of the patch stage with the gated-leaf filter taken out of
+  the leaf choice, run on the plan of a development input (below), stopped with
+  ``eco1_patch: u_eligible.batch_last_q$_SDFF_PP0_ is on clknet_1_0__leaf_u_shadow_select.boost_clk,
+  a leaf behind a clock gate``.
+
+Development runs
+----------------
+
+Before the RTL patch existed, the stages were tried on a development input: an RTL change of the
+same shape written only for that purpose (a per-scan count of nonzero keys, its running sum, an
+AXI copy and the read case at 0x008), which is not kept. Its plan had 49 new and 15 changed
+endpoints, its patch added 387 cells, removed 122 and moved none, and its check passed. Its
+detailed route (run eco1-dev) was killed by the kernel 4 minutes into the router's first
+iteration, at 19.1 GB, while a release run's detailed route of 21 GB ran beside it; it had 794
+violations at 30% of that iteration::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 794 violations.
+       elapsed time = 00:03:09, memory = 19082.55 (MB).
+
+The router reads the whole die although all but 721 of its 118,226 nets kept their wires, so the
+route of an ECO this small needs about as much memory as the release's own route and should be
+started only with 28 GB free.
+
+Not run
+-------
+
+The detailed route of eco1-1 and everything after it: the repair, the release stages from the
+Vt swaps, the final database, the GDS and views, the timing reports, the own checks, the scan
+shift simulation, and the sign-off checks ``frozen`` and ``equiv``. The goals in
+``signoff/carluke_cps_eco1.toml`` are therefore derived from the patch alone and are not yet met
+or missed by any run.
