@@ -197,6 +197,9 @@ Running the ECO
    * - ``make eco1-own-checks``
      - the own checks on the ECO's final database and chain list
 
+Run eco1-1 made the plan and the patch (``runs/eco1.rst``). The stages from the detailed route
+on, and the targets below that read the ECO's final database, have not run yet.
+
 ``make eco1`` needs the release's final database, netlist and chain list, and builds them first
 if they are missing or stale. The ECO targets call the release targets with ``BUILD=build/eco1``
 and take the ECO's final files as they are (make's ``-o``), so those targets never rebuild a

@@ -68,7 +68,10 @@ repair and the clock check to show.
      - not timed (no detailed route)
 
 ``signoff run signoff/carluke_cps_eco1.toml --early build/eco1/patch/carluke_cps.odb`` passed lock,
-placement (117,108 cells on rows), sdc, constrained and exceptions.
+placement (117,108 cells on rows), sdc, constrained and exceptions::
+
+   figures: timed_endpoints=77135 exceptions=4 excepted_endpoints=0
+   SIGNOFF PARTIAL carluke_cps_eco1 (not signed off): 5 passed
 
 Checks seen to fail
 -------------------

@@ -112,6 +112,7 @@ run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign
 | `make reports TIMING_STAGE=cts` (also run by `make cts`) | timing of every mode, setup at SS and hold at FF, in `build/cts/timing_*.rpt` |
 | `make own-checks` | scan chains, collar muxes, Vt mix, outline and utilization, clock trees, shift simulation, four-state reset simulation (`CHECK_STAGE` picks the database) |
 | `make picture` | `build/final/carluke_cps.png` (`PICTURE_STAGE` picks the database) |
+| `make eco1`, `eco1-gds`, `eco1-handoff`, `eco1-own-checks` | ECO 1 (ELIGIBLE) on the final database of release 1.0, in `build/eco1` (`doc/eco1.rst`) |
 | `make congestion CONGESTION_STAGE=place` | a global route of a stage's database, with its overflow and setup, to judge a placement |
 | `make check` | the floorplan check |
 | `make function` | the sign-off command's function checks |
