@@ -290,15 +290,38 @@ $(ECO1)/final/carluke_cps.odb: $(BUILD)/stamps/eco1_final.sha256
 	$(MAKE) --no-print-directory reports BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL)
 
 # Release targets on the ECO's final database
-eco1-gds eco1-views eco1-handoff eco1-own-checks eco1-picture eco1-reports: eco1-%: $(ECO1)/final/carluke_cps.odb
+eco1-gds eco1-views eco1-handoff eco1-picture eco1-reports: eco1-%: $(ECO1)/final/carluke_cps.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL) $*
 
+# The own checks on the ECO's database, with the four-state simulation of the ECO's RTL copy
+eco1-own-checks: $(ECO1)/final/carluke_cps.odb
+	status=0; \
+	$(MAKE) --no-print-directory -k BUILD=$(ECO1) $(ECO1_FINAL) check-scan check-collar check-vt check-layout \
+		check-clocks scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
+	exit $$status
+
 # Sign-off
-# The full run of the sign-off command on the hand-off, recorded in runs/signoff.csv.
-signoff: handoff
+# The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
+# The release's sign-off runs side by side with ECO 1's stages, which start from the release's final
+# database, and ECO 1 is signed off after both.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-release eco1-handoff || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+.PHONY: signoff-release signoff-eco1
+signoff-release: handoff
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run signoff/carluke_cps.toml --record -j 8 || status=1; \
+	exit $$status
+
+signoff-eco1: eco1-handoff
+	status=0; \
+	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	signoff run signoff/carluke_cps_eco1.toml --record -j 8 || status=1; \
 	exit $$status
 
 # Own checks
@@ -453,7 +476,20 @@ function:
 	signoff run signoff/carluke_cps.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function
 
-ci-function: model-test xcheck function
+# ECO 1's copy gets the same function checks as the release
+# The four-state simulations share one folder, so the copy's runs after the release's.
+.PHONY: model-test-eco1 xcheck-eco1 function-eco1
+model-test-eco1: $(ECO1)/design.json
+	python3 -m unittest discover -s $(ECO1)/src/model -v
+
+xcheck-eco1: $(ECO1)/design.json | xcheck
+	scripts/xcheck.sh $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1)/design.json 2>/dev/null)
+
+function-eco1: $(ECO1)/design.json
+	signoff run signoff/carluke_cps_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
+		--out $(BUILD)/signoff/function_eco1
+
+ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
