@@ -189,8 +189,11 @@ synchronous like the other status paths.
      - The window rule is gone. The specification gives the edges: a core reset clears the count
        at ``e + 1``, a read at or after ``e + 4`` returns 0, and the count stays 0 until a command
        accepted after the reset has its count replace it.
-     - bench ``reset_core`` (core reset in each cycle from scan 2's last step to its first beat,
-       with a read at every ``axi_aclk`` edge) and ``reset_both``
+     - bench ``reset_core``, in which two scans run back to back and a core reset falls on each
+       edge from the second scan's last step until its first beat has been taken, with ELIGIBLE
+       read from the first scan's count on. In ``reset_both`` ELIGIBLE is read in the random
+       traffic before both resets and first after them. Every run compares each read of ELIGIBLE
+       with the count of the bench's own scoreboard at the edges of ``interface.rst``.
    * - E1-2
      - A scan counted 100, and ``e`` is 1,000 with ``rst_n`` low for the minimum four cycles. The
        plan clears every reset flip-flop other than the ready and valid outputs at ``e + 1``, and
@@ -201,8 +204,9 @@ synchronous like the other status paths.
      - minor
      - The count and the running sum are cleared at ``e + 1``. A read at or before ``e + 3``
        returns the old count and one at or after ``e + 4`` returns 0.
-     - bench ``reset_core`` at the minimum length with ``e`` odd and even, and a read at every
-       ``axi_aclk`` edge from ``e`` to ``e + 8``
+     - bench ``reset_core``. Its core resets are at the minimum length with ``e`` odd and even,
+       and ELIGIBLE is read back to back from ``e`` or from ``e + 2``, so that every ``axi_aclk``
+       edge from ``e`` to ``e + 8`` is read.
    * - E1-3
      - The core count is 100, and ``axi_aresetn`` is low for the minimum two ``axi_aclk`` cycles.
        The slave's flip-flops leave reset at ``f + 1`` (in ``axi_aclk`` edges), ``axi_arready``
@@ -214,7 +218,10 @@ synchronous like the other status paths.
      - minor
      - The copy takes the core's count again at the ``axi_aclk`` edge after ``f``, so the first
        read that the slave can take returns it.
-     - bench ``reset_axi`` at the minimum length with a nonzero count and a read at ``f + 2``
+     - bench ``reset_axi``. Its AXI resets are at the minimum length with a nonzero count, and the
+       first read after each one, at the second ``axi_aclk`` edge after ``f`` at the earliest, is
+       of ELIGIBLE in half the cases. Six more AXI resets start from ``C + S`` to ``C + S + 10``,
+       as a scan's count arrives.
    * - E1-4
      - A scan counted 100 and its list was taken. A BIST start is accepted, and ``rst_n`` is held
        low for four cycles 1,000 cycles into the run, so BIST_STATUS.aborted is set. The row
@@ -223,7 +230,8 @@ synchronous like the other status paths.
      - minor
      - The row is split. A completed run or a refused start changes nothing, and a run aborted
        by a core reset leaves 0, as every core reset does.
-     - bench ``bist`` (ELIGIBLE read before the start and after a core reset during a run)
+     - bench ``bist``, with ELIGIBLE read before and after a completed run, after refused starts,
+       and before and after each core reset that aborts a run
    * - E1-5
      - ``out_ready`` is held low, and commands 1 and 2 are accepted at edges 0 and 512, so both
        list places are taken. List 1 is presented at about edge 527, and list 2 only after list
@@ -240,8 +248,11 @@ synchronous like the other status paths.
        ``C_k + S + 9`` returns it and a read at or before ``C_k + S + 8`` does not. The slot
        number was not added, because a read at a known edge after the command already pairs the
        count with it.
-     - new bench run ``eligible``: back-to-back commands with ``out_ready`` low for 4,000 cycles
-       and a read at every ``axi_aclk`` edge, each checked against the stated edge
+     - bench ``backpressure``, in which ``out_ready`` is held low across back-to-back commands and
+       then for 4,000 cycles with both list places taken, and ELIGIBLE is read around each
+       count's edge. Its reads meet ``C + S + 7``, ``8``, ``9`` and ``10``. The ``overlap``,
+       ``workload`` and ``directed`` runs read it around back-to-back commands with
+       ``out_ready`` high.
    * - E1-6
      - The row for a read that meets an update ends "The next read returns the new one". A read
        at the edge at which the copy takes scan 2's count returns scan 1's count. If the next read
@@ -251,8 +262,9 @@ synchronous like the other status paths.
      - minor
      - The row now says that a later read returns that count or a newer one, or 0 after a core
        reset.
-     - new bench run ``eligible`` (reads at the update edge found from E1-5, then after the next
-       scan and after a core reset)
+     - bench ``backpressure``, ``overlap`` and ``workload``, which read ELIGIBLE at the edge at
+       which the copy takes a count and again after the next count, and ``reset_core``, which
+       reads it at that edge and again after a core reset
    * - E1-7
      - The ECO clocks each new flip-flop from a nearby leaf of the existing trees and does not say
        from which tree, or whether the leaf may be gated. No flip-flop has an asynchronous reset.
@@ -265,5 +277,6 @@ synchronous like the other status paths.
      - Each new flip-flop takes its clock from an ungated leaf of its own domain's tree. The
        ECO's stage checks the domain and the driver of every new clock pin and stops on a gated
        leaf, and ``doc/eco1.rst`` states the rule.
-     - bench ``reset_core`` and ``reset_axi`` on the ECO netlist, each with 1,000 idle cycles
-       before the reset and reads of ELIGIBLE before and after it
+     - bench ``reset_core`` and ``reset_axi``, each with 1,000 idle cycles before a reset and reads
+       of ELIGIBLE before and after it. The sign-off command's gate-level check runs them on the
+       ECO netlist.
