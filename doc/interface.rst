@@ -264,7 +264,8 @@ are 0 unless the table says otherwise.
    * - 0x008
      - ELIGIBLE (from release 1.1)
      - RO
-     - 12:0 users that passed the gating in the last scan that ran to its end (0 to 4,096)
+     - 12:0 users that passed the gating in the last scan that ran to its end (0 to 4,096),
+       31:13 read 0
    * - 0x010
      - COMMIT
      - WO

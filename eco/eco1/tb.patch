@@ -1,6 +1,6 @@
-diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
---- pristine/tb/cps_tb.sv	2026-12-25 08:31:00.278189103 +0000
-+++ work/tb/cps_tb.sv	2026-12-25 08:54:01.813634534 +0000
+diff -ruN a/tb/cps_tb.sv b/tb/cps_tb.sv
+--- a/tb/cps_tb.sv	2026-12-25 09:42:55.499356365 +0000
++++ b/tb/cps_tb.sv	2026-12-25 09:42:55.501989182 +0000
 @@ -7,6 +7,7 @@
      // register map
      localparam logic [11:0] CONFIG          = 12'h000;
@@ -85,7 +85,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          end
          main_beat = expected[0].list[beat_index*96 +: 96];
          other_beat = expected[0].other[beat_index*96 +: 96];
-@@ -575,14 +603,116 @@
+@@ -575,14 +603,118 @@
          end
      endfunction
  
@@ -155,6 +155,8 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
 +        eligible_reads++;
 +        if (response !== OKAY)
 +            fail($sformatf("ELIGIBLE read at edge %0d (%s) answered %0d", read_edge, when, response));
++        if (data[31:13] !== 19'd0)
++            fail($sformatf("ELIGIBLE read at edge %0d (%s) has %05x in bits 31:13", read_edge, when, data[31:13]));
 +        for (int position = 1; position < count_changes.size(); position++) begin
 +            offset = int'(read_edge - count_changes[position].edge_number);
 +            if (offset < -1 || offset > 7 || !count_changes[position].known || !count_changes[position - 1].known
@@ -203,7 +205,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          entry.known = known;
          entry.has_other = 1'b0;
          entry.other = '0;
-@@ -591,9 +721,11 @@
+@@ -591,9 +723,11 @@
          // may or may not have reached the copy.
          if (commit_flight == 2 && edge_number > commit_edge) begin
              commit_races++;
@@ -216,7 +218,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          entry.accept_edge = edge_number;
          entry.number = commands_accepted;
          entry.clean = (expected.size() == 0) || (out_ready_low_edge < expected[0].accept_edge);
-@@ -689,6 +821,7 @@
+@@ -689,6 +823,7 @@
          if (reset_next && !reset_low_last) begin
              reset_first_edge = next_edge;
              core_reset_count++;
@@ -224,7 +226,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
              if (expected.size() > 0)
                  note($sformatf("core reset at edge %0d drops %0d lists", next_edge, expected.size()));
              lists_dropped += expected.size();
-@@ -899,6 +1032,9 @@
+@@ -899,6 +1034,9 @@
                                      output logic [31:0] data, output logic [1:0] response);
          int count;
          int resets;
@@ -234,7 +236,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          resets = axi_reset_count;
          axi_aborted = 1'b0;
          data = 'x;
-@@ -923,6 +1059,7 @@
+@@ -923,6 +1061,7 @@
                  axi_arvalid = 1'b0;
                  axi_aborted = 1'b1;
                  r_expected = 1'b0;
@@ -242,7 +244,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                  return;
              end
          end
-@@ -934,6 +1071,7 @@
+@@ -934,6 +1073,7 @@
              if (axi_reset_count != resets || count > 400) begin
                  axi_aborted = 1'b1;
                  r_expected = 1'b0;
@@ -250,7 +252,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                  return;
              end
          end
-@@ -944,12 +1082,66 @@
+@@ -944,12 +1084,66 @@
          axi_tick();
          axi_rready = 1'b0;
          r_expected = 1'b0;
@@ -317,7 +319,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
      // Register access with the response and the read value checked
      task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
          logic [1:0] response;
-@@ -977,6 +1169,10 @@
+@@ -977,6 +1171,10 @@
          reg_read(address, data);
          if (axi_aborted)
              return;
@@ -328,7 +330,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          mask = 32'hFFFF_FFFF;
          if (staging_index(address) >= 0) begin
              mask = field_mask(staging_index(address));
-@@ -1084,6 +1280,7 @@
+@@ -1084,6 +1282,7 @@
          logic [STAGING*32-1:0] images;
          logic [31:0] data;
          bit known;
@@ -336,7 +338,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          logic [767:0] list;
          int slots [9] = '{4089, 4090, 4095, 0, 1, 2, 3, 4, 4093};
  
-@@ -1104,6 +1301,7 @@
+@@ -1104,6 +1303,7 @@
          drain(2 * steps + 200);
          ticks(10);
          check_status(5'd0, 5'h1F, "once the list is taken");
@@ -344,7 +346,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          images = random_table(300);
          images[0*32 +: 32] = 32'd1023;
-@@ -1114,26 +1312,37 @@
+@@ -1114,26 +1314,37 @@
          set_table(images);
  
          // Check the bench's own reference on the extreme keys before using it
@@ -399,7 +401,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          // A plain command after an idle gap
          ticks(100);
-@@ -1141,6 +1350,7 @@
+@@ -1141,6 +1352,7 @@
          set_table(images);
          command($urandom_range(0, 4095), 8'hFF);
          drain(2 * steps + 200);
@@ -407,7 +409,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
      endtask
  
      task automatic test_random();
-@@ -1179,7 +1389,7 @@
+@@ -1179,7 +1391,7 @@
              end
              begin
                  while (!done) begin
@@ -416,7 +418,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                          0, 1, 2: reg_write(12'(BOOST + 4 * $urandom_range(0, STAGING - 1)), $urandom);
                          3, 4: reg_write(COMMIT, 32'd1);
                          5: begin
-@@ -1188,6 +1398,7 @@
+@@ -1188,6 +1400,7 @@
                          end
                          6, 7: reg_check(12'(BOOST + 4 * $urandom_range(0, STAGING - 1)));
                          8: reg_check(CONFIG);
@@ -424,7 +426,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                          default: ticks($urandom_range(1, 200));
                      endcase
                  end
-@@ -1232,6 +1443,7 @@
+@@ -1232,6 +1445,7 @@
              end
              drain(4 * steps + 400);
              ticks(20);
@@ -432,7 +434,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
              if (case_beats.size() != 0)
                  fail($sformatf("case %s: %0d expected beats never came", names[index], case_beats.size()));
              case_beats.delete();
-@@ -1258,12 +1470,18 @@
+@@ -1258,12 +1472,18 @@
          longint held_words;
          longint late_accept;
          int count;
@@ -451,7 +453,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                  command(101, 8'hFF);
                  accept[0] = ingest_edge;
                  command(202, 8'h0F);
-@@ -1322,11 +1540,19 @@
+@@ -1322,11 +1542,19 @@
          drain(4 * steps + 400);
  
          // Hold the last beat of one list while the other place holds a finished list
@@ -474,7 +476,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          out_ready = 1'b1;
          while (beat_index < 7)
              tick();
-@@ -1347,6 +1573,38 @@
+@@ -1347,6 +1575,38 @@
          drain(4 * steps + 400);
          ticks(10);
          check_status(5'd0, 5'h1F, "once every list is taken");
@@ -513,7 +515,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
      endtask
  
      // Back-to-back commands, each with its own slot, mask and table
-@@ -1372,15 +1630,30 @@
+@@ -1372,15 +1632,30 @@
      endfunction
  
      task automatic test_overlap();
@@ -548,7 +550,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          note("back-to-back commands with differing slot, mask and table");
          fork
-@@ -1635,11 +1908,31 @@
+@@ -1635,11 +1910,31 @@
          reg_check(address);
      endtask
  
@@ -581,7 +583,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          note("read-only and write-only registers");
          reg_check(CONFIG);
-@@ -1656,6 +1949,9 @@
+@@ -1656,6 +1951,9 @@
              fail($sformatf("BIST_FAIL_BANKS reads %08x after reset and a write", data));
          reg_check(COMMIT);
          reg_check(BIST_CONTROL);
@@ -591,7 +593,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          note("staging registers");
          check_all_staging();
-@@ -1730,6 +2026,17 @@
+@@ -1730,6 +2028,17 @@
          drain(2 * steps + 200);
          reg_check(COMMIT);
  
@@ -609,7 +611,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          // Offer a command and a commit close together
          note("commit and command close together");
          for (int offset = 0; offset < 6; offset++) begin
-@@ -1766,10 +2073,10 @@
+@@ -1766,10 +2075,10 @@
      endtask
  
      // Take the release edge from the monitor when the reset ended earlier than this call
@@ -622,7 +624,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          if (ingest_edge < release_edge + 2)
              fail($sformatf("word taken at edge %0d, before the earliest edge %0d after the core reset", ingest_edge,
                             release_edge + 2));
-@@ -1777,11 +2084,31 @@
+@@ -1777,11 +2086,31 @@
              note($sformatf("first word after the core reset taken at f+%0d", ingest_edge - release_edge));
      endtask
  
@@ -654,7 +656,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          for (int phase = 0; phase < 8; phase++) begin
              case (phase % 4)
                  0: begin
-@@ -1789,7 +2116,7 @@
+@@ -1789,7 +2118,7 @@
                      command(100 + phase, 8'hFF);
                      ticks(steps / 2 + phase);
                      phase_align(phase[2]);
@@ -663,7 +665,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                  end
                  1: begin
                      note($sformatf("core reset during record writes, phase %0d", phase));
-@@ -1802,7 +2129,7 @@
+@@ -1802,7 +2131,7 @@
                              wait (words_accepted >= base + 1);
                              ticks(8 + phase);
                              phase_align(phase[2]);
@@ -672,7 +674,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                          end
                      join
                  end
-@@ -1813,7 +2140,7 @@
+@@ -1813,7 +2142,7 @@
                      command(200 + phase, 8'hFF);
                      wait (beat_index >= 2);
                      phase_align(phase[2]);
@@ -681,7 +683,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                      ready_random = 1'b0;
                      out_ready = 1'b1;
                  end
-@@ -1822,13 +2149,40 @@
+@@ -1822,13 +2151,40 @@
                      command(300 + phase, 8'hFF);
                      if (phase[2])
                          tick();
@@ -724,7 +726,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          // A long reset with the AXI side working
          note("long core reset with register traffic");
-@@ -1837,6 +2191,7 @@
+@@ -1837,6 +2193,7 @@
          rst_n = 1'b0;
          ticks(4);
          check_status(5'b01000, 5'b01111, "during a core reset");
@@ -732,7 +734,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          reg_write(BOOST, $urandom);
          stage_table(random_table(1023));
          reg_write(COMMIT, 32'd1);
-@@ -1846,10 +2201,23 @@
+@@ -1846,10 +2203,23 @@
          drain(2 * steps + 200);
          ticks(10);
          check_status(5'd0, 5'h1F, "after the core reset");
@@ -757,7 +759,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          longint release_edge;
          logic [31:0] data;
          logic [1:0] response;
-@@ -1857,12 +2225,17 @@
+@@ -1857,12 +2227,17 @@
              release_edge = axi_release_edge;
          else
              release_edge = (axi_aclk === 1'b0) ? cycle + 1 : cycle + 2;
@@ -777,7 +779,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
      endtask
  
      task automatic test_reset_axi();
-@@ -1916,7 +2289,8 @@
+@@ -1916,7 +2291,8 @@
                          fail("read interrupted by the AXI reset got its response");
                  end
              endcase
@@ -787,7 +789,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
              check_all_staging();
              reg_check(COMMIT);
              drain(2 * steps + 200);
-@@ -1924,6 +2298,16 @@
+@@ -1924,6 +2300,16 @@
              drain(2 * steps + 200);
          end
  
@@ -804,7 +806,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          // The first access after the reset is a write
          note("write in the first cycle after the AXI reset");
          axi_reset(2);
-@@ -1932,6 +2316,16 @@
+@@ -1932,6 +2318,16 @@
          if (axi_write_edge < start_edge + 4)
              fail($sformatf("write taken at edge %0d, the AXI reset ended at edge %0d", axi_write_edge, start_edge));
          reg_check(BOOST);
@@ -821,7 +823,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
      endtask
  
      task automatic test_reset_both();
-@@ -1959,10 +2353,11 @@
+@@ -1959,10 +2355,11 @@
                  end
                  begin
                      while (!stop) begin
@@ -834,7 +836,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
                              default: axi_tick();
                          endcase
                      end
-@@ -1984,14 +2379,16 @@
+@@ -1984,14 +2381,16 @@
                      out_ready = 1'b1;
                      fork
                          first_cycle_command(800 + round);
@@ -852,7 +854,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          end
      endtask
  
-@@ -2068,8 +2465,11 @@
+@@ -2068,8 +2467,11 @@
          command(31, 8'hFF);
          drain(2 * steps + 200);
  
@@ -864,7 +866,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          note("stuck cells in every bank");
          for (int bank = 0; bank < 16; bank++) begin
-@@ -2120,7 +2520,9 @@
+@@ -2120,7 +2522,9 @@
          ticks(60);
          reg_write(BIST_CONTROL, 32'd1);
          expect_refused(previous, previous_banks, "during a scan");
@@ -874,7 +876,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          note("start while a list waits at the output");
          out_ready = 1'b0;
-@@ -2138,8 +2540,10 @@
+@@ -2138,8 +2542,10 @@
          ticks(10);
          rst_n = 1'b1;
          expect_refused(previous, previous_banks, "during a core reset");
@@ -885,7 +887,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          // A start and an ingest word close together. Over rising offsets the outcomes must run
          // from words taken before the request reached the core, through refused starts, to words
-@@ -2183,8 +2587,10 @@
+@@ -2183,8 +2589,10 @@
          if (refused == 0)
              fail("no start next to an ingest word was refused");
  
@@ -896,7 +898,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
              reg_write(BIST_CONTROL, 32'd1);
              start_edge = axi_write_edge;
              ticks(800 + 300 * phase);
-@@ -2194,6 +2600,7 @@
+@@ -2194,6 +2602,7 @@
              forget_records();
              if (status[4:0] !== 5'b10000)
                  fail($sformatf("BIST_STATUS %08x after a core reset during a run, expected aborted", status));
@@ -904,7 +906,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          end
  
          // Offer the command once STATUS shows that the core runs BIST
-@@ -2242,6 +2649,7 @@
+@@ -2242,6 +2651,7 @@
          set_table(random_table(1023));
          command(37, 8'hFF);
          drain(2 * steps + 200);
@@ -912,7 +914,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          $display("FIGURE bist_cycles %0d", worst_bist);
          if (worst_bist > 3000)
              fail($sformatf("BIST took %0d cycles from start to status, limit 3000", worst_bist));
-@@ -2252,23 +2660,31 @@
+@@ -2252,23 +2662,31 @@
          localparam int COMMANDS = 10;
          longint accept [COMMANDS];
          real users_per_cycle;
@@ -953,7 +955,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          users_per_cycle = real'(USERS) * real'(COMMANDS - 1) / real'(accept[COMMANDS - 1] - accept[0]);
          $display("FIGURE lanes %0d", lanes);
          $display("FIGURE users_per_cycle %0.3f", users_per_cycle);
-@@ -2310,6 +2726,17 @@
+@@ -2310,6 +2728,17 @@
          commit_edge = 0;
          expected.delete();
          case_beats.delete();
@@ -971,7 +973,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
          case_mode = 1'b0;
          beat_index = 0;
          head_main_ok = 1'b0;
-@@ -2379,6 +2806,7 @@
+@@ -2379,6 +2808,7 @@
              both_resets(8, 4);
          ticks(4);
          read_config();
@@ -979,7 +981,7 @@ diff -ruN pristine/tb/cps_tb.sv work/tb/cps_tb.sv
  
          case (test_name)
              "directed":     test_directed();
-@@ -2402,6 +2830,11 @@
+@@ -2402,6 +2832,11 @@
          ticks(20);
          if (out_valid !== 1'b0)
              fail("out_valid high with every list taken");
