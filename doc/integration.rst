@@ -195,6 +195,20 @@ bank's current. With 2.5 mW for each bank in all, the same analysis gives 6.2 mV
 segment. The plan gave the block a quarter of the 2%, but release 1.0 keeps the grid that it was
 signed off with, so the 0.24% on ``VDD`` is what you have.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds one read-only register, ELIGIBLE at 0x008, which gives the number of users that
+passed the gating in the last scan that ran to its end (``interface.rst``, Eligible count). In
+release 1.0 the address answers SLVERR. Nothing else that you see at the block changes: the ports,
+the pins and their order, the outline, the clocks, the modes and the port budgets are those of
+release 1.0. The change is an ECO on the routed database of release 1.0 (``eco1.rst``), so the
+1.0 cells keep their places and only new and changed nets are routed again. ``make eco1-handoff``
+builds the views of release 1.1 in ``build/eco1/handoff/``, and its LEF must have the same pins as
+that of release 1.0, which you can see with ``diff`` of the PIN sections of the two files.
+
+Release 1.1 is not signed off yet. ``README.md`` gives its state and the runs that have been made.
+
 Hand-off views
 --------------
 
