@@ -84,7 +84,8 @@ make ci
 
 `make ci` runs two parts side by side. The function part runs the reference model's self-checks,
 the four-state reset simulation (`scripts/xcheck.sh`) and the sign-off command's lock, design,
-bench, coverage and mutant checks. The flow part builds the netlist, the floorplan, the scan swap
+bench, coverage and mutant checks, first for release 1.0 and then for the patched copy of ECO 1
+(`signoff/carluke_cps_eco1.toml`). The flow part builds the netlist, the floorplan, the scan swap
 and the power grid as the release build does, in a make without parallel jobs. It then places the
 design with `flow/ci_place.tcl` and stitches the scan chains into `build/ci`, which no release
 stage reads. That script is the release placement without its slew and setup repair, which take
@@ -113,8 +114,15 @@ parallel make. The run of `656d730` shared the machine with two other flow runs 
 | `make ci` (the flow part) | 2,024 s (33.7 minutes) | 1,087 s (18.1 minutes) |
 | function part, beside the flow part | 277 s | 342 s |
 
+The ECO 1 function checks joined the function part after the run of `656d730`, and no CI run has
+measured them yet. On their own they took 61 s for the bench, 85 s for coverage and 327 s for the
+mutants (`-j 4`, on a shared machine), so the function part should stay shorter than the flow part.
+CI met the aim of 20 minutes in the run of `656d730` only, on a loaded machine, so the aim is not
+shown to hold with margin.
+
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
-the whole sign-off run, which it records in `runs/signoff.csv`. From an empty build folder, in the
+the whole sign-off run, which it records in `runs/signoff.csv`. It then builds ECO 1 on the final
+database, beside the release's sign-off, and signs ECO 1 off with `signoff/carluke_cps_eco1.toml`. From an empty build folder, in the
 release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
 the ECO with its route about 70, and the stages from the swaps to the own checks 40. In the release
 run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign-off command 55, on
@@ -127,7 +135,8 @@ run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign
 | `make gds` | `build/final/carluke_cps.gds`, streamed with the platform's layer map |
 | `make views` | the SDC of each mode and the Liberty models at SS and FF in `build/final/`, one session each |
 | `make handoff` | every hand-off view from the final database, collected in `build/handoff/` with their SHA-256 sums |
-| `make signoff` | the hand-off, `make own-checks` and the full sign-off run |
+| `make signoff` | the hand-off, `make own-checks` and the full sign-off run of release 1.0, then the same for ECO 1 |
+| `make digests` | a content digest of every stage's database in `build/digests/`, to compare two builds stage by stage (`runs/repeatability.rst`) |
 | `make reports TIMING_STAGE=cts` (also run by `make cts`) | timing of every mode, setup at SS and hold at FF, in `build/cts/timing_*.rpt` |
 | `make own-checks` | scan chains, collar muxes, Vt mix, outline and utilization, clock trees, shift simulation, four-state reset simulation (`CHECK_STAGE` picks the database) |
 | `make picture` | `build/final/carluke_cps.png` (`PICTURE_STAGE` picks the database) |
