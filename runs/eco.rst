@@ -28,13 +28,13 @@ again from the guides of the ECO's incremental global route. The route stage rou
 ``-resistance_aware``, which keeps such nets on M6 and M7, but the ECO's incremental route did not
 pass the option, and the changed nets went down to M2 and M3. Guide length by layer, in um:
 
-=========== ============================= ============================== ==============================
-Net driver  route-5                       eco-5                          eco-6 (option passed)
-=========== ============================= ============================== ==============================
-``_117891_`` M2 11, M3 11, M6 124, M7 57  M2 98, M3 47, M6 36, M7 0      M2 11, M3 11, M6 133, M7 58
-``_117892_`` M2 14, M3 15, M6 50, M7 50   M2 47, M3 53, M6 45, M7 0      M2 11, M3 11, M6 82, M7 57
-``_118135_`` M2 11, M3 11, M6 129, M7 95  M2 56, M3 76, M6 69, M7 0      M2 11, M3 11, M6 123, M7 94
-=========== ============================= ============================== ==============================
+============ =========================== ========================= ===========================
+Net driver   route-5                     eco-5                     eco-6 (option passed)
+============ =========================== ========================= ===========================
+``_117891_`` M2 11, M3 11, M6 124, M7 57 M2 98, M3 47, M6 36, M7 0 M2 11, M3 11, M6 133, M7 58
+``_117892_`` M2 14, M3 15, M6 50, M7 50  M2 47, M3 53, M6 45, M7 0 M2 11, M3 11, M6 82, M7 57
+``_118135_`` M2 11, M3 11, M6 129, M7 95 M2 56, M3 76, M6 69, M7 0 M2 11, M3 11, M6 123, M7 94
+============ =========================== ========================= ===========================
 
 The same fault explains the slew misses. The route-5 extraction has no pin over the slew limit in
 func at SS (``report_check_types -max_slew``), and the 11 pins of the final report, worst

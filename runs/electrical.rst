@@ -216,8 +216,9 @@ the exception, added the strings in shift, func and mbist in turn:
      - -31.6 ps
      - 7
      - none (func had covered them)
-     - 13.9 ps, no SI pin below zero The ECO stage
-already delays SI pins in every mode from the extracted wires, so with ``ECO_REPAIR`` on it would
+     - 13.9 ps, no SI pin below zero
+
+The ECO stage already delays SI pins in every mode from the extracted wires, so with ``ECO_REPAIR`` on it would
 take up the ninth pin.
 
 What was not run

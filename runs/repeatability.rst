@@ -81,16 +81,15 @@ build that this record compares.
 Builds after the fix
 --------------------
 
-Builds ``rel4`` (``/work/rel4``) and ``repeat`` (``/var/cache/carluke-cps/repeat/checkout``) of
+Builds rebuild-1 (``/work/rel4``) and rebuild-2 (``/var/cache/carluke-cps/repeat/checkout``) of
 ``16b7713`` started from empty build folders at 07:53 UTC, side by side, 8 threads for the stages up
-to the tree and 14 for routing. ``repeat`` stopped after the global routing stage, 63 minutes in.
+to the tree and 14 for routing. Rebuild-2 stopped after the global routing stage, 63 minutes in.
 
 ================================ =========================== ==================================
-Stage database                   ``rel4`` against ``repeat`` ``rel4`` against ``rel`` (1.0)
+Stage database                   rebuild-1 against rebuild-2 rebuild-1 against ``rel`` (1.0)
 ================================ =========================== ==================================
 synthesized netlist              same                        same but for the source attributes
-``floorplan`` to ``cts/carluke_cps_tree``
-                                 same digests                same digests
+``floorplan`` to the tree        same digests                same digests
 ``cts/carluke_cps``              same digest                 without the mirroring
 ``route/carluke_cps_global``     same digest                 differs
 ================================ =========================== ==================================
@@ -102,7 +101,7 @@ SS in func -36.8 ps (1.0: -47.3 ps), TNS -2,055.0 ps (-4,150.7 ps), hold at FF -
 Not run
 -------
 
-The detailed route of ``repeat`` was not run, because two detailed routes at 14 threads need about
+The detailed route of rebuild-2 was not run, because two detailed routes at 14 threads need about
 46 GB together and the machine has 47. The detailed router's own repeatability rests on the routing
 repair of the release database, which ran twice on the same input (trial drc-1 on 4 threads and the
 release run of ``9447e03`` on 14) and wrote byte-equal databases.

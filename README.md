@@ -6,66 +6,105 @@ by proportional fairness and returns the 32 best users to the frequency-domain s
 flat ASAP7 block at 850 MHz with 16 `fakeram_256x64` macros, an AXI4-Lite register port, a March C-
 memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
-![routed layout: banks blue, flip-flops red, other cells yellow](runs/release_layout.png)
+![routed layout of run rebuild-1: banks blue, flip-flops red, other cells yellow](runs/rebuild_layout.png)
 
-**Status: signed off.** The release run, `make signoff` from a clean checkout of `9447e03`, gave
-SIGNOFF PASS with 28 checks passed and 6 not applicable (`runs/signoff.rst`). Its build folder was
-a copy of that of the previous release run (`a0131a0`). The stages up to the Vt swaps have the same
-inputs there, so their content stamps kept them and their figures are that run's. The routing
-repair stage (`drc_repair`) and the final database ran at `f7f845f`, whose flow files are those of
-`9447e03`, and everything after them at `9447e03`. The routing repair removed the one M4 spacing
-violation of the previous run between `VSS` and `u_final_merge.first_half[526]` and changed no
-timing report (`runs/drc_repair.rst`). Setup, hold, slew and capacitance are met in every mode and
-corner, and the own checks passed. `signoff/pending` still lists two open items of the
-project's own tests (see Release 1.0).
+**Status: release 1.0 is signed off, release 1.1 is not.** Release 1.0 is commit `1d8d91a`, tagged
+`v1.0` where the repository holds tags. Its design files are those of `9447e03`, whose release run
+gave SIGNOFF PASS (`runs/signoff.rst`). The flow of release 1.0 did not repeat exactly, and the
+cause is fixed in `16b7713` (see Repeatable builds). Run rebuild-1, `make signoff` of `16b7713`
+from an empty build folder on this machine, gave the figures below, SIGNOFF_VERDICT_TEXT. Release
+1.1 (ECO 1, the ELIGIBLE register) has its specification, review, RTL, testbench and synthesis,
+and its layout stages have run only as trials (see Release 1.1).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured in run rebuild-1 |
+|---|---|---|
+| lanes | 8 to 16, nearest 52,000 cells | 8 (`runs/trial_synthesis.rst`) |
+| cells | about 52,000, at most 1.5 times 104,000 after synthesis | CELLS_TEXT |
+| core clock setup, func and mbist | 1,176 ps at SS, met | -60.4 ps on the route's extraction, +5.0 ps on the final extraction, SETUP_SIGNOFF in the sign-off command |
+| scan shift setup | 10 ns | +1,709.0 ps |
+| hold | met in every mode | +6.7 ps at FF in func and mbist on the final extraction, HOLD_SIGNOFF in the sign-off command; estimates where an SRAM pin is involved |
+| routing | no violation | ROUTING_TEXT |
+| slew and capacitance | Liberty's limits | ELECTRICAL_TEXT |
+| users per cycle | one per lane | 8.0 (`bench`) |
+| latency | at most 4,096/lanes + 32 = 544 | 535 cycles (`bench`) |
+| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) |
+| utilization | 53% at the start | UTIL_TEXT |
+| outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) |
+| SLVT share | at most 32% of cells | SLVT_TEXT |
+| clock trees | balanced to each other, port registers within the window | CLOCKS_TEXT |
+| static IR drop | 2% per rail | IR_TEXT, an estimate (typical-only SRAM view) |
+| power | none set | POWER_TEXT at TT on the workload test, an estimate |
+| scan chains | 16, balanced within 5% | CHAINS_TEXT |
+| mutants | 26 of 30, 14 of 20 in control logic | MUTANTS_TEXT |
+| coverage | 90% of lines and branches | COVERAGE_TEXT |
+
+Hold, power and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM
+is involved. The run is described in `runs/signoff.rst` and `runs/repeatability.rst` and listed in
+`runs/runs.csv`, and the worst path of each mode is in `runs/rebuild_worst_paths.txt`.
+
+## Repeatable builds
+
+Two builds of release 1.0 from the same inputs parted at the tree's repair stage, where
+`optimize_mirroring` flipped three cells differently, because it takes ties in the order of the
+cells' addresses in memory, and the netlist carried the checkout's path. Every later stage then
+started from other routes. Commit `16b7713` drops that command from the tree stage and copies the
+netlist without its source paths. Two builds of `16b7713` in checkouts of different paths,
+rebuild-1 and rebuild-2, gave equal digests (`make digests`) of every stage's database through
+global routing, where rebuild-2 stopped (`runs/repeatability.rst`). The detailed route was not run
+twice.
+
+The margin of release 1.0 itself is therefore known from two builds of its files, not one.
+
+| Figure | Release run of `9447e03` | Another from-empty build of `1d8d91a` | Run rebuild-1 (`16b7713`) |
 |---|---|---|---|
-| lanes | 8 to 16, nearest 52,000 cells | 8 | `runs/trial_synthesis.rst` |
-| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,595 after synthesis, 116,769 logic cells on the final database | release run |
-| core clock setup, func and mbist | 1,176 ps at SS, met | -91.3 ps on the route's extraction, +5.2 ps after the ECO (final extraction), +5.166 ps in the sign-off command | release run, `runs/eco.rst` |
-| scan shift setup | 10 ns | +1,748.6 ps | release run |
-| hold | met in every mode | +6.0 ps at FF in func and shift, +6.2 ps in mbist (+6.05 ps in the sign-off command); estimates where an SRAM pin is involved | release run, `runs/release_worst_paths.txt` |
-| routing | no violation | 0 in the routing check over the whole die; 0 DRC violations in the 99 of 494 windows that the deck sampled | release run, `runs/drc_repair.rst` |
-| slew and capacitance | Liberty's limits | no pin over either limit | release run |
-| users per cycle | one per lane | 8.0 | release run, `bench` |
-| latency | at most 4,096/lanes + 32 = 544 | 535 cycles | release run, `bench` |
-| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found | release run, `bench` |
-| utilization | 53% at the start | 56.8% final (cells, taps and macros over the core), standard cells 43.0% of the core outside the macros | release run, `make own-checks` |
-| outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | release run, `make own-checks` |
-| SLVT share | at most 32% of cells | 22.5% | release run, `make own-checks` |
-| clock-pin slew | 60 ps at TT | 47.0 ps | release run |
-| clock trees | balanced to each other, port registers within the window | means 4.5 ps apart at SS, 9.5 ps at FF; port registers within 19.1 ps of the mean | release run, `make own-checks` |
-| static IR drop | 2% per rail | 1.76% on `VDD` (12.3 mV), 1.52% on `VSS`, an estimate (typical-only SRAM view) | release run |
-| power | none set | 93.12 mW at TT on the workload test, an estimate | release run |
-| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 18 lockup latches, shift simulation passes on the final netlist (200 s) | release run, `make own-checks` |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic | release run |
-| coverage | 90% of lines and branches | 99.65% lines, 99.26% branches | release run |
+| setup at SS, sign-off command | +5.166 ps | +2.624 ps | SETUP_SIGNOFF |
+| hold at FF, sign-off command | +6.05 ps | +6.921 ps | HOLD_SIGNOFF |
+| ECO repair, start | -91.3 ps | -89.3 ps | -60.4 ps |
+| after the ECO's route | -10.3 ps | -15.6 ps | -6.0 ps |
+| Vt and flip-flop swaps | 33 | 34 | 17 |
+| router's check on the swapped database | 1,400 markers, 2 against `VSS` | 1,363 markers, none against a supply net | 907 markers, none against a supply net |
 
-"Release run" in this table is the run of `9447e03` above. Hold, power and IR figures rest on the
-typical-only SRAM view, so they are estimates where an SRAM is involved. The runs are described in `runs/place.rst`, `runs/cts.rst`, `runs/route.rst`,
-`runs/eco.rst`, `runs/drc_repair.rst` and `runs/signoff.rst`, and listed in `runs/runs.csv`.
+Release 1.0 thus holds at least +2.6 ps of setup slack and +6.0 ps of hold slack in the sign-off
+command over the builds known, and a build of its files can land anywhere in that spread. Builds of
+`16b7713` and later give the figures of run rebuild-1.
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0`. Its release run is the run of `9447e03` described above, with the
-verdict SIGNOFF PASS. It contains the RTL, constraints, flow and checks of this repository, and the
-hand-off views that `make handoff` builds from the final database (see Hand-off). The design is
-signed off by the sign-off command in func, mbist and shift at SS, TT and FF. These items of the
-project's own tests stay open in `signoff/pending`:
+Release 1.0 is commit `1d8d91a`, the commit whose README records its release run, the run of
+`9447e03` with the verdict SIGNOFF PASS. It is tagged `v1.0` where the repository holds tags, and a
+clone that holds none finds it by that commit. It contains the RTL, constraints, flow and checks of
+that commit, and the hand-off views that `make handoff` builds from the final database (see
+Hand-off). The design is signed off by the sign-off command in func, mbist and shift at SS, TT and
+FF. Its RTL and testbench are held unchanged since. These items of the project's own tests stay
+open in `signoff/pending`:
 
 | Item | Figure |
 |---|---|
 | `scan-sim-models` | the shift simulation uses the RVT models for every flavour, so it checks connectivity and function, not the flavours' models |
 | `mutant-beat-reset` | 1 equivalent survivor (rtl/cps_output.v:101), counted as a survivor (29 of 30 caught) |
 
-Also open: the pin order of `axi_aresetn` differs from the specification's (see Pin order in
-`doc/interface.rst`), CI takes longer than the aim of 20 minutes, and the hold, power and IR
-figures that involve an SRAM are estimates on its typical-only view.
+Since the release, the frozen pin order is the specification's order (`doc/interface.rst`, Pin
+order; `runs/pin_order.rst`), the router check's markers are classified (`runs/drc_repair.rst`),
+and the static IR drop is traced to the via stacks and M4 pins of the outer banks
+(`runs/ir_drop.rst`): the block takes 1.76% of the 2% on `VDD`, so the grid above must hold the M9
+straps within 0.24% of the supply (`doc/integration.rst`).
 
-Documents: `doc/plan.rst` (specification and flow), `doc/interface.rst` (ports, pin order and
-registers), `doc/test.rst` (memory BIST and scan), `doc/integration.rst` (integration notes and
-hand-off views), `doc/design_review.rst` and `doc/model.rst`.
+## Release 1.1
+
+Release 1.1 adds the read-only register ELIGIBLE at 0x008, the number of users that passed the
+gating in the last scan that ran to its end (`doc/interface.rst`, Eligible count). It is ECO 1,
+made on the routed database of release 1.0 (`doc/eco1.rst`). Its RTL, testbench and model changes
+are patches in `eco/eco1/`, which `make eco1-sources` applies to a copy of the released sources.
+It is not signed off, and no commit is release 1.1 yet.
+
+| Part | State | Figures and where they come from |
+|---|---|---|
+| specification and review | done | seven findings, E1-1 to E1-7, each in `doc/design_review.rst` with its test |
+| RTL patch | done | 67 new flip-flops and 15 changed endpoints (`eco/eco1/registers.txt`) |
+| testbench and model | done | every one of the 12 runs checks ELIGIBLE; all fail on the release 1.0 RTL and pass on the patch (lock, design and bench of `signoff/carluke_cps_eco1.toml` at `771f39b`); coverage 99.66% of lines and 99.29% of branches, mutants 29 of 30 and 20 of 20, the one survivor being the known equivalent one |
+| synthesis | done | 98,481 cells against 102,595, because the mapper restructures the flat top (`doc/eco1.rst`) |
+| patch on the layout | trial | ECO1_TRIAL_TEXT |
+| sign-off | not run | `signoff/pending`, row `eco1-signoff` |
 
 ## What you need
 
