@@ -79,13 +79,13 @@ Run     What                                                         Setup func 
 ======= ============================================================ ============= ============
 grt-1   global-route stage on cts-4, incremental route with the      -49.6 ps at   -7.5 ps
         option (not taken, see above)                                global route
-swap-1  ``flow/eco_swap.tcl`` (Vt repair only) on eco-5's routed      -43.6 to      +8.0 ps
+swap-1  ``flow/eco_swap.tcl`` (Vt repair only) on eco-5's routed     -43.6 to      +8.0 ps
         database and its final extraction, 1,108 cells L to SL       -37.6 ps
-eco-6   ``flow/eco.tcl`` with the option on route-5, repair as in     +5.1 ps        +10.0 ps
+eco-6   ``flow/eco.tcl`` with the option on route-5, repair as in    +5.1 ps       +10.0 ps
         eco-5 (374 cells resized, 81 SI buffers, 160 hold buffers)   (route SPEF)
-eco-6   ``flow/eco_route.tcl``, every wire cleared, 0 violations       -15.6 ps       +6.9 ps
+eco-6   ``flow/eco_route.tcl``, every wire cleared, 0 violations     -15.6 ps      +6.9 ps
         after 1 attempt (51 minutes at 8 threads), extracted
-eco-6   ``flow/eco_swap.tcl``: 32 cells L to SL, then the capturing   +2.6 ps        +6.9 ps
+eco-6   ``flow/eco_swap.tcl``: 32 cells L to SL, then the capturing  +2.6 ps       +6.9 ps
         flip-flops of the last two endpoints L to SL
 ======= ============================================================ ============= ============
 
@@ -115,6 +115,6 @@ them to ``eco_swap/swaps.txt``. ``flow/eco_swap_apply.tcl`` reads the routed dat
 each swap with ``swapMaster`` under an open incremental route, and stops if any signal or clock net
 has no wires. On the same database it made the 33 swaps with every net routed. Its check was seen
 to fail on the database with the lost wires (``118 nets lost their wires, for example _001852_``).
- The setup of eco-6 after its route, -15.6 ps, is on the same extraction as the closure run's
+The setup of eco-6 after its route, -15.6 ps, is on the same extraction as the closure run's
 -43.6 ps. eco-6 was not run through the final stage or the sign-off command. The clean-checkout run
 with these scripts is recorded in ``runs/signoff.csv``.
