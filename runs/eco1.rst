@@ -102,6 +102,29 @@ The router reads the whole die although all but 721 of its 118,226 nets kept the
 route of an ECO this small needs about as much memory as the release's own route and should be
 started only with 28 GB free.
 
+Trial eco1-2: route with the release wires kept
+-----------------------------------------------
+
+``make eco1`` ran on the same release database and plan as eco1-1, at 4 threads
+(``ROUTE_THREADS=4 NUM_CORES=4``, against the 14 and 8 of the committed settings), from a checkout of
+``f83e13a``, whose RTL patch is that of later commits. The detailed router, with every release wire in place and only the 628 cleared nets to
+route, stopped on DRT-1231 in its first attempt at 330 violations, cleared the four nets of
+``u_registers.committed_weights[49]`` and ran again. The second attempt did not converge::
+
+   [INFO DRT-0199]   Number of violations = 2982.
+   [INFO DRT-0199]   Number of violations = 609.
+   [INFO DRT-0199]   Number of violations = 319.
+   [INFO DRT-0199]   Number of violations = 278.
+   (278 in each of the next 60 iterations)
+   eco1_route: 0 nets without wires after 2 attempts, 278 router violations, 4 release nets cleared for DRT-1231
+
+Of the 278 markers, 145 are shorts, 79 end-of-line keep-outs, 18 metal spacings, 15 end-of-line
+spacings, 12 cut spacings and 9 rechecks, and 212 lie on M2. 170 involve a new net or cell and 108
+involve release objects only, wires that the router was not allowed to move. The new cells were
+put into free sites beside dense logic, and their M1 pins need M2 access through wires that stay
+fixed. The way out that the ECO's description allows is to clear the release nets that the markers
+name as well and route again, and to record them. That attempt has not been made.
+
 Not run
 -------
 
