@@ -14,6 +14,12 @@ figures that those stages set are also that run's. It differs from the ``a0131a0
 wires of one net, which the routing repair stage rerouted away from a ``VSS`` via stack, and every
 timing report of the two is the same.
 
+The flow of that commit does not repeat exactly, and builds from commit ``16b7713`` on give the
+database of run rebuild-1 instead (``runs/repeatability.rst``). Its pins, outline, clocks and port
+budgets are the same, and its timing differs by a few picoseconds: setup +5.0 ps and hold +6.7 ps
+on its final extraction, with the core and AXI tree means 15.3 ps apart at SS and 2.4 ps at FF.
+``README.md`` gives its figures.
+
 Pins
 ----
 
