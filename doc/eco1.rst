@@ -197,8 +197,11 @@ Running the ECO
    * - ``make eco1-own-checks``
      - the own checks on the ECO's final database and chain list
 
-Run eco1-1 made the plan and the patch (``runs/eco1.rst``). The stages from the detailed route
-on, and the targets below that read the ECO's final database, have not run yet.
+Run eco1-1 made the plan and the patch, and trial eco1-2 ran every stage of ``make eco1`` on the
+release database of ``9447e03`` at 4 threads, to setup +5.1 ps and hold +6.1 ps on the final
+extraction, with ``frozen`` and ``equiv`` of the sign-off command passing (``runs/eco1.rst``). The
+targets that read the ECO's final database have not run, and the ECO has not been run on the
+database of run rebuild-1, which ``make`` now builds.
 
 ``make eco1`` needs the release's final database, netlist and chain list, and builds them first
 if they are missing or stale. The ECO targets call the release targets with ``BUILD=build/eco1``

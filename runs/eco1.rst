@@ -122,14 +122,56 @@ Of the 278 markers, 145 are shorts, 79 end-of-line keep-outs, 18 metal spacings,
 spacings, 12 cut spacings and 9 rechecks, and 212 lie on M2. 170 involve a new net or cell and 108
 involve release objects only, wires that the router was not allowed to move. The new cells were
 put into free sites beside dense logic, and their M1 pins need M2 access through wires that stay
-fixed. The way out that the ECO's description allows is to clear the release nets that the markers
-name as well and route again, and to record them. That attempt has not been made.
+fixed. The stage went on with those markers in place, as it is written to do.
+
+The repair stage then timed every mode on the extraction of that route: setup +5.1 ps at SS and
+hold -71.9 ps at FF, with 81 slew misses. It added 349 cells (220 and 12 hold buffers in two
+rounds, 109 delay buffers ahead of 49 scan inputs, 8 slew buffers) and resized one. Its own report
+after the repair read hold -64.6 ps and setup +283.1 ps on the global routes, which the extraction
+of the routed repair does not bear out, so that report is suspect and has not been traced. The
+repair's route cleared the 610 nets that the repair touched and routed them with the release wires
+in place again, and this time closed::
+
+   eco1_route: 0 nets without wires after 1 attempts, 0 router violations, 0 release nets cleared for DRT-1231
+
+On its extraction the release stages followed unchanged: the Vt swaps found nothing to do (setup
++5.1 ps, hold +9.7 ps in every mode), the routing repair found 1,401 markers of the router's check
+and none against a supply net, and the final reports read::
+
+   timing: func slow setup WNS 5.1 ps TNS 0.0 ps
+   timing: func fast hold WNS 6.1 ps TNS 0.0 ps
+   timing: mbist slow setup WNS 5.1 ps TNS 0.0 ps
+   timing: shift slow setup WNS 1748.6 ps TNS 0.0 ps
+   timing: shift fast hold WNS 6.1 ps TNS 0.0 ps
+
+The whole trial took 10,249 s (2 h 51 min), most of it in the two detailed routes, on a machine
+shared with a release run. ``signoff run signoff/carluke_cps_eco1.toml --only frozen,equiv -j 4``
+on its final database passed both checks::
+
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  frozen       6 of 6 items passed, 214 s
+           note: placement: frozen.except allows 80 changes
+
+=============================== ============= ============
+Figure of the frozen check      Goal          eco1-2
+=============================== ============= ============
+cells added                     at most 717   768
+cells removed                   at most 80    80
+cells resized                                 1
+cells moved                     0             0
+nets rerouted                   at most 1,224 1,418
+=============================== ============= ============
+
+The goals were derived from the patch alone, and the repair's 349 cells and the nets that they
+touched put two of them over. They stand as written and are a miss of trial eco1-2, since no
+target is loosened after a run. The equivalence check proved 10,434 registers, 140 outputs and
+1,200 macro inputs of the final netlist equal to the ECO's synthesized netlist, with ``scan_en``
+held at 0.
 
 Not run
 -------
 
-The detailed route of eco1-1 and everything after it: the repair, the release stages from the
-Vt swaps, the final database, the GDS and views, the timing reports, the own checks, the scan
-shift simulation, and the sign-off checks ``frozen`` and ``equiv``. The goals in
-``signoff/carluke_cps_eco1.toml`` are therefore derived from the patch alone and are not yet met
-or missed by any run.
+Trial eco1-2 ran on the release database of ``9447e03``, not on the database of run rebuild-1,
+which ``make`` now builds, and at 4 threads. Its GDS, views, hand-off, own checks, scan shift
+simulation and every sign-off check but ``frozen`` and ``equiv`` were not run, and no
+``make signoff`` has taken release 1.1 through.

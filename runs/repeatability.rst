@@ -98,6 +98,10 @@ The two builds agree through global routing, in checkouts of different path leng
 mirroring gone, global routing starts from the cells as legalized, and its figures moved: setup at
 SS in func -36.8 ps (1.0: -47.3 ps), TNS -2,055.0 ps (-4,150.7 ps), hold at FF -0.5 ps (-7.7 ps).
 
+Rebuild-1 went on to the end and gave SIGNOFF PASS, with setup +5.004 ps and hold +6.696 ps in the
+sign-off command (``runs/signoff.rst``). Its figures are those that a build of ``16b7713`` or later
+gives.
+
 Not run
 -------
 

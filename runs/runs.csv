@@ -31,4 +31,5 @@ pins-1,882a0b8,floorplan: rebuilt from the release netlist with the explicit pin
 eco1-dev,6326120,trial: ECO stages on a development RTL change; patch 387 cells added; 122 removed; 0 moved; detailed route killed at 19.1 GB in its first iteration (794 violations at 30%),8,,,,,0,,117034,,,runs/eco1.rst,4
 eco1-1,7fb032c,ECO 1 patch of eco/eco1/rtl.patch on the release database: 67 new and 15 changed endpoints; 419 cells added; 80 removed; 0 moved; 628 nets globally routed without overflow; detailed route and later stages not run,8,,,,,0,,117108,,,runs/eco1.rst,4
 rebuild-2,16b7713,second build from an empty folder in another checkout: through global route; digests of every stage equal to rebuild-1's,8,-36.8,-2055.0,-36.8,-0.5,0,,,,,runs/repeatability.rst,14
-eco1-2,f83e13a,trial: ECO stages on the release database; route with the release wires kept stopped at 278 router violations (4 release nets cleared for DRT-1231),8,,,,,,278,,,,runs/eco1.rst,4
+eco1-2,f83e13a,trial: ECO stages on the release database of 9447e03; patch route with the release wires kept left 278 router violations; repair route 0; final +5.1 ps setup and +6.1 ps hold; frozen and equiv pass; 768 cells added and 1418 nets rerouted over their goals,8,5.1,0.0,5.1,6.1,,0,,,,runs/eco1.rst,4
+rebuild-1,16b7713,make signoff from an empty build folder: detailed route 0 violations after 8 iterations; ECO -60.4 to +5.2 ps; after its route -6.0 ps; 17 swaps +5.0 ps; sign-off SIGNOFF PASS (28 passed),8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/signoff.rst,14

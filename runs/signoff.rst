@@ -5,6 +5,54 @@ Each run is ``make signoff``: the hand-off (GDS, LEF abstract, Liberty at SS and
 and each mode's SDC), the project's own checks, and ``signoff run signoff/carluke_cps.toml --record
 -j 8``. The figures of the last run are in ``runs/signoff.csv``.
 
+Run rebuild-1 (commit 16b7713)
+------------------------------
+
+The run gave SIGNOFF PASS. It is ``make signoff`` in a fresh clone of ``16b7713`` with an empty
+build folder, started at 07:53 UTC and ended at 12:22 (16,152 s), on 15 cores shared with a second
+build of the same commit up to global routing (run rebuild-2), trial runs of ECO 1 and CI trials.
+Every stage ran at that commit, at the committed thread counts (8, and 14 for routing). The sign-off
+command ran from 11:23 to 12:22.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1494 s
+   PASS  electrical   19 of 19 items passed, 1940 s
+   PASS  slack        54 of 54 items passed, 1944 s
+   PASS  ir           2 of 2 items passed, 2707 s
+   PASS  clocks       24 of 24 items passed, 3113 s
+   PASS  routing      6 of 6 items passed, 3521 s
+   figures: ... power_mw=93.019 period_ns=1.176 setup_slack_ns=0.005004 hold_slack_ns=0.006696 ...
+   SIGNOFF PASS carluke_cps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off command read setup +5.004 ps (SS, func and mbist) and hold +6.696 ps (FF). Power,
+93.02 mW at TT, and IR drop, 1.76% (12.3 mV) on ``VDD`` and 1.52% on ``VSS``, are estimates on the
+typical-only SRAM view. The drc check ran its deck on 99 of the die's 494 windows, and the routing
+check covers the whole die (0 violations, opens and shorts in 117,843 signal nets).
+
+The flow's own figures, stage by stage, against the release run of ``a0131a0`` and ``9447e03``:
+
+================================================ ================== ==================
+Figure                                           release run        rebuild-1
+================================================ ================== ==================
+setup at global route (func, SS)                 -47.3 ps           -36.8 ps
+detailed route, violations after iteration 0     40,475             53,792
+detailed route, iterations to 0 violations       9                  8
+ECO repair, start (route extraction)             -91.3 ps           -60.4 ps
+after the ECO's route                            -10.3 ps           -6.0 ps
+Vt and flip-flop swaps                           33                 17
+router's check on the swapped database           1,400 (2 ``VSS``)  907 (none)
+final extraction, setup / hold                   +5.2 / +6.0 ps     +5.0 / +6.7 ps
+tree means apart at SS / FF                      4.5 / 9.5 ps       15.3 / 2.4 ps
+port registers from the tree mean                within 19.1 ps     within 22.7 ps
+================================================ ================== ==================
+
+All own checks passed: 16 chains of 647 or 648 with 18 lockup latches, the collar muxes, 22.5%
+SLVT of 116,651 cells, the frozen outline at 56.7% utilization, the clock trees, the shift
+simulation on the final netlist (281 s) and the four-state reset simulation. The worst path of
+each mode is in ``runs/rebuild_worst_paths.txt`` and the layout picture is
+``runs/rebuild_layout.png``. ``runs/signoff.csv`` holds the figures of this run.
+
 Release run (commit 9447e03)
 ----------------------------
 

@@ -12,31 +12,31 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 `v1.0` where the repository holds tags. Its design files are those of `9447e03`, whose release run
 gave SIGNOFF PASS (`runs/signoff.rst`). The flow of release 1.0 did not repeat exactly, and the
 cause is fixed in `16b7713` (see Repeatable builds). Run rebuild-1, `make signoff` of `16b7713`
-from an empty build folder on this machine, gave the figures below, SIGNOFF_VERDICT_TEXT. Release
+from an empty build folder on this machine, gave the figures below, with the verdict SIGNOFF PASS (28 checks passed, 6 not applicable). Release
 1.1 (ECO 1, the ELIGIBLE register) has its specification, review, RTL, testbench and synthesis,
 and its layout stages have run only as trials (see Release 1.1).
 
 | Target | Specification | Measured in run rebuild-1 |
 |---|---|---|
 | lanes | 8 to 16, nearest 52,000 cells | 8 (`runs/trial_synthesis.rst`) |
-| cells | about 52,000, at most 1.5 times 104,000 after synthesis | CELLS_TEXT |
-| core clock setup, func and mbist | 1,176 ps at SS, met | -60.4 ps on the route's extraction, +5.0 ps on the final extraction, SETUP_SIGNOFF in the sign-off command |
+| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,595 after synthesis (91,894 logic cells in the sign-off command's count), 116,651 on the final database |
+| core clock setup, func and mbist | 1,176 ps at SS, met | -60.4 ps on the route's extraction, +5.0 ps on the final extraction, +5.004 ps in the sign-off command |
 | scan shift setup | 10 ns | +1,709.0 ps |
-| hold | met in every mode | +6.7 ps at FF in func and mbist on the final extraction, HOLD_SIGNOFF in the sign-off command; estimates where an SRAM pin is involved |
-| routing | no violation | ROUTING_TEXT |
-| slew and capacitance | Liberty's limits | ELECTRICAL_TEXT |
+| hold | met in every mode | +6.7 ps at FF in func and mbist on the final extraction, +6.696 ps in the sign-off command; estimates where an SRAM pin is involved |
+| routing | no violation | 0 violations, opens or shorts in the routing check over the whole die; 0 DRC violations in the 99 of 494 windows that the deck sampled |
+| slew and capacitance | Liberty's limits | no pin over either limit in any mode and corner (worst slew 0.28 ns against 0.32 ns) |
 | users per cycle | one per lane | 8.0 (`bench`) |
 | latency | at most 4,096/lanes + 32 = 544 | 535 cycles (`bench`) |
 | BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) |
-| utilization | 53% at the start | UTIL_TEXT |
+| utilization | 53% at the start | 56.7% final (cells, taps and macros over the core), standard cells 43.0% of the core outside the macros |
 | outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) |
-| SLVT share | at most 32% of cells | SLVT_TEXT |
-| clock trees | balanced to each other, port registers within the window | CLOCKS_TEXT |
-| static IR drop | 2% per rail | IR_TEXT, an estimate (typical-only SRAM view) |
-| power | none set | POWER_TEXT at TT on the workload test, an estimate |
-| scan chains | 16, balanced within 5% | CHAINS_TEXT |
-| mutants | 26 of 30, 14 of 20 in control logic | MUTANTS_TEXT |
-| coverage | 90% of lines and branches | COVERAGE_TEXT |
+| SLVT share | at most 32% of cells | 22.5% of 116,651 cells |
+| clock trees | balanced to each other, port registers within the window | means 15.3 ps apart at SS and 2.4 ps at FF (at most 30 ps); port registers within 22.7 ps of the mean; clock-pin slew 47.0 ps at TT (at most 60 ps) |
+| static IR drop | 2% per rail | 1.76% on `VDD` (12.3 mV, bank 15), 1.52% on `VSS` (10.6 mV, bank 5), an estimate (typical-only SRAM view) |
+| power | none set | 93.02 mW at TT on the workload test, an estimate |
+| scan chains | 16, balanced within 5% | 16 chains of 647 or 648 (0.15%), 18 lockup latches; shift simulation passes on the final netlist (281 s) |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic |
+| coverage | 90% of lines and branches | 99.65% lines, 99.26% branches |
 
 Hold, power and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM
 is involved. The run is described in `runs/signoff.rst` and `runs/repeatability.rst` and listed in
@@ -57,8 +57,8 @@ The margin of release 1.0 itself is therefore known from two builds of its files
 
 | Figure | Release run of `9447e03` | Another from-empty build of `1d8d91a` | Run rebuild-1 (`16b7713`) |
 |---|---|---|---|
-| setup at SS, sign-off command | +5.166 ps | +2.624 ps | SETUP_SIGNOFF |
-| hold at FF, sign-off command | +6.05 ps | +6.921 ps | HOLD_SIGNOFF |
+| setup at SS, sign-off command | +5.166 ps | +2.624 ps | +5.004 ps |
+| hold at FF, sign-off command | +6.05 ps | +6.921 ps | +6.696 ps |
 | ECO repair, start | -91.3 ps | -89.3 ps | -60.4 ps |
 | after the ECO's route | -10.3 ps | -15.6 ps | -6.0 ps |
 | Vt and flip-flop swaps | 33 | 34 | 17 |
@@ -103,7 +103,7 @@ It is not signed off, and no commit is release 1.1 yet.
 | RTL patch | done | 67 new flip-flops and 15 changed endpoints (`eco/eco1/registers.txt`) |
 | testbench and model | done | every one of the 12 runs checks ELIGIBLE; all fail on the release 1.0 RTL and pass on the patch (lock, design and bench of `signoff/carluke_cps_eco1.toml` at `771f39b`); coverage 99.66% of lines and 99.29% of branches, mutants 29 of 30 and 20 of 20, the one survivor being the known equivalent one |
 | synthesis | done | 98,481 cells against 102,595, because the mapper restructures the flat top (`doc/eco1.rst`) |
-| patch on the layout | trial | ECO1_TRIAL_TEXT |
+| patch on the layout | trial | trial eco1-2 on the release database of `9447e03`, at 4 threads: 768 cells added, 80 removed, 1 resized, 0 moved, 1,418 nets rerouted; setup +5.1 ps and hold +6.1 ps on the final extraction in every mode; 0 router violations after the repair's route; `frozen` and `equiv` of the sign-off command pass (`runs/eco1.rst`). It exceeds two of its own goals (cells added at most 717, nets rerouted at most 1,224), which were derived from the patch without the repair |
 | sign-off | not run | `signoff/pending`, row `eco1-signoff` |
 
 ## What you need
