@@ -12,9 +12,10 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 `v1.0` where the repository holds tags. Its design files are those of `9447e03`, whose release run
 gave SIGNOFF PASS (`runs/signoff.rst`). The flow of release 1.0 did not repeat exactly, and the
 cause is fixed in `16b7713` (see Repeatable builds). Run rebuild-1, `make signoff` of `16b7713`
-from an empty build folder on this machine, gave the figures below, with the verdict SIGNOFF PASS (28 checks passed, 6 not applicable). Release
-1.1 (ECO 1, the ELIGIBLE register) has its specification, review, RTL, testbench and synthesis,
-and its layout stages have run only as trials (see Release 1.1).
+from an empty build folder on this machine, gave the figures below, with the verdict SIGNOFF PASS
+(28 checks passed, 6 not applicable). Release 1.1 (ECO 1, the ELIGIBLE register) has its
+specification, review, RTL, testbench and synthesis, and its layout stages have run only as a
+trial (see Release 1.1).
 
 | Target | Specification | Measured in run rebuild-1 |
 |---|---|---|
@@ -22,7 +23,7 @@ and its layout stages have run only as trials (see Release 1.1).
 | cells | about 52,000, at most 1.5 times 104,000 after synthesis | 102,595 after synthesis (91,894 logic cells in the sign-off command's count), 116,651 on the final database |
 | core clock setup, func and mbist | 1,176 ps at SS, met | -60.4 ps on the route's extraction, +5.0 ps on the final extraction, +5.004 ps in the sign-off command |
 | scan shift setup | 10 ns | +1,709.0 ps |
-| hold | met in every mode | +6.7 ps at FF in func and mbist on the final extraction, +6.696 ps in the sign-off command; estimates where an SRAM pin is involved |
+| hold | met in every mode | +6.7 ps at FF in every mode on the final extraction, +6.696 ps in the sign-off command; estimates where an SRAM pin is involved |
 | routing | no violation | 0 violations, opens or shorts in the routing check over the whole die; 0 DRC violations in the 99 of 494 windows that the deck sampled |
 | slew and capacitance | Liberty's limits | no pin over either limit in any mode and corner (worst slew 0.28 ns against 0.32 ns) |
 | users per cycle | one per lane | 8.0 (`bench`) |
@@ -38,8 +39,11 @@ and its layout stages have run only as trials (see Release 1.1).
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic |
 | coverage | 90% of lines and branches | 99.65% lines, 99.26% branches |
 
-Hold, power and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM
-is involved. The run is described in `runs/signoff.rst` and `runs/repeatability.rst` and listed in
+The commits after `16b7713` change the floorplan script only in how it names the pins, which gives
+the same floorplan database (run pins-1, `runs/pin_order.rst`), and otherwise CI, the documents,
+the records and ECO 1, so a build of this commit gives the databases of run rebuild-1. Hold, power
+and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM is involved.
+The run is described in `runs/signoff.rst` and `runs/repeatability.rst` and listed in
 `runs/runs.csv`, and the worst path of each mode is in `runs/rebuild_worst_paths.txt`.
 
 ## Repeatable builds
@@ -211,9 +215,10 @@ reason from a report, a review finding or a failing test.
 | `tb/` | the testbench, the scan shift testbench and the SRAM simulation model |
 | `model/` | the Python reference model and the generator of `tests/cases` |
 | `tests/cases/` | directed cases written by the model |
+| `eco/eco1/` | the patches of ECO 1 (RTL, testbench, model) and the list of its new and changed registers |
 | `constraints/` | the SDC of each mode |
 | `flow/` | flow settings and the Tcl stages after synthesis |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, model guide, BIST and scan, integration notes |
+| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, the specification's limits and the pending list |
+| `doc/` | specification (`plan.rst`), interface, design review, model guide, BIST and scan, integration notes, the ECO 1 note (`eco1.rst`) |
 | `runs/` | the run table (`runs.csv`), the sign-off record (`signoff.csv`) and a record of each run that decided something |
