@@ -157,11 +157,11 @@ parallel make. The run of `656d730` shared the machine with two other flow runs 
 | `make ci` (the flow part) | 2,024 s (33.7 minutes) | 1,087 s (18.1 minutes) |
 | function part, beside the flow part | 277 s | 342 s |
 
-The ECO 1 function checks joined the function part after the run of `656d730`, and no CI run has
-measured them yet. On their own they took 61 s for the bench, 85 s for coverage and 327 s for the
-mutants (`-j 4`, on a shared machine), so the function part should stay shorter than the flow part.
-CI met the aim of 20 minutes in the run of `656d730` only, on a loaded machine, so the aim is not
-shown to hold with margin.
+The ECO 1 function checks joined the function part after the run of `656d730`. `.ci/run` of
+`c741b52`, in a fresh clone with an empty build folder and an empty `HOME` on a nearly idle machine,
+passed in 794 s (13.2 minutes) with them, against the aim of 20 minutes. Its function part ran the
+release's and the ECO's checks (mutants 260 s and 278 s), and its scan shift simulation took 140 s.
+The lock check reads as not applicable in such a clone, because the locked files are not beside it.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
 the whole sign-off run, which it records in `runs/signoff.csv`. It then builds ECO 1 on the final
