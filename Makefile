@@ -293,6 +293,18 @@ $(ECO1)/final/carluke_cps.odb: $(BUILD)/stamps/eco1_final.sha256
 eco1-gds eco1-views eco1-handoff eco1-picture eco1-reports: eco1-%: $(ECO1)/final/carluke_cps.odb
 	$(MAKE) --no-print-directory BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL) $*
 
+# The pins of the ECO's abstract against those of release 1.0: one line a pin shape (edge, place,
+# name, layer, box), and any difference fails
+.PHONY: eco1-pins
+eco1-pins: handoff eco1-handoff
+	PIN_LEF=$(abspath $(HANDOFF))/carluke_cps.lef PIN_OUT=$(abspath $(ECO1))/handoff/pins_1.0.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	PIN_LEF=$(abspath $(ECO1))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO1))/handoff/pins_1.1.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	diff $(ECO1)/handoff/pins_1.0.txt $(ECO1)/handoff/pins_1.1.txt >$(ECO1)/handoff/pins.diff || \
+		{ echo "eco1-pins: the pins of 1.1 differ from those of 1.0, see $(ECO1)/handoff/pins.diff"; exit 1; }
+	@echo "eco1-pins: $$(wc -l <$(ECO1)/handoff/pins_1.1.txt) pin shapes, equal in both abstracts"
+
 # The own checks on the ECO's database, with the four-state simulation of the ECO's RTL copy
 eco1-own-checks: $(ECO1)/final/carluke_cps.odb
 	status=0; \
@@ -320,7 +332,7 @@ signoff-release: handoff
 
 signoff-eco1: eco1-handoff
 	status=0; \
-	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco1-own-checks eco1-pins || status=1; \
 	signoff run signoff/carluke_cps_eco1.toml --record -j 8 || status=1; \
 	exit $$status
 

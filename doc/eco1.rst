@@ -74,12 +74,25 @@ do. The patch is therefore found by function, not by structure.
    nets are routed again: an incremental global route in the patch stage, then
    ``flow/eco1_route.tcl``, which runs the detailed router with the release wires in place. If the
    router stops with DRT-1231 (a pin without access point), the nets of that pin's cell are
-   cleared too and it runs again, as ``flow/eco_route.tcl`` does. Such nets are listed in
-   ``build/eco1/route/cleared.txt``.
+   cleared too and it runs again, as ``flow/eco_route.tcl`` does. If it ends with violations,
+   the wires of every net that a marker names, and of every net of a cell that a marker names,
+   are cleared and it runs again, up to four attempts in all (``ECO_ROUTE_ATTEMPTS``). With the
+   release wires fixed, the router could not reach the pins of some new cells under release
+   wires: trial eco1-2 kept 278 markers through 60 iterations. The cleared nets are listed in
+   ``build/eco1/route/cleared.txt`` with the reason, and the frozen check counts them as
+   rerouted.
 6. ``flow/eco1_repair.tcl`` times every mode on the extraction of that route (setup at SS, hold at
    FF) and repairs the modes that miss: slew and capacitance, setup to the 5 ps margin of the
-   release ECO (``ECO_SETUP_MARGIN``) by sizing and Vt swaps, scan inputs and then hold with the
-   10 ps margin. The repairs are routed by the same route stage.
+   release ECO (``ECO_SETUP_MARGIN``) by sizing and Vt swaps, then hold. The 10 ps hold margin
+   (``ECO_HOLD_MARGIN``) applies to the changed endpoints alone, the data and scan inputs that a
+   net created or rewired by the patch reaches (``build/eco1/patch/rerouted.txt``). Those get a
+   string of ``BUFx2`` ahead of the pin, 10 ps a buffer, ahead of a data input only as far as
+   30 ps a buffer of setup slack at SS allows. Every other endpoint met sign-off in release 1.0
+   and is repaired only below 0 ps, by the hold repair of the resizer. In trial eco1-2 the margin
+   held on every endpoint, and most of its 341 hold and scan-input buffers went to release
+   endpoints between 0 and 10 ps that the patch had not touched. The stage reports no timing
+   after its own repair, because only the repaired nets then have new routes; the extraction of
+   the repair's route gives the timing after it. The repairs are routed by the same route stage.
 7. The release stages then run unchanged on ``build/eco1``: the Vt swaps
    (``flow/eco_swap.tcl``, ``flow/eco_swap_apply.tcl``), the routing repair
    (``flow/drc_repair.tcl``), the final database and its extraction, and the timing reports.
@@ -103,11 +116,18 @@ rules:
   that clear it on a core reset (design review E1-7).
 - Among the leaves that qualify, the one with a sink nearest the flip-flop is taken. A leaf takes
   no more sinks than the widest leaf of the tree already has (20), and at most four new ones.
+- A flip-flop whose leaf has no sink within 10 um of it is moved to that leaf's nearest sink, and
+  the legalization puts it in the free site nearest there. Its data wires then grow, not the
+  leaf. In trial eco1-2 the flip-flops stayed at the mean of their logic, up to 89 um from their
+  leaf's nearest sink; those leaves, extended on thin metal, clocked the new flip-flops up to
+  107 ps after the flip-flops that feed them, and their scan and data inputs missed hold by up
+  to 71.9 ps at FF. A leaf wire of 10 um adds about 1 ps.
 
 After the connections, the stage traces every new clock pin again to its port and stops if the
 pin is driven by anything but a tree buffer, if a clock gate lies on the way, or if the port is
-not that of the flip-flop's domain. The leaf of each flip-flop is listed in
-``build/eco1/patch/clocks.txt``.
+not that of the flip-flop's domain. ``build/eco1/patch/clocks.txt`` lists each flip-flop with its
+domain, its leaf, its distance to the leaf's nearest other sink and the distance that it was moved,
+in um.
 
 Scan chains
 -----------
@@ -167,8 +187,9 @@ adds at most two delay buffers for each of the 82 new and changed endpoints and 
      - at most 717
      - 419 of the patch and 298 of the repair
    * - ``cells_removed``
-     - at most 80
-     - the old cones, listed by name under ``except`` in ``[frozen]``
+     - at most 82
+     - the old cones, listed by name under ``except`` in ``[frozen]``: 80 synthesized gates and, on
+       the database that ``make`` builds, 2 wire buffers of the release's repair on them
    * - ``cells_moved``
      - 0
      - every release cell is locked while new and resized cells are legalized
@@ -176,9 +197,13 @@ adds at most two delay buffers for each of the 82 new and changed endpoints and 
      - at most 1,224
      - 628 of the patch and 596 of the repair
 
-The reused nets and the removed cells were found on the final database of the release run of
-``9447e03``. A rebuild of release 1.0 whose gates are named otherwise changes the names under
-``except``, and the check then names the cells that it does not expect.
+The goal of 80 removed cells was found on the final database of the release run of ``9447e03``.
+The database that ``make`` builds since ``16b7713`` (run rebuild-1) carries the same 80 gates and
+two repair buffers, ``wire4967`` and ``wire4968``, on the nets of those cones, so the patch of run
+eco1-3 removed 82 cells, and ``except`` and the goal name them. This was found from the patch
+stage's list of removed cells before any later stage ran on that database. A rebuild of release
+1.0 whose gates are named otherwise changes the names under ``except``, and the check then names
+the cells that it does not expect.
 
 Running the ECO
 ---------------

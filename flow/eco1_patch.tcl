@@ -333,8 +333,15 @@ foreach inst [$block getInsts] {
 }
 
 # Clock each new flop from the nearest ungated leaf of its domain
-# The distance is that to the leaf's nearest sink, where its wire already runs. A leaf takes no more sinks than the widest leaf of the tree already has, and at most four new
-# ones, so that the delay to its release sinks changes little.
+# The distance is that to the leaf's nearest sink, where its wire already runs. A leaf takes no
+# more sinks than the widest leaf of the tree already has, and at most four new ones, so that the
+# delay to its release sinks changes little.
+# A flop whose leaf has no sink within LEAF_REACH of it moves to that sink, and its data wires
+# grow instead of the leaf. In trial eco1-2 the flops stayed at their logic, up to 89 um from
+# their leaf's nearest sink; the extended leaves clocked them up to 107 ps after the flops that
+# feed them, and their scan and data inputs missed hold by up to 71.9 ps at FF. Within 10 um a
+# leaf wire adds about 1 ps.
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set clock_report {}
 foreach register $registers {
     lassign $register name master domain
@@ -342,30 +349,44 @@ foreach register $registers {
     lassign [dict get $targets $name] x y
     set best ""
     set best_distance 0
+    set best_point {}
     dict for {leaf entry} $leaves {
         lassign $entry port gated sinks points taken
         if {$port ne [dict get $port_of_domain $domain] || $gated || $sinks >= $widest || $taken >= 4} {
             continue
         }
-        set distance [tcl::mathfunc::min {*}[lmap point $points {
-            expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
-        }]]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+                set best_point $point
+            }
         }
     }
     if {$best eq ""} {
         error "eco1_patch: no ungated $domain leaf with room for $name"
     }
     [$flop findITerm CLK] connect [$block findNet $best]
+    set moved_by 0
+    if {$best_distance > $reach} {
+        lassign $best_point x y
+        set master [$flop getMaster]
+        $flop setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        dict set targets $name [list $x $y]
+        set moved_by $best_distance
+        set best_distance 0
+    }
     set entry [dict get $leaves $best]
     lset entry 2 [expr {[lindex $entry 2] + 1}]
     lset entry 3 [concat [lindex $entry 3] [list [list $x $y]]]
     lset entry 4 [expr {[lindex $entry 4] + 1}]
     dict set leaves $best $entry
-    lappend clock_report [format "%s %s %s %.1f" $name $domain $best [expr {$best_distance / 1000.0}]]
+    lappend clock_report [format "%s %s %s %.1f %.1f" $name $domain $best [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($moved_by) / [$block getDbUnitsPerMicron]}]]
 }
+set pulled [llength [lsearch -all -regexp $clock_report { [1-9][0-9.]*$}]]
+puts "eco1_patch: $pulled new flops moved to their leaf's nearest sink, more than 10 um from their logic"
 
 # Check the domain and driver of every new clock pin
 # A flop on a gated leaf would miss the edges that clear it while the gate is shut, and one

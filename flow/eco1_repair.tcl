@@ -52,7 +52,7 @@ foreach mode $modes {
     load_mode $mode
     lassign [mode_figures $mode before] setup hold slew capacitance
     dict set figures $mode before [list $setup $hold $slew $capacitance]
-    if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < 0 || $slew + $capacitance > 0} {
+    if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN) || $slew + $capacitance > 0} {
         lappend fixes $mode
     }
 }
@@ -80,32 +80,65 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Delay the scan inputs that miss hold (as in flow/eco.tcl)
-# A string of BUFx2 ahead of the SI pin alone delays only the scan path. Each buffer counts
-# 10 ps at FF.
-proc delay_scan_inputs {mode} {
+# The nets that the patch created or rewired
+# Only endpoints that these nets reach directly get the hold margin. Every other endpoint met
+# sign-off in release 1.0 and is repaired only if it misses hold outright: in trial eco1-2 the
+# margin on every endpoint took 232 hold buffers and 109 scan-input buffers, mostly on release
+# endpoints between 0 and 10 ps whose logic the patch had not touched.
+set changed_nets {}
+set channel [open $build/patch/rerouted.txt]
+foreach name [split [string trim [read $channel]] "\n"] {
+    dict set changed_nets $name 1
+}
+close $channel
+puts "eco1_repair: [dict size $changed_nets] nets created or rewired by the patch"
+
+proc changed_endpoint {pin} {
+    global changed_nets
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    return [expr {$net ne "NULL" && [dict exists $changed_nets [$net getName]]}]
+}
+
+# Delay the changed endpoints that miss the hold margin
+# A string of BUFx2 ahead of the pin delays only the paths into that pin. Each buffer counts 10 ps
+# at FF, and at most six go ahead of one pin. Ahead of a data pin, each buffer also needs 30 ps of
+# setup slack at SS, so a string is cut short where setup has no room, and the hold repair below
+# takes what is left. Scan inputs have the slack of a whole shift cycle.
+proc delay_changed_endpoints {mode} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set margin $::env(ECO_HOLD_MARGIN)
     set misses {}
     foreach pin [sta::all_registers -data_pins] {
-        if {[string match */SI [get_full_name $pin]]} {
-            set slack [get_property $pin slack_min]
-            if {$slack < $margin} {
-                lappend misses [list $pin $slack]
-            }
+        if {[lindex [split [get_full_name $pin] /] end] ni {D SI} || ![changed_endpoint $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack < $margin} {
+            lappend misses [list $pin $slack [get_property $pin slack_max]]
         }
     }
     set added 0
+    set short 0
     foreach miss $misses {
-        lassign $miss pin slack
+        lassign $miss pin slack setup
         set iterm [sta::sta_to_db_pin $pin]
         set flop [$iterm getInst]
+        set count [expr {min(6, int(ceil(($margin - $slack) / 10.0)))}]
+        if {[[$iterm getMTerm] getName] eq "D"} {
+            set room [expr {max(0, int(floor($setup / 30.0)))}]
+            if {$room < $count} {
+                set count $room
+                incr short
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
         set source [$iterm getNet]
         $iterm disconnect
-        set count [expr {min(6, int(ceil(($margin - $slack) / 10.0)))}]
         for {set step 0} {$step < $count} {incr step} {
-            set name eco1_scan_hold_${mode}_$added
+            set name eco1_hold_${mode}_$added
             set buffer [odb::dbInst_create $block $master $name]
             set delayed [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $source
@@ -117,7 +150,7 @@ proc delay_scan_inputs {mode} {
         }
         $iterm connect $source
     }
-    puts "eco1_repair: $mode, $added buffers ahead of [llength $misses] SI pins"
+    puts "eco1_repair: $mode, $added buffers ahead of [llength $misses] changed endpoints under the hold margin, $short of them cut short for setup"
 }
 
 # Repair the modes that miss
@@ -136,8 +169,8 @@ if {[llength $fixes] == 0} {
         }
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
-        delay_scan_inputs $mode
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+        delay_changed_endpoints $mode
+        repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -verbose
     }
 
     # Legalize only the new and resized cells
@@ -187,14 +220,12 @@ if {[llength $fixes] == 0} {
     global_route -end_incremental -allow_congestion -congestion_iterations 50 -verbose {*}$route_options
 }
 
-# Time every mode on the repaired cells
-# The wires of the changed nets are still the estimates of the global route, so these figures
-# only guide; the extraction after the route of the repairs gives the real ones.
-estimate_parasitics -global_routing
-foreach mode $modes {
-    load_mode $mode
-    dict set figures $mode after [mode_figures $mode "after repair, global routes"]
-}
+# No timing after the repair here
+# Only the nets that the repair cleared have global routes, so estimate_parasitics -global_routing
+# would time every release net as if it had no wire: in trial eco1-2 that read setup +283.1 ps
+# and hold -64.6 ps, against +5.1 ps and +9.7 ps on the extraction of the routed repair. The
+# extraction after the repair's route (make's eco1 stage extract_eco) and the Vt swap stage that
+# reads it give the timing after the repair.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {

@@ -66,8 +66,8 @@ except = ["_173362_", "_173363_", "_173364_", "_173365_", "_173367_", "_173368_"
     "_173503_", "_173504_", "_173505_", "_173506_", "_173507_", "_173519_", "_173520_", "_173521_",
     "_173522_", "_173523_", "_173524_", "_173525_", "_173526_", "_173538_", "_173540_", "_173541_",
     "_173542_", "_173543_", "_173544_", "_173545_", "_173557_", "_173781_", "_176542_", "_176543_",
-    "_176544_"]
-reason = "the 80 gates of the old cones of the read data, read response and write response registers of the AXI4-Lite slave, which drive nothing once the patch gives those registers their new inputs (doc/eco1.rst, Figures)"
+    "_176544_", "wire4967", "wire4968"]
+reason = "the 80 gates of the old cones of the read data, read response and write response registers of the AXI4-Lite slave, and the 2 wire buffers that the release's repair put on them, which drive nothing once the patch gives those registers their new inputs (doc/eco1.rst, Figures)"
 
 # Goals of the ECO, derived in doc/eco1.rst (Figures) from the synthesized difference
 [[goal]]
@@ -76,7 +76,7 @@ max = 717
 
 [[goal]]
 figure = "cells_removed"
-max = 80
+max = 82
 
 [[goal]]
 figure = "cells_moved"
