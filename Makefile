@@ -315,25 +315,36 @@ eco1-own-checks: $(ECO1)/final/carluke_cps.odb
 
 # Sign-off
 # The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
-# The release's sign-off runs side by side with ECO 1's stages, which start from the release's final
-# database, and ECO 1 is signed off after both.
+# A detailed route and a run of the sign-off command each take 20 to 23 GB, so no two of them run at
+# once on this 47 GB machine: in run eco1-3 the kernel killed a release route that ran beside the
+# ECO's sign-off run. The release's views and hand-off are built beside ECO 1's stages, which start
+# from the release's final database; the release is then signed off beside ECO 1's views, hand-off
+# and own checks; and ECO 1 is signed off last.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j2 -k signoff-release eco1-handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory -j2 -k handoff eco1 || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-release eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	exit $$status
 
-.PHONY: signoff-release signoff-eco1
+.PHONY: signoff-release signoff-eco1 eco1-checks eco1-signoff-run
 signoff-release: handoff
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run signoff/carluke_cps.toml --record -j 8 || status=1; \
 	exit $$status
 
+# ECO 1's own checks and pin comparison, and its run of the sign-off command
+eco1-checks: eco1-handoff
+	$(MAKE) --no-print-directory -k eco1-own-checks eco1-pins
+
+eco1-signoff-run: eco1-handoff
+	signoff run signoff/carluke_cps_eco1.toml --record -j 8
+
 signoff-eco1: eco1-handoff
 	status=0; \
-	$(MAKE) --no-print-directory -k eco1-own-checks eco1-pins || status=1; \
-	signoff run signoff/carluke_cps_eco1.toml --record -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	exit $$status
 
 # Own checks

@@ -221,11 +221,12 @@ if {[llength $fixes] == 0} {
 }
 
 # No timing after the repair here
-# Only the nets that the repair cleared have global routes, so estimate_parasitics -global_routing
-# would time every release net as if it had no wire: in trial eco1-2 that read setup +283.1 ps
-# and hold -64.6 ps, against +5.1 ps and +9.7 ps on the extraction of the routed repair. The
-# extraction after the repair's route (make's eco1 stage extract_eco) and the Vt swap stage that
-# reads it give the timing after the repair.
+# In trial eco1-2, estimate_parasitics -global_routing in this session, over the extraction read
+# for each corner, gave setup +283.1 ps and hold -64.6 ps, against +5.1 ps and +9.7 ps on the
+# extraction of the routed repair; a session that read only the global routes of the same
+# database gave -33.6 ps of setup. The cause was not traced (runs/eco1.rst). The extraction after
+# the repair's route (make's eco1 stage extract_eco) and the Vt swap stage that reads it give the
+# timing after the repair.
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
