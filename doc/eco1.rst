@@ -91,8 +91,10 @@ do. The patch is therefore found by function, not by structure.
    and is repaired only below 0 ps, by the hold repair of the resizer. In trial eco1-2 the margin
    held on every endpoint, and most of its 341 hold and scan-input buffers went to release
    endpoints between 0 and 10 ps that the patch had not touched. The stage reports no timing
-   after its own repair, because only the repaired nets then have new routes; the extraction of
-   the repair's route gives the timing after it. The repairs are routed by the same route stage.
+   after its own repair: in trial eco1-2 its estimate from global routes, read over the
+   extraction in the same session, gave figures that the extraction of the routed repair did not
+   bear out (``runs/eco1.rst``). The extraction of the repair's route gives the timing after it.
+   The repairs are routed by the same route stage.
 7. The release stages then run unchanged on ``build/eco1``: the Vt swaps
    (``flow/eco_swap.tcl``, ``flow/eco_swap_apply.tcl``), the routing repair
    (``flow/drc_repair.tcl``), the final database and its extraction, and the timing reports.

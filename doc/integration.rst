@@ -210,10 +210,27 @@ release 1.0 the address answers SLVERR. Nothing else that you see at the block c
 the pins and their order, the outline, the clocks, the modes and the port budgets are those of
 release 1.0. The change is an ECO on the routed database of release 1.0 (``eco1.rst``), so the
 1.0 cells keep their places and only new and changed nets are routed again. ``make eco1-handoff``
-builds the views of release 1.1 in ``build/eco1/handoff/``, and its LEF must have the same pins as
-that of release 1.0, which you can see with ``diff`` of the PIN sections of the two files.
+builds the views of release 1.1 in ``build/eco1/handoff/``, the same files as release 1.0's, and
+``make eco1-pins`` compares the pins of the two LEFs shape by shape: in run eco1-3 they were the
+same 324 pin shapes.
 
-Release 1.1 is not signed off yet. ``README.md`` gives its state and the runs that have been made.
+What changes for you in the views of 1.1, from run eco1-3 against run rebuild-1 (final
+extraction and sign-off command):
+
+- Timing: the worst setup path at SS in func and mbist is a release path with +5.6 ps (+5.0 ps in
+  1.0), hold at FF is +7.1 ps in every mode (+6.7 ps), and the port budgets are those of 1.0. The
+  timing models of 1.1 are written as those of 1.0, one corner a session. ELIGIBLE's read data
+  leaves through the same ``axi_rdata`` registers as every other register.
+- Size: 117,004 cells against 116,651 (435 added, 82 removed); cell area 15,032.9 um2 against
+  14,982.9; 67 more scan flip-flops, so the 16 chains hold 647 to 659 flip-flops (647 or 648 in
+  1.0), with the same 18 lockup latches. A tester's chain lengths come from
+  ``build/eco1/scan_stitch/chains.txt``.
+- Power 93.13 mW at TT on the workload (93.02 mW), static IR drop 1.76% on ``VDD`` and 1.52% on
+  ``VSS``, both estimates on the typical-only SRAM view.
+
+``signoff/carluke_cps_eco1.toml`` gave SIGNOFF PASS on that database (29 passed). Run eco1-3 started
+from a copy of rebuild-1's build folder; one ``make signoff`` of both releases from an empty folder
+has not run (``README.md``, Release 1.1).
 
 Hand-off views
 --------------

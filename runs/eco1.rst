@@ -78,6 +78,12 @@ Checks seen to fail
 
 - ``eco_cones.py --check`` of the release's final netlist against the ECO's netlist, which the
   patch has not touched: ``FAIL, 0 endpoints missing, 67 new, 15 changed``, exit 1.
+- The pin comparison of ``make eco1-pins``: the pin list of the 1.0 abstract against that of a copy
+  whose ``in_valid`` shape was moved down one pin place (1.152 um) gave two changed lines, ``in_valid``
+  and ``in_ready`` at places 3 and 4 of the west edge, and ``diff`` exit 1.
+- The marker parse of ``flow/eco1_route.tcl``: on trial eco1-2's routed patch, its 278 markers named
+  426 nets with wires, which it cleared; a marker that names a net not in the database stops the
+  stage (tried on a stand-in block in ``tclsh``).
 - The clock-leaf check: a scratch copy of the patch stage with the gated-leaf filter taken out of
   the leaf choice, run on the plan of a development input (below), stopped with
   ``eco1_patch: u_eligible.batch_last_q$_SDFF_PP0_ is on clknet_1_0__leaf_u_shadow_select.boost_clk,
@@ -168,10 +174,146 @@ target is loosened after a run. The equivalence check proved 10,434 registers, 1
 1,200 macro inputs of the final netlist equal to the ECO's synthesized netlist, with ``scan_en``
 held at 0.
 
+Run eco1-3: ``make eco1`` on the database that ``make`` builds
+--------------------------------------------------------------
+
+Trial eco1-2 left three causes, which commit ``b37cb8b`` treats:
+
+- New flip-flops stayed at the mean of their logic, up to 89 um from the nearest sink of the leaf
+  that clocks them. The extended leaves, on thin metal, clocked them up to 107 ps after the
+  flip-flops that feed them. Its extraction showed the worst hold path at FF into the scan input
+  of ``u_eligible_count.sum_q[0]``: launch clock 254.7 ps, capture clock 361.7 ps, slack
+  -71.9 ps. Such flip-flops now move to their leaf's nearest sink when it is more than 10 um away.
+- The repair held the 10 ps hold margin on every endpoint. Its resizer found 193 endpoints under
+  10 ps, of which 30 were below 0 ps, so most of its 232 hold buffers and 109 scan-input buffers
+  went to release endpoints between 0 and 10 ps that the patch had not touched. The margin now
+  holds only on the data and scan inputs that a patched net reaches; every other endpoint is
+  repaired below 0 ps. Run on the trial's own routed patch as a test, that stage added 130 cells
+  where the trial's added 349.
+- The repair's report after the repair read the global routes with ``estimate_parasitics
+  -global_routing`` and gave setup +283.1 ps and hold -64.6 ps where the extraction of the routed
+  repair gave +5.1 ps and +9.7 ps. A fresh session on the same repaired database, with the same
+  layer values and only the global-route estimate, read -33.6 ps of setup on ``core_clk``, and
+  117,600 of its 117,665 signal nets (clock nets not counted) have guides. So the figure came from
+  that session, most likely from the estimate read over the per-corner extraction, and not from
+  nets without routes; it was not traced further. The report is removed, and the timing after the
+  repair comes from the extraction of its route.
+
+Run eco1-3 ran ``make eco1`` with the stage scripts of ``b37cb8b`` at the committed thread counts
+(``ROUTE_THREADS=14``, ``NUM_CORES=8``), in the checkout ``/work/main``, on a copy of the build folder
+of run rebuild-1. The floorplan script changed after ``16b7713`` (pin names, run pins-1), and its
+database is equal by digest but not byte for byte, so ``make`` would have rebuilt every release
+stage. The copy's floorplan database was therefore kept as rebuild-1's and its stamp set to the
+new script's by hand. Run pins-2, below, built the floorplan of ``250f546`` through placement in
+another folder, and its digests equal rebuild-1's for the floorplan, scan, grid and placement
+databases, and run rebuild-3 (``runs/repeatability.rst``), a build of ``250f546`` from an empty
+folder in a fresh clone, matched rebuild-1's digests through global routing. The release database
+of this run is thus the one that ``make`` builds as far as those runs reached; the stages after
+global routing were not built again.
+
+``make eco1`` took 3,759 s with synthesis of the ECO's copy and the plan:
+
+======================================= ========= ===================================================
+Stage                                   Time      Result
+======================================= ========= ===================================================
+plan (``eco_cones.py``) and patch        82 s     67 new and 15 changed endpoints, 352 gates, 119 reused nets; 419 cells added, 82 removed, 0 release cells moved; 62 flip-flops moved to their leaf, 50.3 um on average and 100.5 um at most; legalization moved new cells 12.3 um at most; chains 647 to 659 (1.82%); 622 nets to route, 17,430 um of global route, no overflow; patched netlist agrees with the ECO's netlist on 11,804 endpoints and 65,536 patterns
+check and detailed route of the patch    828 s    violations 3,155, 524, 499, 24, 7, 7, 0 in seven iterations; one attempt, no net cleared; peak 21.5 GB
+extraction                               79 s
+repair                                   473 s    before: setup +4.6 ps at SS, hold -15.6 ps at FF in every mode, 67 slew misses; 9 slew buffers and 1 resize, then 2 resizes for setup (to +5.5 ps), then 7 BUFx2 ahead of 3 changed scan inputs; no endpoint needed the hold repair below 0 ps; 16 cells added and 2 resized by the stage's count (the frozen check counts 1 resized), 24 nets new or changed
+detailed route of the repair             670 s    0 violations after one attempt, no net cleared
+extraction and Vt swaps                  583 s    setup +5.6 ps, hold +7.1 ps in every mode; 0 swaps
+routing repair                           116 s    912 markers of the router's check, none between a supply and a signal net
+final database, extraction, reports      578 s
+======================================= ========= ===================================================
+
+.. list-table:: Timing of each mode before and after ECO 1
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.0 (run rebuild-1, final extraction)
+     - ECO 1 (run eco1-3, final extraction)
+   * - func, setup at SS
+     - +5.0 ps
+     - +5.6 ps
+   * - func, hold at FF
+     - +6.7 ps
+     - +7.1 ps
+   * - mbist, setup at SS
+     - +5.0 ps
+     - +5.6 ps
+   * - mbist, hold at FF
+     - +6.7 ps
+     - +7.1 ps
+   * - shift, setup at SS
+     - +1,709.0 ps
+     - +1,709.0 ps
+   * - shift, hold at FF
+     - +6.7 ps
+     - +7.1 ps
+
+The worst path of each mode is in ``runs/eco1_worst_paths.txt``; none of them passes through a
+cell of the patch. Hold figures where an SRAM pin is involved rest on the typical-only SRAM view
+and are estimates.
+
+Hand-off, own checks and sign-off of run eco1-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco1`` then ran on the ECO's final database, in the same checkout and build folder
+(the target as it stood at ``b37cb8b``: hand-off, own checks, pin comparison, then the sign-off
+command); it took 4,465 s, of which the sign-off command took 3,468 s at ``-j 8``.
+
+- ``make eco1-handoff`` built the GDS, the three modes' SDC and the slow and fast timing models of
+  release 1.1 into ``build/eco1/handoff``.
+- ``make eco1-pins``: the pin lists of the 1.0 and 1.1 abstracts (``scripts/pin_list.tcl``) are
+  equal, 324 pin shapes, and ``build/eco1/handoff/pins.diff`` is empty.
+- ``make eco1-own-checks`` passed every check: 16 chains of 647 to 659 flip-flops (1.82%), 18
+  lockup latches, 10,431 of 10,431 flip-flops in a chain; 1,184 SRAM inputs behind one collar mux
+  each; SLVT 22.4% of 117,004 cells; die and core as frozen, cells at 43.1% of the core outside the
+  macros; tree means 16.3 ps apart at SS and 1.8 ps at FF, port registers within 22.0 ps of their
+  mean, clock-pin slew 54.0 ps at SS; the scan shift simulation through every chain, with the
+  ECO's chain list, and the four-state reset simulation of the ECO's RTL copy passed.
+- ``signoff run signoff/carluke_cps_eco1.toml --record -j 8``::
+
+     SIGNOFF PASS carluke_cps_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+  Setup +5.55 ps at SS and hold +7.107 ps in the sign-off command; routing 0 violations, opens
+  and shorts over 118,196 signal nets; ``equiv`` proved 10,434 registers, 140 outputs and 1,200
+  macro inputs equal to the ECO's netlist (``scan_en`` held at 0); static IR drop 1.76% on
+  ``VDD`` and 1.52% on ``VSS`` and power 93.13 mW at TT, both estimates on the typical-only SRAM
+  view; coverage 99.66% of lines and 99.29% of branches; mutants 29 of 30 and 20 of 20. The
+  figures are in ``runs/signoff.csv`` under ``carluke_cps_eco1``.
+
+=============================== ============= ============ ============
+Figure of the frozen check      Goal          eco1-2       eco1-3
+=============================== ============= ============ ============
+cells added                     at most 717   768          435
+cells removed                   at most 82    80           82
+cells resized                                 1            1
+cells moved                     0             0            0
+nets rerouted                   at most 1,224 1,418        957
+=============================== ============= ============ ============
+
+The goal of 82 removed cells was 80 when trial eco1-2 ran on the database of ``9447e03``; the two
+cells more are the repair buffers that rebuild-1's database carries on the old cones
+(``doc/eco1.rst``, Figures). The layout picture of release 1.1 is ``runs/eco1_layout.png``.
+
+After the run, commit ``36a5f40`` changed a comment in ``flow/eco1_repair.tcl`` (the explanation of the
+dropped report), so a build of later commits runs that stage and those after it again, with the
+same commands.
+
+Run pins-2: the floorplan of ``250f546`` through placement
+-----------------------------------------------------------
+
+``make place`` in an empty folder, from the synthesized netlist and the floorplan of ``250f546``
+(whose floorplan script names the pins one by one), at 8 threads, then ``make digests`` of the
+floorplan, scan, grid and placement databases: each digest equals rebuild-1's. The floorplan
+``.odb`` differs from rebuild-1's byte for byte (its pins are created in another order), and the
+scan stage's ``.odb`` made from rebuild-1's floorplan is equal to rebuild-1's byte for byte.
+
 Not run
 -------
 
-Trial eco1-2 ran on the release database of ``9447e03``, not on the database of run rebuild-1,
-which ``make`` now builds, and at 4 threads. Its GDS, views, hand-off, own checks, scan shift
-simulation and every sign-off check but ``frozen`` and ``equiv`` were not run, and no
-``make signoff`` has taken release 1.1 through.
+Trial eco1-2 ran on the release database of ``9447e03``, at 4 threads. Run eco1-3 ran on a copy of
+rebuild-1's build folder, whose release stages ``make`` builds again from the same inputs (runs
+pins-2 and rebuild-3 compare them), at the committed thread counts. No single ``make signoff`` from
+an empty build folder has taken release 1.0 and release 1.1 through together.

@@ -102,6 +102,22 @@ Rebuild-1 went on to the end and gave SIGNOFF PASS, with setup +5.004 ps and hol
 sign-off command (``runs/signoff.rst``). Its figures are those that a build of ``16b7713`` or later
 gives.
 
+Run rebuild-3: a fresh clone of ``250f546``
+-------------------------------------------
+
+Rebuild-3 ran ``make handoff`` of ``250f546`` in a fresh clone (``/work/s18c``) with an empty build
+folder, at the committed thread counts, then ``make digests``. Since ``16b7713`` the floorplan script
+names the pins one by one (run pins-1), and its floorplan database differs from rebuild-1's byte for
+byte, but not by digest. Every digest that rebuild-3 wrote through global routing equals
+rebuild-1's: the synthesized netlist, ``floorplan``, ``scan``, ``pdn``, ``place``, ``scan_stitch``,
+``cts/carluke_cps_tree``, ``cts/carluke_cps`` and ``route/carluke_cps_global``.
+
+Its detailed route was killed by the kernel at 23.1 GB, 28 minutes in, while a run of the sign-off
+command on ECO 1 (about 20 GB) shared the machine. ``make handoff`` in the same folder then took it up
+again from the global route's database, which content stamps left as it was.
+
+@@REBUILD3@@
+
 Not run
 -------
 

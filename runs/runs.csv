@@ -33,3 +33,5 @@ eco1-1,7fb032c,ECO 1 patch of eco/eco1/rtl.patch on the release database: 67 new
 rebuild-2,16b7713,second build from an empty folder in another checkout: through global route; digests of every stage equal to rebuild-1's,8,-36.8,-2055.0,-36.8,-0.5,0,,,,,runs/repeatability.rst,14
 eco1-2,f83e13a,trial: ECO stages on the release database of 9447e03; patch route with the release wires kept left 278 router violations; repair route 0; final +5.1 ps setup and +6.1 ps hold; frozen and equiv pass; 768 cells added and 1418 nets rerouted over their goals,8,5.1,0.0,5.1,6.1,,0,,,,runs/eco1.rst,4
 rebuild-1,16b7713,make signoff from an empty build folder: detailed route 0 violations after 8 iterations; ECO -60.4 to +5.2 ps; after its route -6.0 ps; 17 swaps +5.0 ps; sign-off SIGNOFF PASS (28 passed),8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/signoff.rst,14
+pins-2,250f546,floorplan to placement from an empty folder with the floorplan script of 250f546: digests of the floorplan; scan; grid and placement equal to rebuild-1's,8,,,,,,,,,,runs/eco1.rst,8
+eco1-3,b37cb8b,ECO 1 by make eco1 on a copy of rebuild-1's build folder: 419 patch cells; 62 flops moved to their leaf; patch route 0 violations in one attempt with the release wires kept; hold -15.6 ps before repair; repair 16 cells; final +5.6 ps setup and +7.1 ps hold; SIGNOFF PASS carluke_cps_eco1 (29 passed); 435 cells added; 82 removed; 0 moved; 957 nets rerouted,8,5.6,0.0,5.6,7.1,0,0,117004,15032.9,56.8,runs/eco1.rst,14

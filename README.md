@@ -8,14 +8,16 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
 ![routed layout of run rebuild-1: banks blue, flip-flops red, other cells yellow](runs/rebuild_layout.png)
 
-**Status: release 1.0 is signed off, release 1.1 is not.** Release 1.0 is commit `1d8d91a`, tagged
-`v1.0` where the repository holds tags. Its design files are those of `9447e03`, whose release run
-gave SIGNOFF PASS (`runs/signoff.rst`). The flow of release 1.0 did not repeat exactly, and the
-cause is fixed in `16b7713` (see Repeatable builds). Run rebuild-1, `make signoff` of `16b7713`
-from an empty build folder on this machine, gave the figures below, with the verdict SIGNOFF PASS
-(28 checks passed, 6 not applicable). Release 1.1 (ECO 1, the ELIGIBLE register) has its
-specification, review, RTL, testbench and synthesis, and its layout stages have run only as a
-trial (see Release 1.1).
+**Status: release 1.0 is signed off; release 1.1 passes the sign-off command on its ECO database,
+but has not been through one `make signoff` from an empty build folder together with release 1.0.**
+Release 1.0 is commit `1d8d91a`, tagged `v1.0` where the repository holds tags. Its design files
+are those of `9447e03`, whose release run gave SIGNOFF PASS (`runs/signoff.rst`). The flow of
+release 1.0 did not repeat exactly, and the cause is fixed in `16b7713` (see Repeatable builds).
+Run rebuild-1, `make signoff` of `16b7713` from an empty build folder on this machine, gave the
+figures below, with the verdict SIGNOFF PASS (28 checks passed, 6 not applicable). Release 1.1
+(ECO 1, the ELIGIBLE register) was made on rebuild-1's database by `make eco1` with the stages of
+`b37cb8b` in run eco1-3, and `signoff/carluke_cps_eco1.toml` gave SIGNOFF PASS (29 passed, 5 not
+applicable) on it; see Release 1.1.
 
 | Target | Specification | Measured in run rebuild-1 |
 |---|---|---|
@@ -39,12 +41,14 @@ trial (see Release 1.1).
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (96.7%), 20 of 20 in control logic |
 | coverage | 90% of lines and branches | 99.65% lines, 99.26% branches |
 
-The commits after `16b7713` change the floorplan script only in how it names the pins, which gives
-the same floorplan database (run pins-1, `runs/pin_order.rst`), and otherwise CI, the documents,
-the records and ECO 1, so a build of this commit gives the databases of run rebuild-1. Hold, power
-and IR figures rest on the typical-only SRAM view, so they are estimates where an SRAM is involved.
-The run is described in `runs/signoff.rst` and `runs/repeatability.rst` and listed in
-`runs/runs.csv`, and the worst path of each mode is in `runs/rebuild_worst_paths.txt`.
+The commits after `16b7713` change the floorplan script only in how it names the pins, and
+otherwise CI, the documents, the records and ECO 1. A build of `250f546` from an empty folder in a
+fresh clone (run rebuild-3) gave the same digests as rebuild-1 for every stage through global
+routing, so a build of this commit gives the databases of run rebuild-1 as far as that run reached
+(`runs/repeatability.rst`). Hold, power and IR figures rest on the typical-only SRAM view, so they
+are estimates where an SRAM is involved. The run is described in `runs/signoff.rst` and
+`runs/repeatability.rst` and listed in `runs/runs.csv`, and the worst path of each mode is in
+`runs/rebuild_worst_paths.txt`.
 
 ## Repeatable builds
 
@@ -96,19 +100,39 @@ straps within 0.24% of the supply (`doc/integration.rst`).
 ## Release 1.1
 
 Release 1.1 adds the read-only register ELIGIBLE at 0x008, the number of users that passed the
-gating in the last scan that ran to its end (`doc/interface.rst`, Eligible count). It is ECO 1,
-made on the routed database of release 1.0 (`doc/eco1.rst`). Its RTL, testbench and model changes
-are patches in `eco/eco1/`, which `make eco1-sources` applies to a copy of the released sources.
-It is not signed off, and no commit is release 1.1 yet.
+gating in the last scan that ran to its end (`doc/interface.rst`, Eligible count). Nothing else at
+the block changes: ports, pins and their order, outline, clocks, modes and port budgets are those of
+release 1.0. It is ECO 1, made on the routed database of release 1.0 (`doc/eco1.rst`). Its RTL,
+testbench and model changes are patches in `eco/eco1/`, which `make eco1-sources` applies to a copy
+of the released sources; release 1.0's own RTL, testbench and flow scripts are unchanged, and
+`make` still builds release 1.0.
+
+![layout of release 1.1, run eco1-3: banks blue, flip-flops red, other cells yellow](runs/eco1_layout.png)
+
+Run eco1-3 ran `make eco1` (stages of `b37cb8b`, 14 route threads, 8 others) on a copy of run
+rebuild-1's build folder in 3,759 s, then `make signoff-eco1` in 4,465 s (`runs/eco1.rst`). Its
+figures:
 
 | Part | State | Figures and where they come from |
 |---|---|---|
 | specification and review | done | seven findings, E1-1 to E1-7, each in `doc/design_review.rst` with its test |
 | RTL patch | done | 67 new flip-flops and 15 changed endpoints (`eco/eco1/registers.txt`) |
-| testbench and model | done | every one of the 12 runs checks ELIGIBLE; all fail on the release 1.0 RTL and pass on the patch (lock, design and bench of `signoff/carluke_cps_eco1.toml` at `771f39b`); coverage 99.66% of lines and 99.29% of branches, mutants 29 of 30 and 20 of 20, the one survivor being the known equivalent one |
+| testbench and model | done | every one of the 12 runs checks ELIGIBLE; all fail on the release 1.0 RTL and pass on the patch; coverage 99.66% of lines and 99.29% of branches, mutants 29 of 30 and 20 of 20, the one survivor being the known equivalent one (sign-off run of eco1-3) |
 | synthesis | done | 98,481 cells against 102,595, because the mapper restructures the flat top (`doc/eco1.rst`) |
-| patch on the layout | trial | trial eco1-2 on the release database of `9447e03`, at 4 threads: 768 cells added, 80 removed, 1 resized, 0 moved, 1,418 nets rerouted; setup +5.1 ps and hold +6.1 ps on the final extraction in every mode; 0 router violations after the repair's route; `frozen` and `equiv` of the sign-off command pass (`runs/eco1.rst`). It exceeds two of its own goals (cells added at most 717, nets rerouted at most 1,224), which were derived from the patch without the repair |
-| sign-off | not run | `signoff/pending`, row `eco1-signoff` |
+| patch on the layout | done, run eco1-3 | 419 cells of the patch and 16 of the repair added, 82 removed, 1 resized, 0 moved, 957 nets rerouted; the goals (at most 717, 82, 0 and 1,224) are met. The patch route closed at 0 violations with every release wire kept, and no release net was cleared |
+| timing, final extraction | met, run eco1-3 | setup +5.6 ps at SS in func and mbist (release 1.0: +5.0 ps), hold +7.1 ps at FF in every mode (+6.7 ps), shift setup +1,709.0 ps; worst paths in `runs/eco1_worst_paths.txt` |
+| own checks | pass, run eco1-3 | 16 chains of 647 to 659 flip-flops (1.82%), 18 lockup latches, shift simulation through every chain with the ECO's chain list, collar muxes, SLVT 22.4% of 117,004 cells, outline, clock trees (means 16.3 ps apart at SS), four-state reset simulation of the ECO's RTL |
+| hand-off | built, run eco1-3 | `build/eco1/handoff`; its LEF has the same 324 pin shapes as release 1.0's (`make eco1-pins`, an empty diff) |
+| sign-off | SIGNOFF PASS, run eco1-3 | setup +5.55 ps, hold +7.107 ps; routing 0 violations; `frozen` and `equiv` pass; IR drop 1.76% on `VDD` and power 93.13 mW, both estimates (typical-only SRAM view); `runs/signoff.csv`, rows `carluke_cps_eco1` |
+| one `make signoff` from an empty build folder, both releases | not run | `signoff/pending`, row `eco1-clean-run` |
+
+Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty one. The release
+stages that `make` builds from this commit's files are rebuild-1's as far as run rebuild-3 reached
+(global routing), and the ECO stages that ran are those of this commit but for one comment
+(`36a5f40`), so a clean run is expected to give the same layout; it has not been run. `make
+signoff` from an empty folder takes about six hours: the release to its final database about
+three, the ECO about one beside the release's hand-off, and each sign-off run about one, one after
+the other because the machine cannot hold a detailed route or a second sign-off run beside one.
 
 ## What you need
 
@@ -117,7 +141,8 @@ It is not signed off, and no commit is release 1.1 yet.
   OpenROAD, Yosys, KLayout, Verilator and Icarus Verilog, Python 3 and GNU make.
 - A `build` folder or link in the checkout. Make it a link to a cache folder to keep results
   between checkouts. Every stage is redone when the content of its inputs changes.
-- For a whole run, about 30 GB of memory. Detailed routing alone took 23 GB on 14 threads.
+- For a whole run, about 30 GB of memory. Detailed routing alone took 23 GB on 14 threads, and a
+  run of the sign-off command about 20 GB.
 
 ## How to test
 
@@ -164,8 +189,10 @@ release's and the ECO's checks (mutants 260 s and 278 s), and its scan shift sim
 The lock check reads as not applicable in such a clone, because the locked files are not beside it.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
-the whole sign-off run, which it records in `runs/signoff.csv`. It then builds ECO 1 on the final
-database, beside the release's sign-off, and signs ECO 1 off with `signoff/carluke_cps_eco1.toml`. From an empty build folder, in the
+the whole sign-off run, which it records in `runs/signoff.csv`. It builds ECO 1 on the final
+database beside the release's hand-off, then signs the release off beside ECO 1's hand-off and own
+checks, and signs ECO 1 off last with `signoff/carluke_cps_eco1.toml`, so that no two detailed
+routes or sign-off runs, 20 to 23 GB each, share the machine. From an empty build folder, in the
 release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
 the ECO with its route about 70, and the stages from the swaps to the own checks 40. In the release
 run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign-off command 55, on
@@ -184,6 +211,8 @@ run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign
 | `make own-checks` | scan chains, collar muxes, Vt mix, outline and utilization, clock trees, shift simulation, four-state reset simulation (`CHECK_STAGE` picks the database) |
 | `make picture` | `build/final/carluke_cps.png` (`PICTURE_STAGE` picks the database) |
 | `make eco1`, `eco1-gds`, `eco1-handoff`, `eco1-own-checks` | ECO 1 (ELIGIBLE) on the final database of release 1.0, in `build/eco1` (`doc/eco1.rst`) |
+| `make eco1-pins` | the pin lists of the 1.0 and 1.1 abstracts, which must not differ (`build/eco1/handoff/pins.diff`) |
+| `make signoff-eco1` | ECO 1's hand-off, own checks, pin comparison and sign-off run |
 | `make congestion CONGESTION_STAGE=place` | a global route of a stage's database, with its overflow and setup, to judge a placement |
 | `make check` | the floorplan check |
 | `make function` | the sign-off command's function checks |
