@@ -225,10 +225,10 @@ Running the ECO
      - the own checks on the ECO's final database and chain list
 
 Run eco1-1 made the plan and the patch, and trial eco1-2 ran every stage of ``make eco1`` on the
-release database of ``9447e03`` at 4 threads, to setup +5.1 ps and hold +6.1 ps on the final
-extraction, with ``frozen`` and ``equiv`` of the sign-off command passing (``runs/eco1.rst``). The
-targets that read the ECO's final database have not run, and the ECO has not been run on the
-database of run rebuild-1, which ``make`` now builds.
+release database of ``9447e03`` at 4 threads. Run eco1-3 ran ``make eco1`` with the stages of
+``b37cb8b`` on rebuild-1's database, the one that ``make`` builds, at the committed thread counts,
+and then ``make signoff-eco1``: every own check passed, the pins of the two abstracts are equal,
+and the sign-off command gave SIGNOFF PASS (``runs/eco1.rst``).
 
 ``make eco1`` needs the release's final database, netlist and chain list, and builds them first
 if they are missing or stale. The ECO targets call the release targets with ``BUILD=build/eco1``
@@ -244,5 +244,7 @@ Run the sign-off command's layout comparison and equivalence on the ECO, once
    signoff run signoff/carluke_cps_eco1.toml --only frozen,equiv -j 4
 
 ``make eco1-own-checks`` runs the scan, collar, Vt, layout and clock checks and the scan shift
-simulation on the ECO's final database. Its four-state reset simulation runs the release RTL,
-not the ECO's copy.
+simulation on the ECO's final database, with the ECO's chain list, and the four-state reset
+simulation of the ECO's RTL copy (after that of the release RTL). ``make eco1-pins`` compares the
+pins of the two abstracts, and ``make signoff-eco1`` runs all of these and the whole sign-off run
+of ``signoff/carluke_cps_eco1.toml``.
