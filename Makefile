@@ -317,22 +317,29 @@ eco1-own-checks: $(ECO1)/final/carluke_cps.odb
 # The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
 # A detailed route and a run of the sign-off command each take 20 to 23 GB, so no two of them run at
 # once on this 47 GB machine: in run eco1-3 the kernel killed a release route that ran beside the
-# ECO's sign-off run. The release's views and hand-off are built beside ECO 1's stages, which start
-# from the release's final database; the release is then signed off beside ECO 1's views, hand-off
-# and own checks; and ECO 1 is signed off last.
+# ECO's sign-off run. The release's views, hand-off and own checks are made beside ECO 1's stages,
+# which start from the release's final database; the release is then signed off beside ECO 1's
+# views, hand-off and own checks; and ECO 1 is signed off last.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -j2 -k handoff eco1 || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-release eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 -k release-checks eco1 || status=1; \
+	$(MAKE) --no-print-directory -j2 -k release-signoff-run eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
 	exit $$status
 
-.PHONY: signoff-release signoff-eco1 eco1-checks eco1-signoff-run
+.PHONY: signoff-release release-checks release-signoff-run signoff-eco1 eco1-checks eco1-signoff-run
 signoff-release: handoff
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/carluke_cps.toml --record -j 8 || status=1; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
+	$(MAKE) --no-print-directory release-signoff-run || status=1; \
 	exit $$status
+
+# The release's own checks, once its hand-off is built, and its run of the sign-off command
+release-checks: handoff
+	$(MAKE) --no-print-directory -k own-checks
+
+release-signoff-run: handoff
+	signoff run signoff/carluke_cps.toml --record -j 8
 
 # ECO 1's own checks and pin comparison, and its run of the sign-off command
 eco1-checks: eco1-handoff

@@ -130,9 +130,11 @@ Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty on
 stages that `make` builds from this commit's files are rebuild-1's as far as run rebuild-3 reached
 (global routing), and the ECO stages that ran are those of this commit but for one comment
 (`36a5f40`), so a clean run is expected to give the same layout; it has not been run. `make
-signoff` from an empty folder takes about six hours: the release to its final database about
-three, the ECO about one beside the release's hand-off, and each sign-off run about one, one after
-the other because the machine cannot hold a detailed route or a second sign-off run beside one.
+signoff` from an empty folder is expected to take about six and a half hours, from the runs so
+far: the release to its final database and reports about three and a half (rebuild-1), the ECO
+about one beside the release's hand-off and own checks (eco1-3: 3,759 s with its synthesis), and
+each sign-off run about one (eco1-3: 3,468 s), one after the other, because the machine cannot hold
+a detailed route or a second sign-off run beside one.
 
 ## What you need
 
@@ -190,9 +192,11 @@ The lock check reads as not applicable in such a clone, because the locked files
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
 the whole sign-off run, which it records in `runs/signoff.csv`. It builds ECO 1 on the final
-database beside the release's hand-off, then signs the release off beside ECO 1's hand-off and own
-checks, and signs ECO 1 off last with `signoff/carluke_cps_eco1.toml`, so that no two detailed
-routes or sign-off runs, 20 to 23 GB each, share the machine. From an empty build folder, in the
+database beside the release's hand-off and own checks (`make release-checks`), then signs the
+release off (`make release-signoff-run`) beside ECO 1's hand-off, own checks and pin comparison
+(`make eco1-checks`), and signs ECO 1 off last with `signoff/carluke_cps_eco1.toml` (`make
+eco1-signoff-run`), so that no two detailed routes or sign-off runs, 20 to 23 GB each, share the
+machine. From an empty build folder, in the
 release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
 the ECO with its route about 70, and the stages from the swaps to the own checks 40. In the release
 run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign-off command 55, on
