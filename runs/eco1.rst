@@ -207,9 +207,8 @@ stage. The copy's floorplan database was therefore kept as rebuild-1's and its s
 new script's by hand. Run pins-2, below, built the floorplan of ``250f546`` through placement in
 another folder, and its digests equal rebuild-1's for the floorplan, scan, grid and placement
 databases, and run rebuild-3 (``runs/repeatability.rst``), a build of ``250f546`` from an empty
-folder in a fresh clone, matched rebuild-1's digests through global routing. The release database
-of this run is thus the one that ``make`` builds as far as those runs reached; the stages after
-global routing were not built again.
+folder in a fresh clone, matched rebuild-1's digests for every stage to the final database. The
+release database of this run is thus the one that ``make`` builds.
 
 ``make eco1`` took 3,759 s with synthesis of the ECO's copy and the plan:
 
@@ -314,6 +313,6 @@ Not run
 -------
 
 Trial eco1-2 ran on the release database of ``9447e03``, at 4 threads. Run eco1-3 ran on a copy of
-rebuild-1's build folder, whose release stages ``make`` builds again from the same inputs (runs
-pins-2 and rebuild-3 compare them), at the committed thread counts. No single ``make signoff`` from
+rebuild-1's build folder, whose release stages ``make`` builds again from the same inputs (run
+rebuild-3 gave equal digests for every stage), at the committed thread counts. No single ``make signoff`` from
 an empty build folder has taken release 1.0 and release 1.1 through together.

@@ -116,12 +116,24 @@ Its detailed route was killed by the kernel at 23.1 GB, 28 minutes in, while a r
 command on ECO 1 (about 20 GB) shared the machine. ``make handoff`` in the same folder then took it up
 again from the global route's database, which content stamps left as it was.
 
-@@REBUILD3@@
+The second ``make handoff`` took 7,077 s, and ``make digests`` then covered every stage. Every digest
+equals rebuild-1's, from the synthesized netlist to the final database: ``floorplan``, ``scan``,
+``pdn``, ``place``, ``scan_stitch``, both ``cts`` databases, all three ``route`` databases (global,
+routed, filled), both ``eco`` databases, ``eco_swap``, ``drc_repair`` and ``final``. So the detailed
+router repeated too, at 14 threads, on a route that was started again from its global route. The
+final reports read as rebuild-1's: setup +5.0 ps at SS in func and mbist, +1,709.0 ps in shift, hold
++6.7 ps at FF in every mode. Of the hand-off files, the LEF, both timing models, the netlist and the
+three SDC files are equal byte for byte to rebuild-1's; the SPEF differs only in its ``*DATE`` line,
+and the GDS only in the time stamps of its library and structure headers (its records compared with
+those stamps left out are equal).
+
+A build of ``250f546`` or later from an empty folder therefore gives rebuild-1's database, which is
+the start of ECO 1 in run eco1-3 (``runs/eco1.rst``).
 
 Not run
 -------
 
 The detailed route of rebuild-2 was not run, because two detailed routes at 14 threads need about
-46 GB together and the machine has 47. The detailed router's own repeatability rests on the routing
-repair of the release database, which ran twice on the same input (trial drc-1 on 4 threads and the
-release run of ``9447e03`` on 14) and wrote byte-equal databases.
+46 GB together and the machine has 47. Rebuild-3 later repeated the whole flow of rebuild-1,
+detailed routes included, with equal digests (above). Builds at other thread counts than the
+committed ones were not compared.

@@ -43,9 +43,9 @@ applicable) on it; see Release 1.1.
 
 The commits after `16b7713` change the floorplan script only in how it names the pins, and
 otherwise CI, the documents, the records and ECO 1. A build of `250f546` from an empty folder in a
-fresh clone (run rebuild-3) gave the same digests as rebuild-1 for every stage through global
-routing, so a build of this commit gives the databases of run rebuild-1 as far as that run reached
-(`runs/repeatability.rst`). Hold, power and IR figures rest on the typical-only SRAM view, so they
+fresh clone (run rebuild-3) gave the same digests as rebuild-1 for every stage from the netlist to
+the final database, and the same hand-off files but for the time stamps of the SPEF and GDS, so a
+build of this commit gives the databases of run rebuild-1 (`runs/repeatability.rst`). Hold, power and IR figures rest on the typical-only SRAM view, so they
 are estimates where an SRAM is involved. The run is described in `runs/signoff.rst` and
 `runs/repeatability.rst` and listed in `runs/runs.csv`, and the worst path of each mode is in
 `runs/rebuild_worst_paths.txt`.
@@ -127,9 +127,10 @@ figures:
 | one `make signoff` from an empty build folder, both releases | not run | `signoff/pending`, row `eco1-clean-run` |
 
 Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty one. The release
-stages that `make` builds from this commit's files are rebuild-1's as far as run rebuild-3 reached
-(global routing), and the ECO stages that ran are those of this commit but for one comment
-(`36a5f40`), so a clean run is expected to give the same layout; it has not been run. `make
+database that `make` builds from this commit's files is rebuild-1's (run rebuild-3, every stage's
+digest equal), and the ECO stages that ran are those of this commit but for one comment
+(`36a5f40`), so a clean run is expected to give the same layout; it has not been run as one
+`make signoff`. `make
 signoff` from an empty folder is expected to take about six and a half hours, from the runs so
 far: the release to its final database and reports about three and a half (rebuild-1), the ECO
 about one beside the release's hand-off and own checks (eco1-3: 3,759 s with its synthesis), and
