@@ -136,6 +136,9 @@ drc_repair: $(BUILD)/drc_repair/carluke_cps.odb
 $(BUILD)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/drc_repair.sha256
 	$(call RUN,drc_repair)
 
+# The reports read the final database, so a dry run (make -n) of this rule calls itself without end:
+# it never makes the database, and the sub-make finds it out of date again. A real run is not
+# affected, because the database is written before the sub-make starts.
 final: $(BUILD)/final/carluke_cps.odb
 $(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256
 	$(call RUN,final)
