@@ -300,6 +300,20 @@ After the run, commit ``36a5f40`` changed a comment in ``flow/eco1_repair.tcl`` 
 dropped report), so a build of later commits runs that stage and those after it again, with the
 same commands.
 
+Run eco1-4: ``make eco1`` on rebuild-3's build folder
+-----------------------------------------------------
+
+After rebuild-3 (``runs/repeatability.rst``) had built release 1.0 from an empty folder in a fresh
+clone, that clone was brought to ``6f8784a`` and ran ``make eco1`` in the same build folder: the
+release stages were up to date by content, and the ECO stages ran from the ECO's synthesis on, at
+the committed thread counts, in 3,446 s on an otherwise idle machine. The ECO stage scripts of
+``6f8784a`` are those of eco1-3 but for the comment of ``36a5f40``. Every figure of its logs equals
+eco1-3's (patch, route at 0 violations in one attempt, repair of 16 cells, final setup +5.6 ps and
+hold +7.1 ps in every mode), and ``make digests`` of its ``patch``, ``route``, both ``eco``,
+``eco_swap``, ``drc_repair`` and ``final`` databases and of its synthesized netlist equal eco1-3's.
+The ECO therefore repeats, and its final database is the one that eco1-3 signed off. The hand-off,
+own checks and sign-off command were not run on eco1-4.
+
 Run pins-2: the floorplan of ``250f546`` through placement
 -----------------------------------------------------------
 
@@ -314,5 +328,6 @@ Not run
 
 Trial eco1-2 ran on the release database of ``9447e03``, at 4 threads. Run eco1-3 ran on a copy of
 rebuild-1's build folder, whose release stages ``make`` builds again from the same inputs (run
-rebuild-3 gave equal digests for every stage), at the committed thread counts. No single ``make signoff`` from
+rebuild-3 gave equal digests for every stage), at the committed thread counts, and run eco1-4
+repeated its ECO stages with equal digests on rebuild-3's folder. No single ``make signoff`` from
 an empty build folder has taken release 1.0 and release 1.1 through together.

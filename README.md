@@ -128,9 +128,9 @@ figures:
 
 Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty one. The release
 database that `make` builds from this commit's files is rebuild-1's (run rebuild-3, every stage's
-digest equal), and the ECO stages that ran are those of this commit but for one comment
-(`36a5f40`), so a clean run is expected to give the same layout; it has not been run as one
-`make signoff`. `make
+digest equal). Run eco1-4 then ran `make eco1` of `6f8784a` on rebuild-3's build folder, and every
+ECO stage's digest equals eco1-3's, so the two builds by make from an empty release folder give the
+database that eco1-3 signed off. It has not been run as one `make signoff` from an empty folder. `make
 signoff` from an empty folder is expected to take about six and a half hours, from the runs so
 far: the release to its final database and reports about three and a half (rebuild-1), the ECO
 about one beside the release's hand-off and own checks (eco1-3: 3,759 s with its synthesis), and
