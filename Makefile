@@ -15,6 +15,8 @@ SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS := flow/config.mk
 ESTIMATES := flow/rc.tcl
 ROUTE_SETTINGS := flow/route.mk
+# The database that make reports times; set before the stamp rules below read it
+TIMING_STAGE ?= place
 include $(ROUTE_SETTINGS)
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/carluke_cps/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/carluke_cps/base
@@ -90,6 +92,8 @@ $(BUILD)/place/carluke_cps.odb: $(BUILD)/stamps/place.sha256
 scan_stitch: $(BUILD)/scan_stitch/carluke_cps.odb
 $(BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/scan_stitch.sha256
 	$(call RUN,scan_stitch)
+# The stitch stage writes the chain list beside its database
+$(BUILD)/scan_stitch/chains.txt: $(BUILD)/scan_stitch/carluke_cps.odb ;
 
 $(BUILD)/cts/carluke_cps_tree.odb: $(BUILD)/stamps/cts_tree.sha256
 	$(call RUN,cts)
@@ -395,9 +399,8 @@ scan-sim:
 	scripts/scan_shift.sh $(NETLIST) $(BUILD)/scan_sim $(SCAN_CHAINS)
 
 # Timing in every mode
-# TIMING_STAGE picks the database (place, cts, route, eco or final), and each mode is timed at SS
-# for setup and at FF for hold, one session each.
-TIMING_STAGE ?= place
+# TIMING_STAGE (set near the top) picks the database (place, cts, route, eco or final), and each
+# mode is timed at SS for setup and at FF for hold, one session each.
 reports: $(BUILD)/stamps/reports.sha256
 	for mode in func mbist shift; do \
 		for corner in slow fast; do \
