@@ -228,7 +228,9 @@ Run eco1-1 made the plan and the patch, and trial eco1-2 ran every stage of ``ma
 release database of ``9447e03`` at 4 threads. Run eco1-3 ran ``make eco1`` with the stages of
 ``b37cb8b`` on rebuild-1's database, the one that ``make`` builds, at the committed thread counts,
 and then ``make signoff-eco1``: every own check passed, the pins of the two abstracts are equal,
-and the sign-off command gave SIGNOFF PASS (``runs/eco1.rst``).
+and the sign-off command gave SIGNOFF PASS (``runs/eco1.rst``). Run clean-1, one ``make signoff``
+of ``693b81d`` from an empty build folder, built release 1.0 and this ECO with the same stage
+digests and gave SIGNOFF PASS for both releases.
 
 ``make eco1`` needs the release's final database, netlist and chain list, and builds them first
 if they are missing or stale. The ECO targets call the release targets with ``BUILD=build/eco1``

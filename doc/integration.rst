@@ -229,8 +229,9 @@ extraction and sign-off command):
   ``VSS``, both estimates on the typical-only SRAM view.
 
 ``signoff/carluke_cps_eco1.toml`` gave SIGNOFF PASS on that database (29 passed). Run eco1-3 started
-from a copy of rebuild-1's build folder; one ``make signoff`` of both releases from an empty folder
-has not run (``README.md``, Release 1.1).
+from a copy of rebuild-1's build folder. Run clean-1, one ``make signoff`` of ``693b81d`` from an
+empty build folder, built both releases again with equal digests for every stage and gave SIGNOFF
+PASS for both (``runs/signoff.rst``), so these are the views that ``make`` builds.
 
 Hand-off views
 --------------

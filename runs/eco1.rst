@@ -323,11 +323,22 @@ floorplan, scan, grid and placement databases: each digest equals rebuild-1's. T
 ``.odb`` differs from rebuild-1's byte for byte (its pins are created in another order), and the
 scan stage's ``.odb`` made from rebuild-1's floorplan is equal to rebuild-1's byte for byte.
 
+Run clean-1: ``make signoff`` of both releases from an empty folder
+--------------------------------------------------------------------
+
+One ``make signoff`` of ``693b81d`` in a fresh clone with an empty build folder built release 1.0,
+ECO 1 on its final database, both hand-offs, both sets of own checks and the pin comparison, and
+gave SIGNOFF PASS for ``carluke_cps`` and for ``carluke_cps_eco1``, in 16,736 s with exit status 0
+(``runs/signoff.rst``, run clean-1, with each part's time). The ECO's stages took 3,372 s beside the
+release's hand-off and own checks. Every ECO stage digest equals eco1-3's and eco1-4's, and so do
+the figures read here: 435 cells added, 82 removed, 1 resized, 0 moved and 957 nets rerouted in the frozen
+check, setup +5.55 ps and hold +7.107 ps in the sign-off command, chains of 647 to 659 (1.82%) and
+an empty pin diff. The ECO stage scripts of ``693b81d`` are those of eco1-3 but for the comment of
+``36a5f40``; ``693b81d`` gives the stitch stage's chain list a rule, which ``make eco1`` needs in an
+empty folder.
+
 Not run
 -------
 
-Trial eco1-2 ran on the release database of ``9447e03``, at 4 threads. Run eco1-3 ran on a copy of
-rebuild-1's build folder, whose release stages ``make`` builds again from the same inputs (run
-rebuild-3 gave equal digests for every stage), at the committed thread counts, and run eco1-4
-repeated its ECO stages with equal digests on rebuild-3's folder. No single ``make signoff`` from
-an empty build folder has taken release 1.0 and release 1.1 through together.
+Trial eco1-2 ran on the release database of ``9447e03``, at 4 threads. The ECO was not run at
+other thread counts than the committed ones, and no second ECO round was run.

@@ -130,6 +130,19 @@ those stamps left out are equal).
 A build of ``250f546`` or later from an empty folder therefore gives rebuild-1's database, which is
 the start of ECO 1 in run eco1-3 (``runs/eco1.rst``).
 
+Run clean-1: a fresh clone of ``693b81d``
+-----------------------------------------
+
+Clean-1 ran ``make signoff`` of ``693b81d`` in a fresh clone (``/work/s19``) with an empty build
+folder, release 1.0 and ECO 1 together (``runs/signoff.rst``), with no other build on the machine,
+then ``make digests`` of the release's folder and of ``build/eco1``. Every release digest equals
+rebuild-3's, and so rebuild-1's, from the synthesized netlist to the final database, and every ECO
+digest (its synthesized netlist, ``patch``, ``route``, both ``eco`` databases, ``eco_swap``,
+``drc_repair`` and ``final``) equals eco1-4's, and so eco1-3's. The hand-off files of both releases
+are equal to rebuild-3's and eco1-3's byte for byte but for the GDS and SPEF; the SPEFs are equal
+without their ``*DATE`` line, and a walk over the GDS records found the differences only in the
+BGNLIB record and 187 BGNSTR records, which hold the time stamps.
+
 Not run
 -------
 

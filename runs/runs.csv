@@ -37,3 +37,5 @@ pins-2,250f546,floorplan to placement from an empty folder with the floorplan sc
 eco1-3,b37cb8b,ECO 1 by make eco1 on a copy of rebuild-1's build folder: 419 patch cells; 62 flops moved to their leaf; patch route 0 violations in one attempt with the release wires kept; hold -15.6 ps before repair; repair 16 cells; final +5.6 ps setup and +7.1 ps hold; SIGNOFF PASS carluke_cps_eco1 (29 passed); 435 cells added; 82 removed; 0 moved; 957 nets rerouted,8,5.6,0.0,5.6,7.1,0,0,117004,15032.9,56.8,runs/eco1.rst,14
 rebuild-3,250f546,make handoff from an empty build folder in a fresh clone: detailed route killed by the kernel beside a sign-off run and taken up again; digests of every stage equal to rebuild-1's; hand-off equal but for time stamps,8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/repeatability.rst,14
 eco1-4,6f8784a,make eco1 on rebuild-3's build folder: every ECO stage's digest equal to eco1-3's; final +5.6 ps setup and +7.1 ps hold,8,5.6,0.0,5.6,7.1,0,0,117004,,,runs/eco1.rst,14
+clean-1,693b81d,make signoff from an empty build folder in a fresh clone: release 1.0 to its final database; digests of every stage equal to rebuild-1's; SIGNOFF PASS carluke_cps (28 passed),8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/signoff.rst,14
+clean-1-eco1,693b81d,ECO 1 in the same make signoff on clean-1's final database: digests of every ECO stage equal to eco1-3's; SIGNOFF PASS carluke_cps_eco1 (29 passed); 435 cells added; 82 removed; 0 moved; 957 nets rerouted,8,5.6,0.0,5.6,7.1,0,0,117004,15032.9,56.8,runs/eco1.rst,14

@@ -3,7 +3,74 @@ Sign-off runs
 
 Each run is ``make signoff``: the hand-off (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF
 and each mode's SDC), the project's own checks, and ``signoff run signoff/carluke_cps.toml --record
--j 8``. The figures of the last run are in ``runs/signoff.csv``.
+-j 8``. Since ECO 1 (run clean-1), ``make signoff`` does the same for release 1.1 with
+``signoff/carluke_cps_eco1.toml``. The figures of the last run are in ``runs/signoff.csv``.
+
+Run clean-1 (commit 693b81d): release 1.0 and release 1.1 together
+------------------------------------------------------------------
+
+Both releases gave SIGNOFF PASS in one ``make signoff`` of ``693b81d`` in a fresh clone with an
+empty build folder, started at 18:30:55 UTC and ended at 23:09:51 (16,736 s, exit status 0), at the
+committed thread counts, on 15 cores and 47 GB with no other build beside it. ``make digests`` ran
+beside the last sign-off run. The run was first started on ``06103b8`` and stopped after four minutes,
+because ``make eco1`` had no rule for the stitch stage's chain list and would have failed in an
+empty folder; ``693b81d`` adds that rule (the database of that stage makes it) and nothing that
+changes a stage's inputs.
+
+================================================== ==================== =======
+Part                                               From and to (UTC)    Time
+================================================== ==================== =======
+step 1: release 1.0, synthesis to final database   18:30:55 to 20:48:27 8,252 s
+step 1: release reports, hand-off and own checks   20:48:27 to 21:09:20 1,253 s
+step 1: ECO 1, plan to final database and reports  20:48:27 to 21:44:39 3,372 s
+step 2: sign-off run of ``carluke_cps``            21:44:39 to 22:26:36 2,517 s
+step 2: ECO 1 hand-off, own checks, pin comparison 21:44:39 to 21:58:28 829 s
+step 3: sign-off run of ``carluke_cps_eco1``       22:26:57 to 23:09:51 2,574 s
+================================================== ==================== =======
+
+ECO 1's synthesis ran at the start of step 1, beside the release's (18:30:56 to 18:40:19), and its
+stages from the plan on ran beside the release's reports, hand-off and own checks.
+
+The times come from the files' modification times and the log. A minute log of free memory read
+at least 24.6 GB free during the release's detailed route (22.9 GB resident), 25.4 GB in step 1
+after it (the ECO's route beside the release's own checks), 25.0 GB in step 2 and 23.9 GB in step
+3, out of 47 GB.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed, 1862 s
+   PASS  routing      6 of 6 items passed, 2515 s
+   figures: ... synth_cells=1.026e+05 ... power_mw=93.019 period_ns=1.176 setup_slack_ns=0.005004 hold_slack_ns=0.006696 ...
+   SIGNOFF PASS carluke_cps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  frozen       6 of 6 items passed, 336 s
+   PASS  equiv        6 of 6 items passed, 383 s
+   PASS  routing      6 of 6 items passed, 2555 s
+   PASS  goals        11 of 11 items passed, 0 s
+   figures: ... synth_cells=98465 ... power_mw=93.131 period_ns=1.176 setup_slack_ns=0.00555 hold_slack_ns=0.007107 ...
+   SIGNOFF PASS carluke_cps_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   make signoff exit 0 after 16736 s
+
+Every check of both runs passed or was not applicable, as listed. ``runs/signoff.csv``, as the
+run's ``--record`` wrote it, is equal byte for byte to the committed file of runs rebuild-1 and
+eco1-3. The frozen check of 1.1 read 435 cells added, 82 removed, 1 resized, 0 moved and 957 nets
+rerouted; coverage 99.66% of lines and 99.29% of branches, mutants 29 of 30 and 20 of 20. Power
+(93.02 and 93.13 mW) and IR drop are estimates on the typical-only SRAM view.
+
+The own checks passed on both databases: on 1.0, 16 chains of 647 or 648 (0.15%), 22.5% SLVT of
+116,651 cells, tree means 15.3 ps apart at SS and 2.4 ps at FF, shift simulation 157 s; on 1.1, 16
+chains of 647 to 659 (1.82%), 22.4% SLVT of 117,004 cells, tree means 16.3 ps apart at SS and 1.8 ps
+at FF, shift simulation of 10,431 stages in 1,869 cycles (162 s), and the four-state reset
+simulation. ``make eco1-pins`` found the same 324 pin shapes in both abstracts (an empty diff).
+
+``make digests`` of both build folders equals, stage by stage, the digests of runs rebuild-3 and
+eco1-4 (which equal rebuild-1's and eco1-3's): the synthesized netlists and every database from the
+floorplan to the final database of each release. The hand-off files equal rebuild-3's and eco1-3's
+but for the GDS and SPEF: the SPEFs are equal without their ``*DATE`` line, and the GDS files differ
+only in their BGNLIB and 187 BGNSTR records, which hold the time stamps. So the figures, worst paths
+and layout pictures of rebuild-1 and eco1-3 are those of this build: ``make eco1-picture`` on it drew
+``runs/eco1_layout.png`` byte for byte; the release's picture was not drawn again.
 
 Run rebuild-1 (commit 16b7713)
 ------------------------------

@@ -8,16 +8,21 @@ memory BIST and full scan. It is built with 8 lanes, so a scan takes 512 cycles.
 
 ![routed layout of run rebuild-1: banks blue, flip-flops red, other cells yellow](runs/rebuild_layout.png)
 
-**Status: release 1.0 is signed off; release 1.1 passes the sign-off command on its ECO database,
-but has not been through one `make signoff` from an empty build folder together with release 1.0.**
-Release 1.0 is commit `1d8d91a`, tagged `v1.0` where the repository holds tags. Its design files
-are those of `9447e03`, whose release run gave SIGNOFF PASS (`runs/signoff.rst`). The flow of
-release 1.0 did not repeat exactly, and the cause is fixed in `16b7713` (see Repeatable builds).
-Run rebuild-1, `make signoff` of `16b7713` from an empty build folder on this machine, gave the
-figures below, with the verdict SIGNOFF PASS (28 checks passed, 6 not applicable). Release 1.1
-(ECO 1, the ELIGIBLE register) was made on rebuild-1's database by `make eco1` with the stages of
-`b37cb8b` in run eco1-3, and `signoff/carluke_cps_eco1.toml` gave SIGNOFF PASS (29 passed, 5 not
-applicable) on it; see Release 1.1.
+**Status: release 1.0 and release 1.1 are signed off.** Run clean-1, one `make signoff` of
+`693b81d` from an empty build folder in a fresh clone, built release 1.0, made ECO 1 on its final
+database, and gave SIGNOFF PASS for `carluke_cps` (28 checks passed, 6 not applicable) and for
+`carluke_cps_eco1` (29 passed, 5 not applicable), with the own checks passing on both databases, in
+16,736 s (`runs/signoff.rst`). Every stage's digest in that run equals those of run rebuild-1
+(release 1.0) and run eco1-3 (ECO 1), so clean-1 built the databases that gave the figures below and
+in Release 1.1, and the figures that its sign-off runs recorded (`runs/signoff.csv`) equal theirs
+byte for byte. Release 1.0 is commit `1d8d91a`, tagged `v1.0` where the repository
+holds tags. Its design files are those of `9447e03`, whose release run gave SIGNOFF PASS
+(`runs/signoff.rst`). The flow of release 1.0 did not repeat exactly, and the cause is fixed in
+`16b7713` (see Repeatable builds). Run rebuild-1, `make signoff` of `16b7713` from an empty build
+folder on this machine, gave the figures below, with the verdict SIGNOFF PASS. Release 1.1 (ECO 1,
+the ELIGIBLE register) was first made on rebuild-1's database by `make eco1` with the stages of
+`b37cb8b` in run eco1-3; see Release 1.1. Open items of the own tests are listed in
+`signoff/pending` (Release 1.0).
 
 | Target | Specification | Measured in run rebuild-1 |
 |---|---|---|
@@ -124,18 +129,17 @@ figures:
 | own checks | pass, run eco1-3 | 16 chains of 647 to 659 flip-flops (1.82%), 18 lockup latches, shift simulation through every chain with the ECO's chain list, collar muxes, SLVT 22.4% of 117,004 cells, outline, clock trees (means 16.3 ps apart at SS), four-state reset simulation of the ECO's RTL |
 | hand-off | built, run eco1-3 | `build/eco1/handoff`; its LEF has the same 324 pin shapes as release 1.0's (`make eco1-pins`, an empty diff) |
 | sign-off | SIGNOFF PASS, run eco1-3 | setup +5.55 ps, hold +7.107 ps; routing 0 violations; `frozen` and `equiv` pass; IR drop 1.76% on `VDD` and power 93.13 mW, both estimates (typical-only SRAM view); `runs/signoff.csv`, rows `carluke_cps_eco1` |
-| one `make signoff` from an empty build folder, both releases | not run | `signoff/pending`, row `eco1-clean-run` |
+| one `make signoff` from an empty build folder, both releases | SIGNOFF PASS for both, run clean-1 of `693b81d` | 16,736 s; every stage digest equal to eco1-3's, and the recorded sign-off figures equal byte for byte; `runs/signoff.rst`, `runs/eco1.rst` |
 
-Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty one. The release
-database that `make` builds from this commit's files is rebuild-1's (run rebuild-3, every stage's
-digest equal). Run eco1-4 then ran `make eco1` of `6f8784a` on rebuild-3's build folder, and every
-ECO stage's digest equals eco1-3's, so the two builds by make from an empty release folder give the
-database that eco1-3 signed off. It has not been run as one `make signoff` from an empty folder. `make
-signoff` from an empty folder is expected to take about six and a half hours, from the runs so
-far: the release to its final database and reports about three and a half (rebuild-1), the ECO
-about one beside the release's hand-off and own checks (eco1-3: 3,759 s with its synthesis), and
-each sign-off run about one (eco1-3: 3,468 s), one after the other, because the machine cannot hold
-a detailed route or a second sign-off run beside one.
+Run eco1-3 started from a copy of rebuild-1's build folder, not from an empty one. Run clean-1
+then ran `make signoff` of `693b81d` from an empty build folder: it built release 1.0, ECO 1,
+both hand-offs and both sets of own checks, and signed off both releases, with the digest of every
+stage of both equal to rebuild-1's and eco1-3's and `runs/signoff.csv` equal byte for byte
+(`runs/signoff.rst`, `runs/repeatability.rst`). It took 16,736 s: the release to its final database
+8,252 s, then ECO 1 (3,372 s) beside the release's reports, hand-off and own checks (1,253 s), the
+release's sign-off run (2,517 s) beside ECO 1's hand-off, own checks and pin comparison (829 s),
+and ECO 1's sign-off run (2,574 s), with no other build on the machine. Release 1.1 is therefore
+signed off. The items of `signoff/pending` (Release 1.0) apply to it as well.
 
 ## What you need
 
@@ -197,8 +201,8 @@ database beside the release's hand-off and own checks (`make release-checks`), t
 release off (`make release-signoff-run`) beside ECO 1's hand-off, own checks and pin comparison
 (`make eco1-checks`), and signs ECO 1 off last with `signoff/carluke_cps_eco1.toml` (`make
 eco1-signoff-run`), so that no two detailed routes or sign-off runs, 20 to 23 GB each, share the
-machine. From an empty build folder, in the
-release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
+machine. From an empty build folder it took 16,736 s (4 h 39 min) in run clean-1 of `693b81d`
+(`runs/signoff.rst` gives each part's time). In the release run of `a0131a0`, the stages up to the tree took 66 minutes, routing and its extraction 56,
 the ECO with its route about 70, and the stages from the swaps to the own checks 40. In the release
 run of `9447e03`, the routing repair took 14 minutes on 14 threads, and the sign-off command 55, on
 15 cores shared with trial runs (`runs/signoff.rst`).
