@@ -112,6 +112,10 @@ testbench and model changes are patches in `eco/eco1/`, which `make eco1-sources
 of the released sources; release 1.0's own RTL, testbench and flow scripts are unchanged, and
 `make` still builds release 1.0.
 
+Release 1.1 is the commit that records run clean-1, tagged `v1.1` where the repository holds tags.
+Its design, ECO and flow files are those of `693b81d`, the commit that clean-1 built and signed off;
+the commits after it change only records and documents.
+
 ![layout of release 1.1, run eco1-3: banks blue, flip-flops red, other cells yellow](runs/eco1_layout.png)
 
 Run eco1-3 ran `make eco1` (stages of `b37cb8b`, 14 route threads, 8 others) on a copy of run
