@@ -112,7 +112,7 @@ testbench and model changes are patches in `eco/eco1/`, which `make eco1-sources
 of the released sources; release 1.0's own RTL, testbench and flow scripts are unchanged, and
 `make` still builds release 1.0.
 
-Release 1.1 is the commit that records run clean-1, tagged `v1.1` where the repository holds tags.
+Release 1.1 is the commit that adds this paragraph, tagged `v1.1` where the repository holds tags.
 Its design, ECO and flow files are those of `693b81d`, the commit that clean-1 built and signed off;
 the commits after it change only records and documents.
 
