@@ -175,3 +175,7 @@ Every check passed in ci-2. The sign-off command reported its lock check as not 
 because the clone's folder has no lock files beside it. In the run of ``a4d4774`` and in the early
 run of the trial in the working checkout, the lock check passed. CI was not timed on an otherwise
 idle machine.
+
+``.ci/run`` of ``276705e`` (the Makefile of ``693b81d``, with the rule for the stitch stage's chain
+list) ran in a fresh clone with an empty build folder and an empty ``HOME``, after run clean-1, on an
+otherwise idle machine, and passed in 713 s; its scan shift simulation took 142 s.

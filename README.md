@@ -197,7 +197,9 @@ The ECO 1 function checks joined the function part after the run of `656d730`. `
 `c741b52`, in a fresh clone with an empty build folder and an empty `HOME` on a nearly idle machine,
 passed in 794 s (13.2 minutes) with them, against the aim of 20 minutes. Its function part ran the
 release's and the ECO's checks (mutants 260 s and 278 s), and its scan shift simulation took 140 s.
-The lock check reads as not applicable in such a clone, because the locked files are not beside it.
+The lock check reads as not applicable in such a clone, because the locked files are not beside it. `.ci/run` of `276705e`, which carries
+the Makefile of the signed-off commit `693b81d`, passed in 713 s in the same way on an otherwise
+idle machine.
 
 `make signoff` builds everything from the RTL to the hand-off views, runs the own checks and then
 the whole sign-off run, which it records in `runs/signoff.csv`. It builds ECO 1 on the final
