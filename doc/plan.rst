@@ -570,6 +570,97 @@ pockets' rows, which run about 8.5 um past the last strap and are fed from one s
 there measures 5.54 mV, still below every bank. ``integration.rst`` gives what this leaves to the
 level above.
 
+Grid of release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (ECO 2) takes the block's own drop to at most 1.0% of the supply on each rail (7.0 mV),
+so that the levels above keep at least 1.0%. It changes only metal and vias over the banks, on the
+final database of release 1.1. Cells, rails, the row stacks and the M9 straps stay as they are.
+
+* The banks' M8 straps and their M8 to M9 arrays are removed. They take no measurable part of a
+  bank's current, and at each crossing with an M9 strap of the other net they block the stack of
+  every pin beneath them.
+* Every M4 supply pin gets a via stack to every M9 strap of its net that crosses it, 55 stacks a
+  strap in place of 20 or 22. A new stack is a copy of the release's stack under the same strap,
+  moved along the strap to its pin. It lands where the old ones do, on the strap's centre line,
+  so the M5 and M7 tracks that it takes under the strap are those that the old stacks already
+  break.
+* The V5 level of each bank stack gets three cuts in place of one.
+
+.. list-table:: Cuts of one bank stack
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 1.2
+     - Rule that sets the count
+   * - V4, M4 pin to M5
+     - 3
+     - 3
+     - cut pitch 97 nm along the 218 nm M5 pad
+   * - V5, M5 to M6
+     - 1
+     - 3
+     - 33 nm between cuts (V5.S.1-2-3), 11 nm of M5 on two opposite sides (V5.M5.EN.1)
+   * - V6, V7
+     - 3
+     - 3
+     - 45 nm between cuts (V6.S.1-2-3), M7 at most 640 nm wide across its direction (M7.W.2)
+   * - V8, M8 to M9
+     - 3
+     - 3
+     - cut pitch 97 nm along the 234 nm M8 pad
+
+The single V5 cut is not a rule of the kit. pdngen builds V5 from the technology LEF's generate
+rule ``M6_M5``, whose cut pitch of 58 by 308 nm is meant to keep routing vias at one cut. The
+release 1.2 array places three 24 by 32 nm cuts at the 97 nm pitch of the other levels, right above
+the three V4 cuts, inside the M5 pad (218 by 54 nm) and the M6 pad (248 by 54 nm) that each stack
+already has. Each cut then has 11 nm of M5 above and below it and stands 73 nm from the next. More
+cuts on any level would need longer pads, which would close more M5 and M7 tracks under the
+straps, and the figures below do not need them. A stack then measures 15.4 ohm (3.93 ohm on V4 and
+V5, 2.73 on V6 and V7, 2.10 on V8) against 23.3.
+
+Each bank draws 7.04 mA at sign-off, at the middle of its pins. The current divides over the 55
+pins of the net, and within a pin over the stacks under each strap, each path being one stack
+and the M4 run from the stack to the middle of the pin (0.487 ohm a square on a 96 nm pin, 5.07
+ohm/um). The same arithmetic with the release's stack counts and resistance gives each bank's
+figure of ``runs/ir_drop.rst`` within 0.05 mV.
+
+.. list-table:: Drop at the banks, sign-off current
+   :header-rows: 1
+
+   * - Banks (``VDD``)
+     - Straps, stack to pin middle
+     - Stacks 1.1 / 1.2
+     - Drop 1.1, sign-off
+     - Drop 1.2, derived
+   * - 8, 15 and 0, 7 (outer)
+     - 1, 2.30 um
+     - 20 or 22 / 55
+     - 11.2 to 12.3 mV
+     - 3.5 mV
+   * - 11, 12 and 3, 4
+     - 1, 0.45 to 0.47 um
+     - 20 or 22 / 55
+     - 8.2 to 9.0 mV
+     - 2.3 mV
+   * - 9, 10, 13, 14 and 1, 2, 5, 6
+     - 2, 4.7 to 7.4 um
+     - 40 or 44 / 110
+     - 8.5 to 9.5 mV
+     - 2.9 to 3.0 mV
+
+On ``VSS`` the worst banks become 3, 4, 11 and 12 with 2.95 mV, and banks 2 and 5, the worst of
+release 1.1 (10.6 mV), come to 2.9 mV. In every bank the stacks now take 0.128 mA each at most
+(2.0 mV), and the M4 run 1.5 mV in the outer banks.
+
+The worst cell of release 1.1 then sets the block's figure. It draws its supply through the rails
+of the pockets' rows, which run about 8.5 um past the last strap and which ECO 2 leaves alone, so it
+stays at 5.54 mV on ``VDD`` (0.79%) and 4.42 mV on ``VSS`` (0.63%). That is 79% of the 7.0 mV of
+release 1.2 and leaves 1.46 mV. The rows need no change for the target. A further cut in the
+block's drop would have to come from the pockets' rails, which a metal-only change over the banks
+does not reach. All bank figures rest on the typical-only SRAM view and are estimates.
+
 Flow
 ----
 
