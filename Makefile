@@ -140,14 +140,13 @@ drc_repair: $(BUILD)/drc_repair/carluke_cps.odb
 $(BUILD)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/drc_repair.sha256
 	$(call RUN,drc_repair)
 
-# The reports read the final database, so a dry run (make -n) of this rule calls itself without end:
-# it never makes the database, and the sub-make finds it out of date again. A real run is not
-# affected, because the database is written before the sub-make starts.
+# The reports read the final database. The sub-make takes it as made, so that a dry run (make -n),
+# which makes nothing, does not call this rule again without end.
 final: $(BUILD)/final/carluke_cps.odb
 $(BUILD)/final/carluke_cps.odb: $(BUILD)/stamps/final.sha256
 	$(call RUN,final)
 	$(ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
-	$(MAKE) --no-print-directory reports TIMING_STAGE=final
+	$(MAKE) --no-print-directory reports TIMING_STAGE=final -o $(BUILD)/final/carluke_cps.odb
 
 $(BUILD)/final/carluke_cps.spef $(BUILD)/final/carluke_cps.def $(BUILD)/final/carluke_cps.v: \
 	$(BUILD)/final/carluke_cps.odb
