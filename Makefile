@@ -319,21 +319,128 @@ eco1-own-checks: $(ECO1)/final/carluke_cps.odb
 	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
 	exit $$status
 
+# ECO 2: via stacks on every bank supply pin
+# Metal and vias only, on a copy of release 1.1's final database under build/eco2/start. The grid
+# over the banks changes first (flow/eco2_grid.tcl), then only the signal nets that its new shapes
+# short or crowd are routed again (flow/eco2_route.tcl). The release's own check of the die and its
+# final stage follow unchanged on build/eco2. ECO 2 has no Vt swaps, so its routed database stands
+# where the release's check reads the swaps' one.
+ECO2 := $(BUILD)/eco2
+ECO2_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	BUILD_DIR=$(abspath $(ECO2)) WORK_HOME=$(abspath $(ECO2))/orfs \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+ECO2_RUN = $(ECO2_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
+ECO2_FINAL := $(addprefix -o $(ECO2)/final/carluke_cps.,odb def spef v)
+
+$(BUILD)/stamps/eco2_start.sha256: $(ECO1)/final/carluke_cps.odb
+$(BUILD)/stamps/eco2_grid.sha256: $(ECO2)/start/carluke_cps.odb flow/eco2_grid.tcl
+$(BUILD)/stamps/eco2_route.sha256: $(ECO2)/grid/carluke_cps.odb flow/eco2_route.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco2_routed.sha256: $(ECO2)/route/carluke_cps.odb
+$(BUILD)/stamps/eco2_drc_repair.sha256: $(ECO2)/eco_swap/carluke_cps.odb flow/drc_repair.tcl flow/layers.tcl \
+	$(ROUTE_SETTINGS)
+$(BUILD)/stamps/eco2_final.sha256: $(ECO2)/drc_repair/carluke_cps.odb flow/final.tcl flow/extract.tcl
+
+.PHONY: eco2 eco2-grid eco2-gds eco2-views eco2-handoff eco2-own-checks eco2-picture eco2-reports eco2-pins \
+	eco2-grid-picture eco2-drc-windows
+eco2: $(ECO2)/final/carluke_cps.odb
+eco2-grid: $(ECO2)/grid/carluke_cps.odb
+
+$(ECO2)/start/carluke_cps.odb: $(BUILD)/stamps/eco2_start.sha256
+	mkdir -p $(@D)
+	cp $(ECO1)/final/carluke_cps.odb $@
+
+$(ECO2)/grid/carluke_cps.odb: $(BUILD)/stamps/eco2_grid.sha256
+	$(call ECO2_RUN,eco2_grid)
+
+$(ECO2)/route/carluke_cps.odb: $(BUILD)/stamps/eco2_route.sha256
+	$(call ECO2_RUN,eco2_route)
+
+$(ECO2)/eco_swap/carluke_cps.odb: $(BUILD)/stamps/eco2_routed.sha256
+	mkdir -p $(@D)
+	cp $(ECO2)/route/carluke_cps.odb $@
+
+$(ECO2)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/eco2_drc_repair.sha256
+	$(call ECO2_RUN,drc_repair)
+
+$(ECO2)/final/carluke_cps.odb: $(BUILD)/stamps/eco2_final.sha256
+	$(call ECO2_RUN,final)
+	$(ECO2_ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
+	$(MAKE) --no-print-directory reports BUILD=$(ECO2) TIMING_STAGE=final $(ECO2_FINAL)
+
+# Release targets on ECO 2's final database
+eco2-gds eco2-views eco2-handoff eco2-picture eco2-reports: eco2-%: $(ECO2)/final/carluke_cps.odb
+	$(MAKE) --no-print-directory BUILD=$(ECO2) TIMING_STAGE=final $(ECO2_FINAL) $*
+
+# The pins of ECO 2's abstract against those of release 1.1, which must be equal, and the
+# obstructions of both abstracts, whose difference is listed
+eco2-pins: eco1-handoff eco2-handoff
+	PIN_LEF=$(abspath $(ECO1))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO2))/handoff/pins_1.1.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	PIN_LEF=$(abspath $(ECO2))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO2))/handoff/pins_1.2.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	diff $(ECO2)/handoff/pins_1.1.txt $(ECO2)/handoff/pins_1.2.txt >$(ECO2)/handoff/pins.diff || \
+		{ echo "eco2-pins: the pins of 1.2 differ from those of 1.1, see $(ECO2)/handoff/pins.diff"; exit 1; }
+	@echo "eco2-pins: $$(wc -l <$(ECO2)/handoff/pins_1.2.txt) pin shapes, equal in both abstracts"
+	sed -n '/^ *OBS/,/^ *END/p' $(ECO1)/handoff/carluke_cps.lef >$(ECO2)/handoff/obstructions_1.1.txt
+	sed -n '/^ *OBS/,/^ *END/p' $(ECO2)/handoff/carluke_cps.lef >$(ECO2)/handoff/obstructions_1.2.txt
+	test -s $(ECO2)/handoff/obstructions_1.2.txt
+	diff $(ECO2)/handoff/obstructions_1.1.txt $(ECO2)/handoff/obstructions_1.2.txt \
+		>$(ECO2)/handoff/obstructions.diff || true
+	@echo "eco2-pins: $$(grep -c '^[<>]' $(ECO2)/handoff/obstructions.diff || true) obstruction lines differ, see $(ECO2)/handoff/obstructions.diff"
+
+# The stock DRC deck on each bank outline grown by 1 um, release 1.1 against ECO 2. A rule that
+# marks the inside of the windows in ECO 2 but not in 1.1 fails the target.
+eco2-drc-windows: eco1-gds eco2-gds
+	mkdir -p $(ECO2)/drc_windows
+	BANK_ODB=$(abspath $(ECO2))/final/carluke_cps.odb BANK_WINDOWS=$(abspath $(ECO2))/drc_windows/banks.txt \
+		openroad -exit -no_init scripts/bank_windows.tcl
+	klayout -b -r scripts/drc_windows.py -rd gds=$(abspath $(ECO1))/final/carluke_cps.gds \
+		-rd windows=$(abspath $(ECO2))/drc_windows/banks.txt -rd out=$(abspath $(ECO2))/drc_windows/1.1 \
+		-rd threads=4
+	klayout -b -r scripts/drc_windows.py -rd gds=$(abspath $(ECO2))/final/carluke_cps.gds \
+		-rd windows=$(abspath $(ECO2))/drc_windows/banks.txt -rd out=$(abspath $(ECO2))/drc_windows/1.2 \
+		-rd threads=4
+	scripts/drc_compare.py $(ECO2)/drc_windows/banks.txt $(ECO2)/drc_windows/1.1 $(ECO2)/drc_windows/1.2 \
+		>$(ECO2)/drc_windows/compare.txt; \
+	status=$$?; \
+	cat $(ECO2)/drc_windows/compare.txt; \
+	exit $$status
+
+# Supply grid over bank 15 in releases 1.1 and 1.2, and a close-up of three stacks on its VDD strap
+eco2-grid-picture: eco1-gds eco2-gds
+	klayout -zz -r scripts/grid_picture.py -rd before=$(ECO1)/final/carluke_cps.gds \
+		-rd after=$(ECO2)/final/carluke_cps.gds -rd box=243,2,259,20 -rd png=runs/eco2_grid_bank15.png -rd width=1600
+	klayout -zz -r scripts/grid_picture.py -rd before=$(ECO1)/final/carluke_cps.gds \
+		-rd after=$(ECO2)/final/carluke_cps.gds -rd box=250.7,6.3,251.8,8.3 -rd png=runs/eco2_grid_stacks.png \
+		-rd width=1000
+
+# The own checks on ECO 2's database; its chains and RTL are those of release 1.1
+eco2-own-checks: $(ECO2)/final/carluke_cps.odb
+	status=0; \
+	$(MAKE) --no-print-directory -k BUILD=$(ECO2) $(ECO2_FINAL) SCAN_CHAINS=$(ECO1)/scan_stitch/chains.txt \
+		check-scan check-collar check-vt check-layout check-clocks scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
+	exit $$status
+
 # Sign-off
 # The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
-# A detailed route and a run of the sign-off command each take 20 to 23 GB, so no two of them run at
-# once on this 47 GB machine: in run eco1-3 the kernel killed a release route that ran beside the
-# ECO's sign-off run. The release's views, hand-off and own checks are made beside ECO 1's stages,
-# which start from the release's final database; the release is then signed off beside ECO 1's
-# views, hand-off and own checks; and ECO 1 is signed off last.
+# A detailed route (up to 25 GB) and a run of the sign-off command (up to 23 GB) never run beside
+# each other on this 47 GB machine: in run eco1-3 the kernel killed a release route that ran beside
+# the ECO's sign-off run. Each ECO starts from the final database of the release before it, so its
+# stages run beside that release's checks, and the lighter final stages and checks of ECO 2 run
+# beside the sign-off run of release 1.0.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j2 -k release-checks eco1 || status=1; \
-	$(MAKE) --no-print-directory -j2 -k release-signoff-run eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 -k eco1-checks eco2-routed || status=1; \
+	$(MAKE) --no-print-directory -j2 -k release-signoff-run eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
 	exit $$status
 
-.PHONY: signoff-release release-checks release-signoff-run signoff-eco1 eco1-checks eco1-signoff-run
+.PHONY: signoff-release release-checks release-signoff-run signoff-eco1 eco1-checks eco1-signoff-run \
+	signoff-eco2 eco2-routed eco2-checks eco2-signoff-run
 signoff-release: handoff
 	status=0; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
@@ -358,6 +465,21 @@ signoff-eco1: eco1-handoff
 	status=0; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+	exit $$status
+
+# ECO 2's routed database, its own checks and pin comparison, and its run of the sign-off command
+eco2-routed: $(ECO2)/drc_repair/carluke_cps.odb
+
+eco2-checks: eco2-handoff
+	$(MAKE) --no-print-directory -k eco2-own-checks eco2-pins
+
+eco2-signoff-run: eco2-handoff
+	signoff run signoff/carluke_cps_eco2.toml --record -j 8
+
+signoff-eco2: eco2-handoff
+	status=0; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
 	exit $$status
 
 # Own checks
@@ -524,7 +646,12 @@ function-eco1: $(ECO1)/design.json
 	signoff run signoff/carluke_cps_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function_eco1
 
-ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1
+# ECO 2 keeps release 1.1's sources, so CI only reads its configuration
+.PHONY: validate-eco2
+validate-eco2:
+	signoff validate signoff/carluke_cps_eco2.toml
+
+ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1 validate-eco2
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
