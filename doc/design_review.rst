@@ -280,3 +280,80 @@ synchronous like the other status paths.
      - bench ``reset_core`` and ``reset_axi``, each with 1,000 idle cycles before a reset and reads
        of ELIGIBLE before and after it. The sign-off command's gate-level check runs them on the
        ECO netlist.
+
+ECO 2 review
+------------
+
+Release 1.2 changes the supply grid over the banks as a metal-only ECO on release 1.1 (``eco2.rst``).
+The derivation in ``plan.rst`` (Grid of release 1.2) was reviewed apart from the change, from
+``runs/ir_drop.rst``, the specification, the kit's LEFs and DRC deck and both databases opened
+read-only. The review recomputed every row of the drop table, ran the kit's DRC deck on a copy of
+the three-cut stack, and measured tracks and crossings on both databases. It found the three-cut V5 array clean against the
+deck's V5, M5 and M6 rules, no new shape outside a bank outline (the nearest lies 2.82 um from a
+row), and ``VSS`` and the outer banks as derived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - M6 is the only horizontal signal layer over the banks. Each new stack's 248 nm M6 pad takes
+       two tracks, so a column of 55 stacks blocks 110 of a bank's 656 M6 tracks (40 or 44
+       before), and the largest gap along a column falls from 4.17 to 0.33 um. In the grid
+       database 335 nets, 15 of them clock nets, overlap or crowd the new stacks, and the plan said
+       only that the stacks take M5 and M7 tracks that were already broken.
+     - serious
+     - The plan now gives the M6 count. ``flow/eco2_route.tcl`` reroutes every signal and clock
+       net that the router's check finds shorting or crowding a supply shape, and stops if one is
+       left.
+     - run eco2-1 (``runs/eco2.rst``): the check named 579 nets, which routed again with 0
+       violations, and a second check found none between a supply and a signal net. The sign-off
+       routing and DRC checks of run eco2-so-1.
+   * - E2-2
+     - The moved nets include clock nets of both trees (``delaynet_0_core_clk``,
+       ``clknet_4_6_0``, ``clknet_4_8_0`` and three AXI leaf nets), ECO 1's repair nets and bank
+       read data. The trees are balanced to each other within the hold uncertainty, and the worst
+       nets cross up to eight blocked columns (about 8 um of detour).
+     - serious
+     - No cell may change, so timing must hold by routing alone. The final stage extracts the new
+       route and times every mode at SS and FF.
+     - run eco2-1's final timing reports and the slack and clock checks of run eco2-so-1
+       (``runs/eco2.rst``, Timing)
+   * - E2-3
+     - The block's figure holds the M9 straps at the supply over their whole length, as the
+       sign-off command does. M9 has 0.251 ohm/um on a 1.6 um strap, so if the level above taps
+       bank 15's one ``VDD`` strap 42 um apart, the strap itself drops 9.3 mV at the bank, more
+       than release 1.2 leaves above. With an ideal M9 the banks' M8 straps can carry no current
+       between straps, so run ir-4 could not show that removing them costs nothing under a real
+       feed.
+     - serious
+     - ``integration.rst`` now asks the level above to tap the M9 straps over each bank at most
+       13.7 um apart, which keeps a strap's own drop at a bank under 1 mV. An M8 strap joins two
+       M9 straps of one net across one bank only, where both carry the same bank's current.
+     - ``integration.rst`` (Power and IR drop). No analysis with a resistive M9 fed at taps was
+       run, with or without the M8 straps.
+   * - E2-4
+     - The plan gave the technology LEF's cut pitch (58 by 308 nm) as the reason for one V5 cut.
+       The release's V5 array has a 97 nm pitch, and it holds one cut because the generate rule
+       ``M6_M5`` applies only to a 24 nm M5 and a 32 nm M6, a 24 by 32 nm crossing.
+     - minor
+     - The plan and the comment of ``flow/eco2_grid.tcl`` give the width limit as the reason.
+     - the via of the 1.1 database (``via5_6_24_32_1_1_97_97``, one cut, cut spacing 73 by 65 nm)
+   * - E2-5
+     - The plan said that more cuts would need longer pads. Four cuts at 58 nm fit the 218 nm M5
+       pad on V4 and V5, and would give 13.5 ohm a stack and 3.2 mV at bank 15.
+     - minor
+     - The plan now calls three cuts a choice, made at the pitch of the other levels, and gives
+       the four-cut figure.
+     - the derivation in ``plan.rst``
+   * - E2-6
+     - ``runs/ir_drop.rst`` gave 5.6 and 6.6 um from the stacks to the pin middle for banks 2, 5,
+       10 and 13, which lie 4.7 and 7.4 um from their straps. The drops were right.
+     - minor
+     - The table now lists those banks apart.
+     - ``build/eco2/grid/stacks.txt`` and the plan's drop table

@@ -18,7 +18,7 @@ The flow of that commit does not repeat exactly, and builds from commit ``16b771
 database of run rebuild-1 instead (``runs/repeatability.rst``). Its pins, outline, clocks and port
 budgets are the same, and its timing differs by a few picoseconds: setup +5.0 ps and hold +6.7 ps
 on its final extraction, with the core and AXI tree means 15.3 ps apart at SS and 2.4 ps at FF.
-``README.md`` gives its figures.
+``runs/signoff.rst`` gives its figures against the targets.
 
 Pins
 ----
@@ -198,8 +198,9 @@ bank's current at the middle of its M4 pins, 2.3 um from the strap on the outer 
 sign-off also adds the specification's 2.5 mW to each bank's Liberty power, which doubles the
 bank's current. With 2.5 mW for each bank in all, the same analysis gives 6.2 mV at bank 15
 (0.89%), an OpenROAD run and not sign-off. ``runs/ir_drop.rst`` traces the drop segment by
-segment. The plan gave the block a quarter of the 2%, but release 1.0 keeps the grid that it was
-signed off with, so the 0.24% on ``VDD`` is what you have.
+segment. The plan gave the block a quarter of the 2%, and release 1.0 keeps the grid that it was
+signed off with, so with 1.0 and 1.1 the 0.24% on ``VDD`` is what you have. Release 1.2 changes the
+grid over the banks and leaves you more (Changes in release 1.2).
 
 Changes in release 1.1
 ----------------------
@@ -232,6 +233,34 @@ extraction and sign-off command):
 from a copy of rebuild-1's build folder. Run clean-1, one ``make signoff`` of ``693b81d`` from an
 empty build folder, built both releases again with equal digests for every stage and gave SIGNOFF
 PASS for both (``runs/signoff.rst``), so these are the views that ``make`` builds.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 lowers the block's static IR drop so that the levels above keep more of the 2%. It is
+a metal-only ECO on the final database of release 1.1 (``eco2.rst``). Every M4 supply pin of a bank
+now reaches each M9 strap of its net above it through its own via stack, each stack has three V5
+cuts, and the banks' M8 straps are gone. No cell changed, and the ports, pins, outline, clocks,
+modes, port budgets, netlist and function are those of release 1.1. ``make eco2-handoff`` builds
+the views of release 1.2 in ``build/eco2/handoff/``, and ``make eco2-pins`` found the same 324 pin
+shapes as in 1.1 and the same obstructions, every layer over the whole outline.
+
+What changes for you in the views of 1.2, from runs eco2-1 and eco2-so-1 against 1.1:
+
+- Static IR drop 0.77% (5.39 mV) on ``VDD`` and 0.60% (4.23 mV) on ``VSS``, against 1.76% and
+  1.52%. The banks now take at most 3.5 mV, and the worst point is a cell at the end of the
+  pockets' rows. Both are estimates on the typical-only SRAM view.
+- Your grid must hold every point of the M9 straps within 1.23% (8.6 mV at 0.70 V) of ``VDD`` and
+  1.40% (9.8 mV) of ``VSS`` (it was 0.24% and 0.48%). The straps over a bank carry all of that bank's current
+  (7.04 mA at sign-off). Tapped only at the ends of a bank, 42 um apart, such a strap drops 9.3 mV
+  along itself at the bank's middle (0.251 ohm/um), more than you have. Taps at most 13.7 um apart
+  over the banks keep that drop under 1 mV.
+- Timing by routing alone: 602 signal nets have new wires, 579 of them rerouted around the new
+  stacks. Setup at SS is +5.55 ps and hold at FF +7.224 ps in the sign-off command (1.1: +5.55 and
+  +7.107 ps). The timing models are written as before.
+- Power 93.15 mW at TT on the workload (93.13 mW in 1.1).
+
+``signoff/carluke_cps_eco2.toml`` gave SIGNOFF PASS (29 passed) on that database.
 
 Hand-off views
 --------------

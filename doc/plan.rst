@@ -583,8 +583,11 @@ final database of release 1.1. Cells, rails, the row stacks and the M9 straps st
 * Every M4 supply pin gets a via stack to every M9 strap of its net that crosses it, 55 stacks a
   strap in place of 20 or 22. A new stack is a copy of the release's stack under the same strap,
   moved along the strap to its pin. It lands where the old ones do, on the strap's centre line,
-  so the M5 and M7 tracks that it takes under the strap are those that the old stacks already
-  break.
+  so the M5 and M7 tracks that it takes under the strap (6 and 5) are those that the old stacks
+  already break. On M6, the only horizontal signal layer over the banks, each stack's 248 nm pad
+  takes 2 tracks where it stands, so a column of 55 stacks blocks 110 of the 656 M6 tracks across a
+  bank, against 40 or 44 before. The busiest column still leaves 546 free tracks for its 321
+  crossings. The signal nets that now short or crowd a stack are routed again (``doc/eco2.rst``).
 * The V5 level of each bank stack gets three cuts in place of one.
 
 .. list-table:: Cuts of one bank stack
@@ -597,11 +600,12 @@ final database of release 1.1. Cells, rails, the row stacks and the M9 straps st
    * - V4, M4 pin to M5
      - 3
      - 3
-     - cut pitch 97 nm along the 218 nm M5 pad
+     - 34 nm between cuts, at most 4 along the 218 nm M5 pad
    * - V5, M5 to M6
      - 1
      - 3
-     - 33 nm between cuts (V5.S.1-2-3), 11 nm of M5 on two opposite sides (V5.M5.EN.1)
+     - 33 nm between cuts (V5.S.1-2-3) and 11 nm of M5 on two opposite sides (V5.M5.EN.1), at
+       most 4 along the pad
    * - V6, V7
      - 3
      - 3
@@ -612,13 +616,14 @@ final database of release 1.1. Cells, rails, the row stacks and the M9 straps st
      - cut pitch 97 nm along the 234 nm M8 pad
 
 The single V5 cut is not a rule of the kit. pdngen builds V5 from the technology LEF's generate
-rule ``M6_M5``, whose cut pitch of 58 by 308 nm is meant to keep routing vias at one cut. The
-release 1.2 array places three 24 by 32 nm cuts at the 97 nm pitch of the other levels, right above
-the three V4 cuts, inside the M5 pad (218 by 54 nm) and the M6 pad (248 by 54 nm) that each stack
-already has. Each cut then has 11 nm of M5 above and below it and stands 73 nm from the next. More
-cuts on any level would need longer pads, which would close more M5 and M7 tracks under the
-straps, and the figures below do not need them. A stack then measures 15.4 ohm (3.93 ohm on V4 and
-V5, 2.73 on V6 and V7, 2.10 on V8) against 23.3.
+rule ``M6_M5``, which applies only to a 24 nm M5 and a 32 nm M6, so its array covers one 24 by
+32 nm crossing and holds one cut. The release 1.2 array places three 24 by 32 nm cuts at the 97 nm
+pitch of the other levels, right above the three V4 cuts, inside the M5 pad (218 by 54 nm) and the
+M6 pad (248 by 54 nm) that each stack already has. Each cut then has 11 nm of M5 above and below it
+and stands 73 nm from the next. The count of three is a choice, not a limit: four cuts at 58 nm fit
+the same pads on V4 and V5 and would give 13.5 ohm a stack and 3.2 mV at bank 15, which the target
+does not need. A stack then measures 15.4 ohm (3.93 ohm on V4 and V5, 2.73 on V6 and V7, 2.10 on
+V8) against 23.3.
 
 Each bank draws 7.04 mA at sign-off, at the middle of its pins. The current divides over the 55
 pins of the net, and within a pin over the stacks under each strap, each path being one stack
@@ -657,7 +662,10 @@ release 1.1 (10.6 mV), come to 2.9 mV. In every bank the stacks now take 0.128 m
 The worst cell of release 1.1 then sets the block's figure. It draws its supply through the rails
 of the pockets' rows, which run about 8.5 um past the last strap and which ECO 2 leaves alone, so it
 stays at 5.54 mV on ``VDD`` (0.79%) and 4.42 mV on ``VSS`` (0.63%). That is 79% of the 7.0 mV of
-release 1.2 and leaves 1.46 mV. The rows need no change for the target. A further cut in the
+release 1.2 and leaves 1.46 mV. These two figures come from the build of ``9447e03``. In the build
+of run clean-1, which release 1.2 starts from, the same cells measure 5.40 and 4.23 mV, and the
+sign-off run of release 1.2 (eco2-so-1) measured 5.39 mV (0.77%) and 4.23 mV (0.60%), with every
+bank as derived here. The rows need no change for the target. A further cut in the
 block's drop would have to come from the pockets' rails, which a metal-only change over the banks
 does not reach. All bank figures rest on the typical-only SRAM view and are estimates.
 
@@ -668,6 +676,36 @@ You build the block with ``make`` from its own checkout. Synthesis runs in OpenR
 and every later stage is a script of ``flow/`` run in OpenROAD, with its settings in
 ``flow/config.mk`` and ``flow/route.mk``. A stage runs again when the content of one of its inputs
 changes.
+
+.. list-table:: Folders of the repository
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``tb/``
+     - the testbench, the scan shift testbench and the SRAM simulation model
+   * - ``model/``
+     - the Python reference model and the generator of ``tests/cases``
+   * - ``tests/cases/``
+     - directed cases written by the model
+   * - ``eco/eco1/``
+     - the patches of ECO 1 (RTL, testbench, model) and the list of its new and changed registers
+   * - ``constraints/``
+     - the SDC of each mode
+   * - ``flow/``
+     - flow settings and the Tcl stages after synthesis
+   * - ``scripts/``
+     - the project's own checks and the layout picture
+   * - ``signoff/``
+     - the sign-off configuration of each release, the specification's limits and the pending list
+   * - ``doc/``
+     - this specification, the interface, design review, model guide, BIST and scan, integration
+       notes and the note of each ECO
+   * - ``runs/``
+     - the run table (``runs.csv``), the sign-off record (``signoff.csv``) and a record of each run
+       that decided something
 
 .. list-table:: Stages
    :header-rows: 1
@@ -776,7 +814,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at its state of commit ``5200306`` (run place-2), which the first full pass
-(runs cts-2 and route-2) took to a GDS without calling for an RTL change. The outline and the pins
+(runs cts-2 and route-2) took to a GDS without calling for an RTL change, as has every full pass
+since. The outline and the pins
 below are fixed from then on, so the levels above can plan the block into their floorplan.
 
 .. list-table:: Frozen outline

@@ -176,6 +176,19 @@ because the clone's folder has no lock files beside it. In the run of ``a4d4774`
 run of the trial in the working checkout, the lock check passed. CI was not timed on an otherwise
 idle machine.
 
+ECO 1 checks in CI
+------------------
+
+After the run of ``656d730`` the function part gained the checks of ECO 1. It now runs the
+reference model's self-checks, the four-state reset simulation (``scripts/xcheck.sh``) and the
+sign-off command's lock, design, bench, coverage and mutant checks, first for release 1.0 and then
+for the patched copy of ECO 1 (``signoff/carluke_cps_eco1.toml``).
+
+``.ci/run`` of ``c741b52``, in a fresh clone with an empty build folder and an empty ``HOME`` on a
+nearly idle machine, passed in 794 s (13.2 minutes) with them. Its function part ran the release's
+and the ECO's checks (mutants 260 s and 278 s), and its scan shift simulation took 140 s. The lock
+check read as not applicable, as in ci-2.
+
 ``.ci/run`` of ``276705e`` (the Makefile of ``693b81d``, with the rule for the stitch stage's chain
 list) ran in a fresh clone with an empty build folder and an empty ``HOME``, after run clean-1, on an
 otherwise idle machine, and passed in 713 s; its scan shift simulation took 142 s.

@@ -174,6 +174,14 @@ target is loosened after a run. The equivalence check proved 10,434 registers, 1
 1,200 macro inputs of the final netlist equal to the ECO's synthesized netlist, with ``scan_en``
 held at 0.
 
+Testbench and model
+-------------------
+
+Every one of the bench's 12 runs checks ELIGIBLE. All of them fail on the release 1.0 RTL and pass
+on the patched copy, in the lock, design and bench checks of ``signoff/carluke_cps_eco1.toml`` at
+``771f39b``. The sign-off run of eco1-3 (below) gave the coverage and mutant figures of the patched
+RTL, with the known equivalent survivor of release 1.0 as the one survivor.
+
 Run eco1-3: ``make eco1`` on the database that ``make`` builds
 --------------------------------------------------------------
 

@@ -51,8 +51,10 @@ Banks                ``VDD`` M9 straps Stacks from the M4 pins Stack to pin midd
 0, 7 (north, outer)  1                 22                      2.30 um             11.16, 11.19 mV
 11, 12               1                 20                      0.47, 0.45 um       9.03, 9.00 mV
 3, 4                 1                 22                      0.47, 0.45 um       8.21, 8.18 mV
-9, 10, 13, 14        2, with M8        40                      5.6 and 6.6 um      9.37 to 9.50 mV
-1, 2, 5, 6           2, with M8        44                      5.6 and 6.6 um      8.52 to 8.64 mV
+9, 14                2, with M8        40                      5.6 and 6.6 um      9.50, 9.50 mV
+10, 13               2, with M8        40                      4.7 and 7.4 um      9.37, 9.37 mV
+1, 6                 2, with M8        44                      5.6 and 6.6 um      8.64, 8.64 mV
+2, 5                 2, with M8        44                      4.7 and 7.4 um      8.52, 8.51 mV
 ==================== ================= ======================= =================== ===============
 
 ``VSS`` follows the same pattern with the nets swapped. Its worst banks, 5 and 2 (10.62 and
@@ -152,3 +154,62 @@ has no internal grid, so the spread load keeps the tool's joint at the middle of
 worst cell's drop (5.54 mV, at rows that run about 8.5 um past the last strap of the pocket) was not
 traced segment by segment. ``VSS`` was analysed in ir-0 and the local solve of bank 5 only.
 Dynamic drop was not analysed.
+
+After ECO 2 (release 1.2)
+-------------------------
+
+Release 1.2 puts a stack on every bank supply pin under each strap, gives each stack three V5 cuts
+and removes the banks' M8 straps (``doc/plan.rst``, Grid of release 1.2). The sign-off run eco2-so-1
+on its final database logs::
+
+   Net              : VDD
+   Worstcase IR drop: 5.39e-03 V
+   Percentage drop  : 0.77 %
+
+   Net              : VSS
+   Worstcase IR drop: 4.23e-03 V
+   Percentage drop  : 0.60 %
+
+Both rails are within the 1.0% goal of release 1.2, and no bank is the worst point any more. Bank
+figures come from the SRAM nodes of the voltage files, release 1.1 from the sign-off run of clean-1.
+
+==================== ========================== ========================== ======================
+Banks                ``VDD`` 1.1                ``VDD`` 1.2                ``VSS`` 1.2
+==================== ========================== ========================== ======================
+8, 15 and 0, 7       12.28, 12.31, 11.16, 11.19 3.46, 3.47, 3.46, 3.47 mV  2.73 mV
+11, 12 and 3, 4      9.03, 9.00, 8.21, 8.18     2.28, 2.27, 2.28, 2.27 mV  2.95 mV
+9, 14 and 1, 6       9.50, 9.50, 8.64, 8.64     2.95 mV                    2.29, 2.30 mV
+10, 13 and 2, 5      9.37, 9.37, 8.52, 8.51     2.89 mV                    2.84, 2.85 mV
+==================== ========================== ========================== ======================
+
+On ``VSS`` the worst bank of 1.1, bank 5 with 10.62 mV, comes to 2.85 mV, and the worst banks of
+1.2 are 3, 4, 11 and 12 with 2.95 mV. Every bank figure equals the derivation within 0.01 mV, and the
+grid-stage run eco2-grid gave the same figures before any signal was rerouted.
+
+The worst cell is the same as in 1.1 on both rails: ``sram_clock_buffer_7`` at (40.2, 143.4) um with
+5.39 mV on ``VDD`` (5.40 mV in clean-1), at the east end of the pocket rows between banks 0 and 1,
+and a filler cell at (152.9, 17.8) um with 4.23 mV on ``VSS`` (4.23 mV). ECO 2 does not touch the
+rows, so these are the block's figures now. The 5.54 and 4.42 mV above come from the build of
+``9447e03``.
+
+The worst bank (bank 15, ``VDD``) now draws 0.128 mA through each of 55 stacks. The segments follow
+from the stack's cuts and the M4 run, and their sum equals the bank's figure in the voltage file.
+
+===================================== ================= =============== =========
+Segment                               Resistance        Drop            Share
+===================================== ================= =============== =========
+M9 strap                              held by source    0.00 mV         0%
+V8, M8 to M9, 3 cuts                  2.10 ohm          0.27 mV         8%
+V7, M7 to M8, 3 cuts                  2.73 ohm          0.35 mV         10%
+V6, M6 to M7, 3 cuts                  2.73 ohm          0.35 mV         10%
+V5, M5 to M6, 3 cuts                  3.93 ohm          0.50 mV         15%
+V4, M4 to M5, 3 cuts                  3.93 ohm          0.50 mV         15%
+M4 pin, 2.30 um to its middle         11.7 ohm          1.49 mV         43%
+total at the SRAM's node                                3.47 mV         100%
+===================================== ================= =============== =========
+
+The M4 run is now the largest part, and it can only shrink with stacks nearer the middle of the
+pins, which the M9 straps' places fix. This table is arithmetic on the sign-off resistances, not a
+local solve of the exported network as above. The M9 straps are held at the supply over their
+length, as before, so the drop along them belongs to the level above (``doc/integration.rst``).
+

@@ -102,6 +102,48 @@ Rebuild-1 went on to the end and gave SIGNOFF PASS, with setup +5.004 ps and hol
 sign-off command (``runs/signoff.rst``). Its figures are those that a build of ``16b7713`` or later
 gives.
 
+Margin of release 1.0
+---------------------
+
+The margin of release 1.0 itself is known from two builds of its files, not one. Run rebuild-1
+is given beside them for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run of ``9447e03``
+     - Another from-empty build of ``1d8d91a``
+     - Run rebuild-1 (``16b7713``)
+   * - setup at SS, sign-off command
+     - +5.166 ps
+     - +2.624 ps
+     - +5.004 ps
+   * - hold at FF, sign-off command
+     - +6.05 ps
+     - +6.921 ps
+     - +6.696 ps
+   * - ECO repair, start
+     - -91.3 ps
+     - -89.3 ps
+     - -60.4 ps
+   * - after the ECO's route
+     - -10.3 ps
+     - -15.6 ps
+     - -6.0 ps
+   * - Vt and flip-flop swaps
+     - 33
+     - 34
+     - 17
+   * - router's check on the swapped database
+     - 1,400 markers, 2 against ``VSS``
+     - 1,363 markers, none against a supply net
+     - 907 markers, none against a supply net
+
+Release 1.0 thus holds at least +2.6 ps of setup slack and +6.0 ps of hold slack in the sign-off
+command over the builds known, and a build of its files can land anywhere in that spread. Builds of
+``16b7713`` and later give the figures of run rebuild-1.
+
 Run rebuild-3: a fresh clone of ``250f546``
 -------------------------------------------
 
@@ -142,6 +184,18 @@ digest (its synthesized netlist, ``patch``, ``route``, both ``eco`` databases, `
 are equal to rebuild-3's and eco1-3's byte for byte but for the GDS and SPEF; the SPEFs are equal
 without their ``*DATE`` line, and a walk over the GDS records found the differences only in the
 BGNLIB record and 187 BGNSTR records, which hold the time stamps.
+
+Run mkfix-1: the final stage after the dry-run fix
+--------------------------------------------------
+
+``8172955`` changes only the recipe of the final stage: its call of ``make reports`` takes the final
+database as made (``-o``), so a dry run (``make -n final``) no longer calls the rule again without
+end. In an empty build folder ``make -n final`` of ``8172955`` printed 88 lines and ended, where the
+rule before it recursed past ``make[99]`` within 30 s. To show that no stage's output changes, a
+fresh clone of ``8172955`` took a copy of clean-1's release folder without its final stage, and
+``make final`` ran only that stage again (590 s, with its extraction and timing reports: setup
++5.0 ps, hold +6.7 ps, shift +1,709.0 ps, as clean-1). ``make digests`` of that folder then gave all
+16 digests equal to clean-1's, the final database's included.
 
 Not run
 -------

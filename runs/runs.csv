@@ -39,3 +39,8 @@ rebuild-3,250f546,make handoff from an empty build folder in a fresh clone: deta
 eco1-4,6f8784a,make eco1 on rebuild-3's build folder: every ECO stage's digest equal to eco1-3's; final +5.6 ps setup and +7.1 ps hold,8,5.6,0.0,5.6,7.1,0,0,117004,,,runs/eco1.rst,14
 clean-1,693b81d,make signoff from an empty build folder in a fresh clone: release 1.0 to its final database; digests of every stage equal to rebuild-1's; SIGNOFF PASS carluke_cps (28 passed),8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/signoff.rst,14
 clean-1-eco1,693b81d,ECO 1 in the same make signoff on clean-1's final database: digests of every ECO stage equal to eco1-3's; SIGNOFF PASS carluke_cps_eco1 (29 passed); 435 cells added; 82 removed; 0 moved; 957 nets rerouted,8,5.6,0.0,5.6,7.1,0,0,117004,15032.9,56.8,runs/eco1.rst,14
+mkfix-1,8172955,make final of the dry-run fix on a copy of clean-1's release folder without its final stage: all 16 digests of make digests equal to clean-1's,8,5.0,0.0,5.0,6.7,0,0,116651,14982.9,56.7,runs/repeatability.rst,8
+eco2-grid,88d3484,ECO 2 grid stage on clean-1's release 1.1 database (1632 stacks added; three V5 cuts; no bank M8 straps) and the sign-off command's IR check alone on it: 0.771% on VDD and 0.604% on VSS before any reroute,8,,,,,,,117004,15032.9,56.8,runs/eco2.rst,4
+eco2-r8,88d3484,trial: ECO 2 route at 8 threads outside make: the same 579 nets and 0 violations as eco2-1 in 19 min 22 s at 24.6 GB; nothing built from it,8,,,,,,0,117004,15032.9,56.8,runs/eco2.rst,8
+eco2-1,88d3484,make eco2 on clean-1's build folder: 579 nets rerouted in one round; 0 markers between a supply and a signal net after it; 602 nets with new wires; final +5.6 ps setup and +7.2 ps hold,8,5.6,0.0,5.6,7.2,0,0,117004,15032.9,56.8,runs/eco2.rst,14
+eco2-so-1,88d3484,sign-off of eco2-1's hand-off: SIGNOFF PASS carluke_cps_eco2 (29 passed); IR drop 0.77% on VDD and 0.60% on VSS; 0 cells added; removed; resized or moved; 603 nets rerouted,8,5.55,0.0,5.55,7.224,0,0,117004,15032.9,56.8,runs/eco2.rst,8

@@ -35,3 +35,21 @@ carluke_cps_eco1,synth_cells,98465
 carluke_cps_eco1,timed_endpoints,77135
 carluke_cps_eco1,users_per_lane_cycle,1
 carluke_cps_eco1,wire_length_um,1.15292e+06
+carluke_cps_eco2,bench_bist_cycles,2584
+carluke_cps_eco2,bench_lanes,8
+carluke_cps_eco2,bench_latency_cycles,535
+carluke_cps_eco2,bench_users_per_cycle,8
+carluke_cps_eco2,cell_area_um2,15032.9
+carluke_cps_eco2,core_area_um2,46570
+carluke_cps_eco2,die_area_um2,48479.4
+carluke_cps_eco2,excepted_endpoints,0
+carluke_cps_eco2,exceptions,4
+carluke_cps_eco2,hold_slack_ns,0.007224
+carluke_cps_eco2,latency_beyond_scan_cycles,23
+carluke_cps_eco2,period_ns,1.176
+carluke_cps_eco2,power_mw,93.1474
+carluke_cps_eco2,setup_slack_ns,0.00555
+carluke_cps_eco2,synth_cells,98465
+carluke_cps_eco2,timed_endpoints,77135
+carluke_cps_eco2,users_per_lane_cycle,1
+carluke_cps_eco2,wire_length_um,1.15344e+06

@@ -4,7 +4,9 @@ Sign-off runs
 Each run is ``make signoff``: the hand-off (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF
 and each mode's SDC), the project's own checks, and ``signoff run signoff/carluke_cps.toml --record
 -j 8``. Since ECO 1 (run clean-1), ``make signoff`` does the same for release 1.1 with
-``signoff/carluke_cps_eco1.toml``. The figures of the last run are in ``runs/signoff.csv``.
+``signoff/carluke_cps_eco1.toml``, and since ECO 2 for release 1.2 with
+``signoff/carluke_cps_eco2.toml``, whose sign-off run eco2-so-1 is recorded in ``runs/eco2.rst``.
+The figures of the last run of each configuration are in ``runs/signoff.csv``.
 
 Run clean-1 (commit 693b81d): release 1.0 and release 1.1 together
 ------------------------------------------------------------------
@@ -16,6 +18,10 @@ beside the last sign-off run. The run was first started on ``06103b8`` and stopp
 because ``make eco1`` had no rule for the stitch stage's chain list and would have failed in an
 empty folder; ``693b81d`` adds that rule (the database of that stage makes it) and nothing that
 changes a stage's inputs.
+
+Release 1.1 is commit ``276705e``, tagged ``v1.1`` where the repository holds tags. Its design,
+ECO and flow files are those of ``693b81d``, and the commits after it change only records and
+documents.
 
 ================================================== ==================== =======
 Part                                               From and to (UTC)    Time
@@ -120,6 +126,80 @@ simulation on the final netlist (281 s) and the four-state reset simulation. The
 each mode is in ``runs/rebuild_worst_paths.txt`` and the layout picture is
 ``runs/rebuild_layout.png``. ``runs/signoff.csv`` holds the figures of this run.
 
+Builds of ``16b7713`` and later give the figures of this run. They stand against the targets as
+follows.
+
+.. list-table:: Targets against run rebuild-1
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Run rebuild-1
+   * - lanes
+     - 8 to 16, nearest 52,000 cells
+     - 8 (``runs/trial_synthesis.rst``)
+   * - cells
+     - about 52,000, at most 1.5 times 104,000 after synthesis
+     - 102,595 after synthesis (91,894 logic cells in the sign-off command's count), 116,651 on
+       the final database
+   * - core clock setup, func and mbist
+     - 1,176 ps at SS, met
+     - -60.4 ps on the route's extraction, +5.0 ps on the final extraction, +5.004 ps in the
+       sign-off command
+   * - scan shift setup
+     - 10 ns
+     - +1,709.0 ps
+   * - hold
+     - met in every mode
+     - +6.7 ps at FF in every mode on the final extraction, +6.696 ps in the sign-off command,
+       estimates where an SRAM pin is involved
+   * - routing
+     - no violation
+     - 0 violations, opens or shorts in the routing check over the whole die, and 0 DRC violations
+       in the 99 of 494 windows that the deck sampled
+   * - slew and capacitance
+     - Liberty's limits
+     - no pin over either limit in any mode and corner (worst slew 0.28 ns against 0.32 ns)
+   * - users per cycle
+     - one per lane
+     - 8.0 (``bench``)
+   * - latency
+     - at most 4,096/lanes + 32 = 544 cycles
+     - 535 cycles (``bench``)
+   * - BIST
+     - at most 3,000 cycles, stuck cell found in every bank
+     - 2,584 cycles, every bank found (``bench``)
+   * - utilization
+     - 53% at the start
+     - 56.7% final (cells, taps and macros over the core), standard cells 43.0% of the core outside
+       the macros
+   * - outline
+     - about 1.4:1, wider than tall
+     - die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398)
+   * - SLVT share
+     - at most 32% of cells
+     - 22.5% of 116,651 cells
+   * - clock trees
+     - balanced to each other, port registers within the window
+     - means 15.3 ps apart at SS and 2.4 ps at FF (at most 30 ps), port registers within 22.7 ps
+       of the mean, clock-pin slew 47.0 ps at TT (at most 60 ps)
+   * - static IR drop
+     - 2% per rail
+     - 1.76% on ``VDD`` (12.3 mV, bank 15), 1.52% on ``VSS`` (10.6 mV, bank 5), an estimate
+   * - power
+     - none set
+     - 93.02 mW at TT on the workload test, an estimate
+   * - scan chains
+     - 16, balanced within 5%
+     - 16 chains of 647 or 648 (0.15%), 18 lockup latches, shift simulation passes on the final
+       netlist (281 s)
+   * - mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 29 of 30 (96.7%), 20 of 20 in control logic
+   * - coverage
+     - 90% of lines and branches
+     - 99.65% of lines, 99.26% of branches
+
 Release run (commit 9447e03)
 ----------------------------
 
@@ -128,7 +208,12 @@ folder was a copy of the build folder of the release run of ``a0131a0``. The sta
 as there, so their content stamps kept them, and their figures are those of that run. The new
 stage ``drc_repair`` and the final database, its extraction and timing reports ran at ``f7f845f``,
 whose flow files are those of ``9447e03``, and the GDS, views, hand-off, own checks and the sign-off
-command ran at ``9447e03``. The sign-off command ran from 00:43 to 01:38 UTC.
+command ran at ``9447e03``. The sign-off command ran from 00:43 to 01:38 UTC, on 15 cores shared
+with trial runs.
+
+Release 1.0 is commit ``1d8d91a``, the commit whose README records this run, tagged ``v1.0`` where
+the repository holds tags. Its design files are those of ``9447e03``. A build of them does not
+repeat this run exactly (``runs/repeatability.rst``).
 
 .. code-block:: text
 
@@ -166,7 +251,9 @@ to the extracted route (runs place, cts and route-6, the same figures as place-7
 route-5). The ECO stages then ran at ``e7f17c1`` and ``a0131a0``, whose earlier stages have the
 same inputs, so their content stamps kept them. The first pass of the swap stage left 118 nets
 without wires and was stopped before the sign-off command (``runs/eco.rst``); from the swap stage
-on, everything ran at ``a0131a0``. The sign-off command ran from 19:33 to 20:42.
+on, everything ran at ``a0131a0``. The stages up to the tree took 66 minutes, routing and its
+extraction 56, the ECO with its route about 70, and the stages from the swaps to the own checks 40.
+The sign-off command ran from 19:33 to 20:42.
 
 .. code-block:: text
 

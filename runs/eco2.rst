@@ -1,0 +1,221 @@
+ECO 2: via stacks over the banks
+================================
+
+Every run below started from the final database of release 1.1 that run clean-1 built, a
+``make signoff`` of ``693b81d`` from an empty build folder whose every ECO 1 stage has the digest of
+run eco1-3. The stage scripts are those of ``88d3484``. All bank figures rest on the typical-only
+SRAM view and are estimates.
+
+Run eco2-grid: the grid before any reroute
+------------------------------------------
+
+``flow/eco2_grid.tcl`` ran on a copy of the 1.1 database in 20 s. It removed 56 M8 straps and
+their 112 M8 to M9 arrays, added 1,632 stacks and gave all 2,640 bank stacks three V5 cuts::
+
+   eco2_grid: 56 M8 straps and 112 M8 to M9 arrays removed, 1632 stacks added, 2640 bank stacks with three V5 cuts
+
+``build/eco2/grid/stacks.txt`` lists each of the 48 strap crossings of a bank with 20 or 22 stacks
+before and 55 after. The sign-off command's IR check then ran alone on that database
+(``signoff run signoff/carluke_cps_eco2.toml -D stage=grid --only ir``, 614 s for the check, from
+00:04 to 00:14:55 UTC)::
+
+   PASS  ir           2 of 2 items passed, 614 s
+   drop/VDD  0.77114 % (at most 2), 5.4 mV at sram_clock_buffer_7 (40.176, 143.37)
+   drop/VSS  0.60386 % (at most 2), 4.23 mV at gen_bank[12].u_state/_266_ (152.901, 17.82)
+
+The grid met the goal of 1.0% on both rails before a signal was touched, so the run went on to
+routing. Its voltage files give each bank as derived in ``doc/plan.rst`` to within 0.01 mV
+(``runs/ir_drop.rst``, After ECO 2). Its power check ran on the unrouted database, whose
+extraction sees the shorts between the new stacks and the old signal wires, so these figures are
+not the release's.
+
+Trial eco2-r8: the route at 8 threads
+-------------------------------------
+
+``flow/eco2_route.tcl`` ran once outside make at 8 threads, from 00:05:36 to 00:24:53 UTC
+(19 min 22 s, 24.6 GB at most). It gave the same 579 nets and the same counts of markers and
+violations as run eco2-1 below. Nothing later was built from it.
+
+Run eco2-1: make eco2
+---------------------
+
+``make eco2`` ran from 00:26:04 to 00:52:35 UTC (1,591 s, 23.4 GB at most, in the detailed route).
+
+========================================= =================== =======
+Stage                                     End (UTC)           Time
+========================================= =================== =======
+copy of the 1.1 database, grid            00:26:35            31 s
+route: check, reroute, check              00:40:32            837 s
+release ``drc_repair``                    00:42:03            91 s
+release ``final``, extraction             00:43:52            109 s
+timing reports, 3 modes at SS and FF      00:52:32            520 s
+========================================= =================== =======
+
+The router's check of the grid database found 2,342 markers, 1,430 of them between a supply net and
+a signal net, on 579 nets. Most lie on M6, the one horizontal signal layer over the banks (343
+spacing and 229 short markers name M6 first, against 4 on M5 and 3 on M7). The route stage
+cleared those 579 nets, blocked each marker's layer 0.1 um around it, and routed them again on
+their kept guides while every other wire stayed::
+
+   eco2_route: round 1, 2342 markers of the router's check, 1430 between a supply and a signal net
+   eco2_route: round 1 clears the wires of 579 nets
+   eco2_route: round 2, 909 markers of the router's check, 0 between a supply and a signal net
+   eco2_route: 579 nets rerouted in 1 rounds
+
+The detailed router went from 2,899 violations after its first pass to 144, 60, 4, 4 and 0. The 909
+markers left involve signal nets only, as the 907 of release 1.0 did (``runs/drc_repair.rst``),
+and the release's ``drc_repair`` found none against a supply net. ``check_antennas`` found no
+violation. Between the final DEFs of 1.1 and 1.2, 602 signal nets have other wires: the 579 cleared
+and 23 neighbours that the router moved while it cleared its own violations.
+
+Timing
+~~~~~~
+
+The final stage extracted the new route and timed each mode in a session of its own.
+
+========================== ======================== ======================== ========================
+Figure                     Release 1.1 (clean-1)    Release 1.2 (eco2-1)     Release 1.2, sign-off
+========================== ======================== ======================== ========================
+setup at SS, func, mbist   +5.6 ps                  +5.6 ps                  +5.55 ps
+setup at SS, shift         +1,709.0 ps              +1,709.0 ps              +1,709.01 ps
+hold at FF, every mode     +7.1 ps                  +7.2 ps                  +7.224 ps
+tree means at SS           16.3 ps apart            16.1 ps apart
+========================== ======================== ======================== ========================
+
+The worst setup path is the same release path in both (``u_even_list.list_q[209]`` to
+``u_final_merge.mid_entries_q[386]``). The worst hold path of 1.1 (``u_ingest.user_q[0]`` to
+``u_scan_control.write_bank_q[0]``, +7.1 ps) crossed the banks and got a new route, and 1.2's worst is
+``u_output.out_data_q[44]`` to ``u_output.place0_q[303]`` with +7.2 ps. The worst path of each mode
+is in ``runs/eco2_worst_paths.txt``. No cell was changed, so no path needed one.
+
+Hand-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-handoff`` built the GDS, the SDC of each mode and the timing models from 00:53:01 to
+01:00:10 (429 s). ``make eco2-own-checks`` passed: the 16 chains of 647 to 659 flip-flops (1.82%)
+with the shift simulation over 1,869 cycles, 22.4% SLVT of 117,004 cells, the tree means 16.1 ps
+apart at SS, utilization 56.8% and the four-state reset simulation. ``make eco2-pins`` found the
+324 pin shapes of both abstracts equal, and no obstruction line differs, because the abstract
+obstructs every layer over the whole outline in both.
+
+``make eco2-drc-windows`` ran the kit's DRC deck over every bank on both GDS files, with the
+markers in a 0.1 um strip along each window's edge left out as clipping artefacts. No rule marks
+anything inside the windows of 1.2 that it did not mark in 1.1.
+
+================ ======== ======== =============================================================
+Rule             1.1      1.2      Reading
+================ ======== ======== =============================================================
+V4.M5.AUX.2      1,008    2,640    one a stack
+V6.M7.AUX.2      1,008    2,640    one a stack
+V7.M8.AUX.2      3,024    7,920    three a stack
+M8.W.2           2,016    5,280    two a stack
+V5.M6.AUX.2      3,548    13,401   one a V5 cut (3,024 and 7,920), the rest on signal vias
+M5.S.5           46       140      short M5 pieces on adjacent tracks, on rerouted signal wires
+M4.S.5           59       61
+================ ======== ======== =============================================================
+
+The stack classes follow the stack count exactly, 1,008 and 2,640. No marker of V5.S.1-2-3,
+V5.M5.EN.1, V5.AUX.1 or any V4, V6, V7 or V8 spacing rule stands in either release. The extra
+V5.M6.AUX.2 and M5.S.5 markers lie on signal wires over the banks. They were not traced one by one,
+and the sign-off command's DRC check judges them (below).
+
+``make eco2-grid-picture`` draws bank 15's grid in both releases (``runs/eco2_grid_bank15.png``)
+and three stacks on its ``VDD`` strap (``runs/eco2_grid_stacks.png``). The standard layout picture
+(``runs/eco2_layout.png``) is byte-equal to 1.1's, since no cell moved.
+
+Run eco2-so-1: sign-off
+-----------------------
+
+``signoff run signoff/carluke_cps_eco2.toml --record -j 8`` ran on the hand-off of run eco2-1 from
+01:01:55 to 01:47:18 UTC (2,723 s), beside the own checks and the pin comparison, with at least
+22.5 GB of the machine's memory free::
+
+   PASS  frozen       8 of 8 items passed, 372 s
+   PASS  drc          3 of 3 items passed, 1153 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1971 s
+   PASS  routing      6 of 6 items passed, 2716 s
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS carluke_cps_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The DRC check found 0 violations and 61,091 markers in rules that stock blocks break too (60,760 in
+1.1), and the routing check 0 router violations over 1,153,435 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.1 (clean-1)
+     - Release 1.2 (eco2-so-1)
+   * - IR drop, ``VDD``
+     - at most 1.0%
+     - 1.76% (12.3 mV, bank 15)
+     - 0.77% (5.39 mV, a cell)
+   * - IR drop, ``VSS``
+     - at most 1.0%
+     - 1.52% (10.6 mV, bank 5)
+     - 0.60% (4.23 mV, a cell)
+   * - cells added, removed, resized, moved
+     - 0 each
+     -
+     - 0 each
+   * - nets rerouted
+     - at most 1,158
+     -
+     - 603
+   * - ports, netlist, clock tree, placement, base layers, pins, pin order, outline
+     - unchanged
+     -
+     - 0 changes each
+   * - setup at SS, func and mbist
+     -
+     - +5.55 ps
+     - +5.55 ps
+   * - setup at TT, func and mbist
+     -
+     - +270.1 ps
+     - +269.5 ps
+   * - setup at SS, shift
+     -
+     - +1,709.01 ps
+     - +1,709.01 ps
+   * - hold at FF, every mode
+     -
+     - +7.107 ps
+     - +7.224 ps
+   * - hold at TT, every mode
+     -
+     - +11.509 ps
+     - +9.395 ps
+   * - hold at SS, every mode
+     -
+     - +14.581 ps
+     - +11.891 ps
+   * - clock skew, port skew
+     -
+     - 110.7 ps, 45.7 ps
+     - 113.1 ps, 43.4 ps
+   * - clock-pin slew
+     -
+     - 47.0 ps
+     - 43.0 ps
+   * - power at TT
+     -
+     - 93.13 mW
+     - 93.15 mW
+
+Hold at TT and SS is 2.1 and 2.7 ps lower than in 1.1, while hold at FF, which binds, rose by
+0.1 ps. The paths behind the TT and SS figures were not traced. The run wrote the
+``carluke_cps_eco2`` rows of ``runs/signoff.csv``, whose cells, areas, bench figures and period
+equal release 1.1's.
+
+Not run
+-------
+
+ECO 2 has not yet gone through one ``make signoff`` of all three releases from an empty build folder.
+From the parts of runs clean-1 and eco2-1, the schedule of the Makefile comes to about 20,300 s
+(5.6 hours): the release (8,252 s), ECO 1 beside the release's checks (3,372 s), ECO 2's route beside
+ECO 1's checks (about 960 s), the release's sign-off beside ECO 2's final stages and checks (2,517 s),
+and the sign-off runs of ECO 1 (2,574 s) and ECO 2 (2,723 s). That is an estimate, not a run. No
+analysis fed M9 at the taps of a level above, and dynamic drop was not analysed.
