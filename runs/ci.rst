@@ -192,3 +192,12 @@ check read as not applicable, as in ci-2.
 ``.ci/run`` of ``276705e`` (the Makefile of ``693b81d``, with the rule for the stitch stage's chain
 list) ran in a fresh clone with an empty build folder and an empty ``HOME``, after run clean-1, on an
 otherwise idle machine, and passed in 713 s; its scan shift simulation took 142 s.
+
+ECO 2 in CI
+-----------
+
+Release 1.2 keeps the sources of release 1.1, so CI only reads its configuration:
+``make validate-eco2`` runs ``signoff validate signoff/carluke_cps_eco2.toml``, which fails with
+``SIGNOFF ERROR`` (exit 2) on a key that the command does not know. ``.ci/run`` of ``424ee21``, in a
+fresh clone with an empty build folder and an empty ``HOME``, passed in 886 s. It shared the machine
+with the detailed route of ECO 2 in run s20, so the cores were oversubscribed for part of it.

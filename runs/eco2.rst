@@ -126,7 +126,9 @@ and three stacks on its ``VDD`` strap (``runs/eco2_grid_stacks.png``). The stand
 Run eco2-so-1: sign-off
 -----------------------
 
-``signoff run signoff/carluke_cps_eco2.toml --record -j 8`` ran on the hand-off of run eco2-1 from
+A first start without ``--record`` was stopped after about a minute, with only the lock check done, so
+that the run would write its figures to ``runs/signoff.csv``. ``signoff run
+signoff/carluke_cps_eco2.toml --record -j 8`` then ran on the hand-off of run eco2-1 from
 01:01:55 to 01:47:18 UTC (2,723 s), beside the own checks and the pin comparison, with at least
 22.5 GB of the machine's memory free::
 

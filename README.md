@@ -9,7 +9,14 @@ takes 512 cycles.
 
 ![layout of release 1.2: banks blue, flip-flops red, other cells yellow](runs/eco2_layout.png)
 
-Releases 1.0, 1.1 and 1.2 are signed off, each by SIGNOFF PASS of its own configuration. Release 1.2 was signed off on a build folder that held release 1.1 from run clean-1. One `make signoff` of all three releases from an empty build folder has not run yet (see Open items).
+![supply grid over bank 15 in releases 1.1 and 1.2: M9 straps, M8 straps and via stacks](runs/eco2_grid_bank15.png)
+
+The cells of release 1.2 are those of 1.1. Its grid over the banks has a via stack on every SRAM
+supply pin under each M9 strap and no M8 straps (`make eco2-picture`, `make eco2-grid-picture`).
+
+Releases 1.0, 1.1 and 1.2 are signed off, each by SIGNOFF PASS of its own configuration. Release
+1.2 was signed off on a build folder that held release 1.1 from run clean-1. One `make signoff` of
+all three releases from an empty build folder has not run yet (see Open items).
 
 ## Targets and results
 
@@ -52,7 +59,7 @@ Its RTL, testbench and model changes are patches in `eco/`, so `make` still buil
 |---|---|---|---|---|---|---|---|
 | 1.0 | `1d8d91a` (design files of `9447e03`) | first release | release run of `9447e03` (`runs/signoff.rst`) | SIGNOFF PASS | +5.166 ps | +6.05 ps | 1.76% `VDD`, 1.52% `VSS` |
 | 1.1 | `276705e` (design files of `693b81d`) | ECO 1, the read-only register ELIGIBLE at 0x008 (`doc/eco1.rst`, `runs/eco1.rst`) | eco1-3, repeated by clean-1 | SIGNOFF PASS | +5.55 ps | +7.107 ps | 1.76% `VDD`, 1.52% `VSS` |
-| 1.2 | tag `v1.2` (stage scripts of `88d3484`) | ECO 2, a metal-only change of the supply grid over the banks for static IR drop (`doc/eco2.rst`, `runs/eco2.rst`) | eco2-1 and eco2-so-1 on clean-1's release 1.1 | SIGNOFF PASS | +5.55 ps | +7.224 ps | 0.77% `VDD`, 0.60% `VSS` |
+| 1.2 | `424ee21`, tagged `v1.2` (stage scripts of `88d3484`) | ECO 2, a metal-only change of the supply grid over the banks for static IR drop (`doc/eco2.rst`, `runs/eco2.rst`) | eco2-1 and eco2-so-1 on clean-1's release 1.1 | SIGNOFF PASS | +5.55 ps | +7.224 ps | 0.77% `VDD`, 0.60% `VSS` |
 
 Setup and hold are the sign-off command's worst slacks. The releases are tagged `v1.0`, `v1.1` and
 `v1.2` where the repository holds tags. A build of release 1.0's own files does not repeat its release
@@ -87,7 +94,8 @@ It runs the model's self-checks, the four-state reset simulation and the sign-of
 function checks for releases 1.0 and 1.1, and reads the configuration of release 1.2 with
 `signoff validate`. Beside them it places the design into `build/ci`, which
 no release stage reads, and runs the floorplan, constraint, scan and `signoff run --early` checks on
-it. `.ci/run` of `276705e` passed in 713 s from an empty build folder (`runs/ci.rst`).
+it. `.ci/run` of `424ee21` passed in 886 s from an empty build folder and an empty `HOME`, on a
+machine shared with a detailed route (`runs/ci.rst`).
 
 `make` builds the hand-off views of release 1.0 in `build/handoff/`.
 
