@@ -32,8 +32,10 @@ What changes
      - 579 nets routed again around the new stacks and 23 neighbours moved by the router, every
        other wire kept (run eco2-1)
 
-Everything else is release 1.1's: the M9 straps (the supply pins) keep their places and widths,
-and the rails, row stacks, cells, fill and clock trees are untouched.
+Everything else is release 1.1's. The M9 straps (the supply pins) keep their places and widths,
+and the rails, row stacks, cells and fill are untouched. The clock trees keep their cells and
+sinks, but 25 of the rerouted nets are tree nets that crossed a bank, so tree latency and skew
+were timed again (``runs/eco2.rst``).
 
 How it is made
 --------------

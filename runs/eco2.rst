@@ -212,12 +212,43 @@ Hold at TT and SS is 2.1 and 2.7 ps lower than in 1.1, while hold at FF, which b
 ``carluke_cps_eco2`` rows of ``runs/signoff.csv``, whose cells, areas, bench figures and period
 equal release 1.1's.
 
+Run s20: make signoff of all three releases
+-------------------------------------------
+
+``make signoff`` of ``424ee21`` ran in a fresh clone whose build folder held releases 1.0 and 1.1
+from run clean-1, without ECO 2 and without any sign-off folder, from 01:56:36 to 04:40:16 UTC
+(9,820 s, exit status 0). The ``.ci/run`` of ``424ee21`` ran beside its first half hour.
+
+========================================================= ==================== =======
+Part                                                      From and to (UTC)    Time
+========================================================= ==================== =======
+release's own checks (release and ECO 1 were up to date)  01:56:36 to 02:00:28 232 s
+ECO 2 to its ``drc_repair`` beside ECO 1's checks, pins   02:00:28 to 02:20:00 1,172 s
+release sign-off beside ECO 2's final stage and checks    02:20:00 to 03:03:22 2,602 s
+sign-off of ``carluke_cps_eco1``                          03:03:22 to 03:52:24 2,942 s
+sign-off of ``carluke_cps_eco2``                          03:52:24 to 04:40:11 2,867 s
+========================================================= ==================== =======
+
+::
+
+   SIGNOFF PASS carluke_cps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS carluke_cps_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS carluke_cps_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+ECO 2's final stage, hand-off and checks ended at 02:44:06. The figures of all three releases equal
+runs rebuild-1, clean-1 and eco2-so-1, and the ``runs/signoff.csv``
+that the run wrote is byte-equal to the committed one. Every own check and both pin comparisons
+passed. The digests of ECO 2's ``grid``, ``route``, ``drc_repair`` and ``final`` databases equal
+those of run eco2-1, and its hand-off files are equal byte for byte but for the SPEF's ``*DATE``
+line and the GDS's time stamps. At least 16.6 GB of memory stayed free, at 02:09 while ECO 2's
+detailed route (20 GB) ran beside ECO 1's checks and the ``.ci/run``.
+
 Not run
 -------
 
-ECO 2 has not yet gone through one ``make signoff`` of all three releases from an empty build folder.
-From the parts of runs clean-1 and eco2-1, the schedule of the Makefile comes to about 20,300 s
-(5.6 hours): the release (8,252 s), ECO 1 beside the release's checks (3,372 s), ECO 2's route beside
-ECO 1's checks (about 960 s), the release's sign-off beside ECO 2's final stages and checks (2,517 s),
-and the sign-off runs of ECO 1 (2,574 s) and ECO 2 (2,723 s). That is an estimate, not a run. No
-analysis fed M9 at the taps of a level above, and dynamic drop was not analysed.
+ECO 2 has not yet gone through one ``make signoff`` of all three releases from an empty build
+folder. Run s20 ran every part of it after ECO 1. With clean-1's first two parts (the release,
+8,252 s, and ECO 1 beside the release's checks, 3,372 s), such a run comes to about 21,200 s
+(5.9 hours), an estimate just within six hours, so it needs a session of its own. No analysis fed
+M9 at the taps of a level above, with or without the banks' former M8 straps, and dynamic drop
+was not analysed.

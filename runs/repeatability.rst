@@ -197,6 +197,15 @@ fresh clone of ``8172955`` took a copy of clean-1's release folder without its f
 +5.0 ps, hold +6.7 ps, shift +1,709.0 ps, as clean-1). ``make digests`` of that folder then gave all
 16 digests equal to clean-1's, the final database's included.
 
+Run s20: ECO 2 built again
+--------------------------
+
+Run s20 (``runs/eco2.rst``) built ECO 2 from the committed files of ``424ee21`` on a copy of
+clean-1's folders. The digests of its ``grid``, ``route``, ``drc_repair`` and ``final`` databases
+equal those of run eco2-1 (``scripts/db_digest.tcl``, run on each database by hand, since
+``make digests`` covers the release's stages only). Its hand-off files equal eco2-1's byte for byte
+but for the SPEF's ``*DATE`` line and the GDS's time stamps.
+
 Not run
 -------
 
