@@ -5,7 +5,9 @@ SHELL := /usr/bin/env bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# Release 2.0 runs these stages with settings of its own (flow/g950.mk)
+FLOW_CONFIG := flow/config.mk
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD))/orfs \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
@@ -14,6 +16,9 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS := flow/config.mk
 ESTIMATES := flow/rc.tcl
+# Stage scripts that release 2.0 replaces
+PDN_SCRIPT := pdn
+CTS_SCRIPT := cts
 ROUTE_SETTINGS := flow/route.mk
 # The database that make reports times; set before the stamp rules below read it
 TIMING_STAGE ?= place
@@ -36,10 +41,11 @@ $(BUILD)/stamps/%.sha256: FORCE
 $(BUILD)/stamps/synth.sha256: $(RTL) $(SDC) $(SETTINGS) flow/synth_keep.tcl design.json
 $(BUILD)/stamps/floorplan.sha256: $(BUILD)/synth/carluke_cps.v flow/floorplan.tcl $(SETTINGS)
 $(BUILD)/stamps/scan.sha256: $(BUILD)/floorplan/carluke_cps.odb flow/scan_swap.tcl $(SETTINGS)
-$(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/pdn.tcl $(SETTINGS)
+$(BUILD)/stamps/pdn.sha256: $(BUILD)/scan/carluke_cps.odb flow/$(PDN_SCRIPT).tcl $(SETTINGS)
 $(BUILD)/stamps/place.sha256: $(BUILD)/pdn/carluke_cps.odb flow/place.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
 $(BUILD)/stamps/scan_stitch.sha256: $(BUILD)/place/carluke_cps.odb flow/scan_stitch.tcl $(SETTINGS)
-$(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/cts.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
+$(BUILD)/stamps/cts_tree.sha256: $(BUILD)/scan_stitch/carluke_cps.odb flow/$(CTS_SCRIPT).tcl $(SDC) $(SETTINGS) \
+	$(ESTIMATES)
 $(BUILD)/stamps/cts.sha256: $(BUILD)/cts/carluke_cps_tree.odb flow/cts_repair.tcl $(SDC) $(SETTINGS) $(ESTIMATES)
 $(BUILD)/stamps/global_route.sha256: $(BUILD)/cts/carluke_cps.odb flow/global_route.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) \
 	$(ROUTE_SETTINGS)
@@ -83,7 +89,7 @@ $(BUILD)/scan/carluke_cps.odb: $(BUILD)/stamps/scan.sha256
 
 pdn: $(BUILD)/pdn/carluke_cps.odb
 $(BUILD)/pdn/carluke_cps.odb: $(BUILD)/stamps/pdn.sha256
-	$(call RUN,pdn)
+	$(call RUN,$(PDN_SCRIPT))
 
 place: $(BUILD)/place/carluke_cps.odb
 $(BUILD)/place/carluke_cps.odb: $(BUILD)/stamps/place.sha256
@@ -96,7 +102,7 @@ $(BUILD)/scan_stitch/carluke_cps.odb: $(BUILD)/stamps/scan_stitch.sha256
 $(BUILD)/scan_stitch/chains.txt: $(BUILD)/scan_stitch/carluke_cps.odb ;
 
 $(BUILD)/cts/carluke_cps_tree.odb: $(BUILD)/stamps/cts_tree.sha256
-	$(call RUN,cts)
+	$(call RUN,$(CTS_SCRIPT))
 
 # make cts also times every mode on the repaired tree, one mode and corner a session
 cts: $(BUILD)/cts/carluke_cps.odb
@@ -452,6 +458,104 @@ eco2-own-checks: $(ECO2)/final/carluke_cps.odb
 	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
 	exit $$status
 
+# Release 2.0: speed grade of 950 MHz
+# Release 1.1's function built from the RTL at 950 MHz in the outline and pins of release 1.2. Its
+# sources are those of release 1.0 with the patches of eco/eco1 and then eco/g950 applied, in a copy
+# under build/g950/src that also holds the 950 MHz constraints and links to flow/ and scripts/. The
+# release stages then run unchanged in build/g950 with the settings of flow/g950.mk, which point the
+# flow at that copy, and with the stage scripts of their own for the grid and the clock trees.
+G950 := $(BUILD)/g950
+G950_PATCHES := $(sort $(wildcard eco/g950/*.patch))
+G950_CONSTRAINTS := constraints/common.tcl constraints/shift.sdc $(wildcard constraints/g950/*)
+G950_SOURCE_FILES := $(ECO1_SOURCE_FILES) $(G950_PATCHES) $(G950_CONSTRAINTS)
+$(G950)/stamps/g950_sources.sha256: $(G950_SOURCE_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+.PHONY: g950-sources g950-synth g950-floorplan g950-pdn g950-place g950-scan_stitch g950-cts g950-route g950-eco \
+	g950-drc_repair g950 g950-gds g950-views g950-handoff g950-reports \
+	g950-picture g950-digests g950-own-checks g950-pins signoff-950 g950-signoff-run
+g950-sources: $(G950)/design.json
+$(G950)/design.json: $(G950)/stamps/g950_sources.sha256
+	rm -rf $(G950)/src
+	mkdir -p $(G950)/src/constraints
+	cp -r $(ECO1_COPIED) $(G950)/src/
+	for patch in $(abspath $(ECO1_PATCHES) $(G950_PATCHES)); do \
+		patch -p1 -d $(G950)/src --no-backup-if-mismatch <$$patch; \
+	done
+	cp constraints/shift.sdc constraints/g950/func.sdc constraints/g950/mbist.sdc $(G950)/src/constraints/
+	ln -s $(abspath flow) $(G950)/src/flow
+	ln -s $(abspath scripts) $(G950)/src/scripts
+	scripts/eco_design.py $(G950)/src/design.json $(G950)/src >$@
+
+# The release stages on the copy
+G950_PDN_SCRIPT := g950_pdn
+G950_CTS_SCRIPT := g950_cts
+G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950) FLOW_CONFIG=flow/g950.mk \
+	SETTINGS="flow/config.mk flow/g950.mk" SDC="$(G950_CONSTRAINTS)" \
+	RTL="$(G950)/design.json $(call design_files,$(G950)/design.json)" \
+	PDN_SCRIPT=$(G950_PDN_SCRIPT) CTS_SCRIPT=$(G950_CTS_SCRIPT)
+G950_FINAL := $(addprefix -o $(G950)/final/carluke_cps.,odb def spef v)
+
+g950: $(G950)/design.json
+	$(G950_MAKE) final
+
+g950-synth g950-floorplan g950-pdn g950-place g950-scan_stitch g950-cts g950-route g950-eco g950-drc_repair: \
+	g950-%: $(G950)/design.json
+	$(G950_MAKE) $*
+
+g950-gds g950-views g950-handoff g950-picture g950-digests: g950-%: $(G950)/design.json
+	$(G950_MAKE) $*
+
+g950-reports: $(G950)/design.json
+	$(G950_MAKE) reports TIMING_STAGE=$(or $(G950_STAGE),final)
+
+# The pins of 2.0's abstract against release 1.0's floorplan database, whose pins equal those of
+# releases 1.1 and 1.2 and which is built in minutes. Any difference fails.
+g950-pins: g950-handoff floorplan
+	PIN_ODB=$(abspath $(BUILD))/floorplan/carluke_cps.odb PIN_OUT=$(abspath $(G950))/handoff/pins_1.x.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	PIN_LEF=$(abspath $(G950))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(G950))/handoff/pins_2.0.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	diff $(G950)/handoff/pins_1.x.txt $(G950)/handoff/pins_2.0.txt >$(G950)/handoff/pins.diff || \
+		{ echo "g950-pins: the pins of 2.0 differ from those of 1.x, see $(G950)/handoff/pins.diff"; exit 1; }
+	@echo "g950-pins: $$(wc -l <$(G950)/handoff/pins_2.0.txt) pin shapes, equal to release 1.x"
+
+# The obstructions of 2.0's abstract against release 1.2's, listed and not judged
+.PHONY: g950-obstructions
+g950-obstructions: g950-handoff eco2-handoff
+	sed -n '/^ *OBS/,/^ *END/p' $(ECO2)/handoff/carluke_cps.lef >$(G950)/handoff/obstructions_1.2.txt
+	sed -n '/^ *OBS/,/^ *END/p' $(G950)/handoff/carluke_cps.lef >$(G950)/handoff/obstructions_2.0.txt
+	test -s $(G950)/handoff/obstructions_2.0.txt
+	diff $(G950)/handoff/obstructions_1.2.txt $(G950)/handoff/obstructions_2.0.txt \
+		>$(G950)/handoff/obstructions.diff || true
+	@echo "g950-obstructions: $$(grep -c '^[<>]' $(G950)/handoff/obstructions.diff || true) obstruction lines differ, see $(G950)/handoff/obstructions.diff"
+
+# The own checks on 2.0's database, with the four-state simulation of its RTL copy
+g950-own-checks: g950
+	status=0; \
+	$(G950_MAKE) -k $(G950_FINAL) check-scan check-collar check-vt check-layout check-clocks scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck-g950 || status=1; \
+	exit $$status
+
+# Sign-off of release 2.0
+# Its own checks and pin comparison run side by side once the hand-off is built, and the sign-off
+# command after them. The frozen table reads release 1.0's floorplan database.
+signoff-950:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 -k g950-checks || status=1; \
+	$(MAKE) --no-print-directory g950-signoff-run || status=1; \
+	exit $$status
+
+.PHONY: g950-checks
+g950-checks: g950-handoff
+	$(MAKE) --no-print-directory -k g950-own-checks g950-pins
+
+g950-signoff-run: g950-handoff floorplan
+	signoff run signoff/carluke_cps_950.toml --record -j 8
+
 # Sign-off
 # The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
 # A detailed route (up to 25 GB) and a run of the sign-off command (up to 23 GB) never run beside
@@ -680,7 +784,21 @@ function-eco1: $(ECO1)/design.json
 validate-eco2:
 	signoff validate signoff/carluke_cps_eco2.toml
 
-ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1 validate-eco2
+# Release 2.0's copy gets the same function checks, after ECO 1's
+.PHONY: model-test-g950 xcheck-g950 function-g950
+model-test-g950: $(G950)/design.json
+	python3 -m unittest discover -s $(G950)/src/model -v
+
+xcheck-g950: $(G950)/design.json | xcheck-eco1
+	scripts/xcheck.sh $(call design_files,$(G950)/design.json)
+
+function-g950: $(G950)/design.json
+	signoff validate signoff/carluke_cps_950.toml
+	signoff run signoff/carluke_cps_950.toml --only lock,design,bench,coverage,mutants -j 6 \
+		--out $(BUILD)/signoff/function_g950
+
+ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1 validate-eco2 \
+	model-test-g950 xcheck-g950 function-g950
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

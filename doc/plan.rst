@@ -842,3 +842,165 @@ the run record that follows it names that reason. The die area counts the 2.16 u
 carries the power straps' ends and the pin shapes. ``make own-checks`` compares the final database
 with this outline, and the locked limits hold the die area as a goal on ``die_area_um2``.
 
+
+Speed grade of 950 MHz
+----------------------
+
+Release 2.0 is the function of release 1.1 (``LANES = 8``, with the ``ELIGIBLE`` register of
+ECO 1) built from the RTL at 950 MHz, so that it drops into the place of release 1.2 in a faster bin
+of the engine row. It keeps the outline, the 324 signal pins and their order, and the supply grid
+of release 1.2 over the banks. Its sources are those of release 1.0 with the patches of
+``eco/eco1`` and then ``eco/g950`` applied to a copy, so ``rtl/`` and the three 1.x releases stay
+as they are. The targets are in ``signoff/carluke_cps_950.limits.toml``.
+
+.. list-table:: What changes at 950 MHz
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.x (850 MHz)
+     - Release 2.0 (950 MHz)
+   * - ``core_clk`` in ``func`` and ``mbist``
+     - 1,176 ps
+     - 1,052 ps
+   * - ``axi_clk`` in ``func`` and ``mbist``
+     - 2,352 ps
+     - 2,104 ps, still every second rising edge of ``clk``
+   * - ingest port and ``rst_n``, 45% of the core period
+     - 530 ps
+     - 474 ps
+   * - candidate port, 40% of the core period
+     - 470 ps
+     - 420 ps
+   * - AXI4-Lite port, 50% of the AXI period
+     - 1,180 ps
+     - 1,055 ps
+   * - ``scan_in`` in ``func`` and ``mbist`` (the ingest budget)
+     - 530 ps
+     - 474 ps
+   * - shift mode
+     - 10 ns, 4 ns at the ports
+     - unchanged
+   * - SRAM power at full read rate
+     - 2.5 mW
+     - 2.8 mW
+   * - static drop of the block
+     - 2% limit, 1.0% goal of release 1.2
+     - 1.0% on each rail, locked
+   * - mean ``core_clk`` insertion at the registers at SS
+     - 456 to 462 ps
+     - at most 350 ps planned
+
+The uncertainties, the 5% derates, the cell ceiling, the layers, the SLVT limit of 32%, the
+latency limit of 544 cycles and the BIST limit of 3,000 cycles are those of release 1.x. The
+constraints of ``func`` and ``mbist`` are in ``constraints/g950/``. They differ from those of 1.x
+only in the periods and the port budgets above, and shift mode uses ``constraints/shift.sdc``.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A core-clock path has 1,052 ps less the 35 ps of setup uncertainty and the capture register's
+setup time (20 to 60 ps at SS, which grows with the slew at its input). What is left is shared by
+the data path and the clock skew, where the skew is the launch clock's late latency less the
+capture clock's early latency less the pessimism removed on their common branch. At 850 MHz the
+tree left 30 to 74 ps of skew against each of the tight families, which is why they sat within
+6 ps of zero after routing although their data paths took 1,022 to 1,079 ps.
+
+.. list-table:: Families with less than 124 ps of slack at 850 MHz (release 1.2, run s21, final
+   database, func at SS)
+   :header-rows: 1
+
+   * - Family
+     - Slack
+     - Data path
+     - Skew against the path
+     - Gain needed at 1,052 ps
+   * - key lane (bank read data to ``partial_q``)
+     - +29.3 ps
+     - 1,046.2 ps
+     - 43.0 ps
+     - 94.7 ps
+   * - list, first half (sorter's last stage or list to ``mid_entries_q``)
+     - +6.0 ps
+     - 1,056.8 ps
+     - 33.7 ps
+     - 118.0 ps
+   * - list, second half (``mid_entries_q`` to ``list_q``)
+     - +6.0 ps
+     - 1,078.5 ps
+     - 30.1 ps
+     - 118.0 ps
+   * - final merge (lists to ``u_final_merge.mid_entries_q``)
+     - +5.6 ps
+     - 1,021.8 ps
+     - 74.2 ps
+     - 118.4 ps
+   * - output places (final merge to ``u_output.place*_q``)
+     - +70.9 ps
+     - 1,004.4 ps
+     - 16.9 ps
+     - 53.1 ps
+
+The transport (+527 ps), the sorter (+295 ps), the SRAM read (+937 ps) and write (+730 ps), the
+AXI4-Lite crossings (+321 ps and +826 ps) and every port path (+136 ps and more) keep more than
+124 ps at 850 MHz. At 950 MHz a register-to-register path loses 124 ps, an ingest input 68 ps
+(124 less the 56 ps cut from its budget), a candidate output 74 ps and an AXI4-Lite port path
+123 ps, so each of those keeps at least 68 ps. The SRAM read path, 240 ps with the doubled derate
+of the typical-only view, keeps about 810 ps, and the write path through the collar mux about
+600 ps. These figures are estimates, because they rest on that view.
+
+The time comes from three places, in this order:
+
+#. Skew. The tree of release 2.0 puts the sorter's last stage, both kept lists, the final merge
+   and the output places on one branch, so that the registers of each tight family share their
+   clock path down to the last levels and their skew after pessimism removal stays under about
+   10 ps. That alone gives back 20 to 64 ps to the tight families.
+#. Sizing. At 850 MHz the repair stopped once each path met its target, so the tight families
+   were never sized for speed. At 1,052 ps the placement repairs every violating endpoint with a
+   margin of 10 ps (``REPAIR_TNS_PERCENT`` and ``SETUP_SLACK_MARGIN`` in ``flow/g950.mk``).
+#. Register stages, only where the placed trial shows that the first two are not enough. A
+   register fits after a key lane, the transport, the sorter's output or the final merge's first
+   level, for one cycle each, within the nine cycles of margin (535 of 544 used). A kept list's
+   update is a loop of two cycles, ``list_q`` to ``mid_entries_q`` and back, and takes a batch
+   every second cycle, so no register can go into either half. If a half misses, the update is
+   spread over three cycles by three interleaved lists and a three-way final merge, about 1,500
+   more flip-flops and one or two cycles, and that change is reviewed before it is made.
+
+With the tree's skew under 10 ps, the data path of a tight family must fit in about 960 ps at SS
+after routing, against 1,022 to 1,079 ps at 850 MHz.
+
+.. list-table:: Placed trial at 1,052 ps, ideal clocks, func at SS
+   :header-rows: 1
+
+   * - Family
+     - Trial 1, repair of 20% of endpoints
+     - Trial 2, repair of all endpoints
+     - Data path in trial 2
+   * - key lane
+     - -58.1 ps
+     - +5.8 ps
+     - 983.0 ps
+   * - list, first half
+     - -97.8 ps
+     - +5.8 ps
+     - 963.6 ps
+   * - list, second half
+     - -85.2 ps
+     - +6.9 ps
+     - 972.8 ps
+   * - final merge
+     - -74.6 ps
+     - +7.7 ps
+     - 968.9 ps
+   * - output places
+     - -60.5 ps
+     - +7.3 ps
+     - 976.0 ps
+   * - whole design (WNS, TNS)
+     - -97.8 ps, -19,918.7 ps
+     - +5.8 ps, 0 ps
+     -
+
+The trial (``runs/g950.rst``) met the placed target of 5% of the period without a register stage,
+so release 2.0 has no RTL change and keeps the latency of 535 cycles. Its synthesized netlist is
+exactly that of release 1.1, because the map does not depend on the period. The repair cost 0.1%
+of cell area, and the SLVT share rose to 26.2% of cells.

@@ -86,13 +86,17 @@ judge libraries [expr {![llength $missing]}] \
     "[dict size $used] masters in use, [llength $missing] without a $corner model[examples $missing]"
 
 # Read the functional constraints
-# The flag makes the constraints propagate the clocks, as they do once the tree is built.
+# The flag makes the constraints propagate the clocks, as they do once the tree is built. They are
+# read from the flow's project folder, which for release 2.0 is its source copy, while the files
+# that they source are found from the checkout.
 cd [file dirname [file dirname [file normalize [info script]]]]
-if {![file readable constraints/func.sdc]} {
-    stop "no constraints/func.sdc in [pwd]"
+set constraints $::env(PROJECT_DIR)/constraints/func.sdc
+if {![file readable $constraints]} {
+    stop "no $constraints"
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
+puts "check_clocks: constraints $constraints"
 
 # Load the parasitics
 if {$spef ne ""} {
