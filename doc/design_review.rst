@@ -360,3 +360,132 @@ row), and ``VSS`` and the outer banks as derived.
      - minor
      - The table now lists those banks apart.
      - ``build/eco2/grid/stacks.txt`` and the plan's drop table
+
+Speed grade of 950 MHz
+----------------------
+
+Release 2.0 moves the block to 950 MHz (``plan.rst``, Speed grade of 950 MHz). The change of the
+architecture was reviewed before the limits were locked (SG-1 to SG-4), and the plan was then
+reviewed with the placed trial, the 2.0 placement and the clock-tree experiments opened read-only
+(SG-R1 to SG-R8). That review recomputed the budgets, timed the families with propagated clocks on
+the tree of ``flow/g950_cts.tcl`` as it then stood, and ran ``scripts/ir_estimate.tcl`` on that
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - With the statement's 2% per rail, a 2.0 block at 1.5% would pass, and its sum with the level
+       above (1.0% left to it since release 1.2) would exceed 2%. At 950 MHz the grid of 1.2 comes
+       to about 0.86% from the frequency alone.
+     - serious
+     - The 950 MHz limits set ``ir_drop_pct`` to 1.0. The plan derives the drop at the 950 MHz
+       power, and the 2.0 integration notes give the level above 1.0% per rail.
+     - ``scripts/ir_estimate.tcl`` on the placed database (run place-1: 3.87 mV at the worst bank,
+       7.39 mV at an untreed clock gate) and after the tree (SG-R4). The sign-off IR check of
+       ``carluke_cps_950`` has not run yet.
+   * - SG-2
+     - At 850 MHz the lists to the final merge (+5.6 ps) and the sorter to a list's update
+       (+6.0 ps) sat near zero, and each must gain about 118 ps. The list update is a loop, where
+       no register fits.
+     - serious
+     - The plan budgets every family under 124 ps of slack, names a register stage for the key
+       lane, transport, sorter output or final merge, and three interleaved lists for a list half,
+       reviewed before it is made.
+     - The placed trial by family (``runs/g950.rst``) and run cts-1x. The decision on a stage is
+       taken at the tree stage with propagated clocks (SG-R2).
+   * - SG-3
+     - A tree of 350 ps arrives about 119 ps earlier at SS and 72 ps earlier at FF than that of
+       1.x. A level above balanced for release 1.2 loses setup on its inputs at SS and hold at its
+       registers at FF.
+     - serious
+     - The plan lists the insertion at the pins, and the 2.0 integration notes ask the level
+       above to balance both pins to the 2.0 timing models.
+     - The clock check on the 2.0 final database and the 2.0 Liberty at SS and FF. Neither exists
+       yet (SG-R3).
+   * - SG-4
+     - Only the die area held the outline, so a die of 260.0 by 186.46 um passed. Nothing held the
+       pins or their order, and ``bench_lanes`` allowed 8 to 16.
+     - serious
+     - The limits hold the die and core width and height and ``bench_lanes`` = 8. The 950 MHz
+       configuration keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` frozen against
+       release 1.0's floorplan database.
+     - The goals and frozen check of ``carluke_cps_950``, and ``make g950-pins``. Run s25-pins
+       found the 324 signal pin shapes of release 1.0's floorplan database equal to those of
+       release 1.2's LEF.
+   * - SG-R1
+     - The plan placed the sorter, lists, final merge and output places in the east half of the
+       band and promised under 10 ps of skew. The sorter's last stage lies near the west edge
+       (centre at x = 29 um), so the shared branch spans the core, the common clock path ends
+       139 ps into the tree, and the tight families kept 30 to 52 ps of skew after pessimism
+       removal (key lane 31.1, list halves 29.7 and 50.5, final merge 44.0, output places 51.9 ps).
+     - serious
+     - The plan now gives the register positions and budgets 30 to 50 ps of skew, which leaves
+       920 to 940 ps for a tight data path. A tree that feeds each list's two gates from one
+       driver is the next step for the list loop.
+     - The family report with propagated clocks after the tree stage of release 2.0, not yet run
+       on the final tree script.
+   * - SG-R2
+     - The +5.8 ps of the trial came from a second repair outside make. ``make g950-place`` ends at
+       -15.3 ps, and the scan stitch takes the key lane to about -90 ps with ideal clocks, because
+       a chain end drives a ``scan_out`` gate 85 um away (22.3 fF, 242 ps of slew). On the tree as
+       it stood the tight families were at -65 to -121 ps before the repair after the tree.
+     - serious
+     - The plan no longer rests the decision on the trial. A register stage is decided at the tree
+       stage after its repair, with the key-lane stage as the first candidate.
+     - Run cts-1x (1.x tree on the 2.0 placement): -19.9 ps on 43 endpoints after the repair, hold
+       +14.1 ps at FF. The same stage with ``flow/g950_cts.tcl`` and the bench's latency after
+       any stage are still to be run.
+   * - SG-R3
+     - ``core_clk`` falls 78 ps at SS but only 28 ps at FF, so a level above that rebalances by the
+       SS change takes 47 ps too much out at FF, and its registers reach the block 19 ps early
+       where the AXI inputs of 1.2 held by +8.6 ps. ``axi_clk`` was 12 ps late at SS and 16 ps
+       early at FF, with 229 ps of it in a balance string, and hold from ``clk`` to ``axi_aclk``
+       at FF was -6.2 ps before repair.
+     - serious
+     - The integration notes will give both clocks' insertion and the SRAM pins' at SS and FF from
+       the final database, ask the level above to balance at each corner, and give the tolerated
+       skew between the pins from the crossings' hold slack at FF.
+     - The clock check at SS and FF on the 2.0 final database, and the 2.0 Liberty. Not yet run.
+   * - SG-R4
+     - After the tree the estimate gave 6.13 mV (0.88%) on ``VDD`` at a tree buffer in a south
+       pocket and 5.77 mV on ``VSS`` at an SRAM clock buffer. Release 1.0 gained 0.66 mV from its
+       tree before repair to sign-off, which projects about 6.9 mV against the limit of 7.0 mV.
+       Without ``global_connect`` the tree buffers have no supply and the estimate reads low.
+     - serious
+     - Run the estimate on the database after the repair of the tree stage, aiming at about
+       6.3 mV, and keep tree buffers out of the pocket-row ends past the last strap. The comment
+       on ``stage`` in ``signoff/carluke_cps_950.toml`` no longer offers the placed database for
+       the IR check, which needs routed nets.
+     - ``scripts/ir_estimate.tcl`` after the tree stage, then the sign-off IR check.
+   * - SG-R5
+     - The gate balance of the tree script stopped at its round limit with changes still made, and
+       the group means ran from 377.2 to 453.8 ps.
+     - minor
+     - The balance must run until it converges or fail.
+     - The group table of the tree stage's log.
+   * - SG-R6
+     - The SRAM clocks led the nearest flop by 46.6 to 62.9 ps, not the 80 ps assumed, and at bank 3
+       at FF the SRAM clock came 5.5 ps after ``address_q[5]`` (hold -1.9 ps before repair).
+     - minor
+     - Measure the lead against the bank's address and enable registers in the tree stage.
+     - Hold at the SRAM pins at FF on the 2.0 final database.
+   * - SG-R7
+     - The plan's table of the 1.x tree came from release 1.0's own database at 850 MHz, not from
+       the 2.0 placement, and its 3.74 mW of clock power is at 850 MHz (4.18 mW at 950 MHz).
+     - minor
+     - The plan now names the database and gives run cts-1x's mean on the 2.0 placement
+       (467.6 ps).
+     - Run cts-1x.
+   * - SG-R8
+     - ``scripts/pin_list.tcl`` leaves out the supply pins, ``g950-obstructions`` never fails, and
+       the frozen table's database has no grid, so a 2.0 with other M9 straps passes every check.
+     - minor
+     - ``make g950-pins`` must also compare the supply pin shapes with those of release 1.2.
+     - Open. Not yet added.

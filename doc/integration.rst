@@ -280,6 +280,50 @@ What changes for you in the views of 1.2, from runs eco2-1 and eco2-so-1 against
 
 ``signoff/carluke_cps_eco2.toml`` gave SIGNOFF PASS (29 passed) on that database.
 
+Release 2.0 at 950 MHz
+----------------------
+
+Release 2.0 is release 1.1's function at 950 MHz in the outline and with the pins of release 1.2,
+so it takes the same place in the engine row. What you change at the level above is listed here.
+
+.. list-table:: Clocks and port budgets of release 2.0 (``constraints/g950/``)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - ``clk`` period (``core_clk``)
+     - 1,176 ps
+     - 1,052 ps
+   * - ``axi_aclk`` period (``axi_clk``), every second rising edge of ``clk``
+     - 2,352 ps
+     - 2,104 ps
+   * - ``in_valid``, ``in_data``, ``rst_n``, ``in_ready``, and ``scan_in`` in ``func`` and ``mbist``
+     - 530 ps
+     - 474 ps
+   * - ``out_ready``, ``out_valid``, ``out_last``, ``out_data``
+     - 470 ps
+     - 420 ps
+   * - every ``axi_*`` port
+     - 1,180 ps
+     - 1,055 ps
+   * - shift mode
+     - 10 ns, 4 ns at the ports
+     - unchanged
+
+The budgets still count from the mean clock arrival at the block's registers. The tree of release
+2.0 is built from the floorplan and is shorter than that of release 1.x (``plan.rst``, Clock
+trees), so a level above that was balanced to the insertion delays of release 1.2 clocks its
+registers late against the block. Balance both clock pins again to the insertion delays of the 2.0
+timing models, and keep the skew between the ``clk`` and ``axi_aclk`` pins within the margin of
+the 2.0 clock crossings. Those figures come from the first routed database of release 2.0 and are
+not yet given here.
+
+The block's share of the static drop is 1.0% of the supply on each rail, which its limits hold, so
+the level above keeps 1.0% on each rail. Each SRAM is taken at 2.8 mW at its full read rate, in
+place of 2.5 mW. Feed the M9 straps as release 1.2 asks, including the six narrow pin pieces
+listed under Changes in release 1.2.
+
 Hand-off views
 --------------
 

@@ -950,10 +950,13 @@ of the typical-only view, keeps about 810 ps, and the write path through the col
 
 The time comes from three places, in this order:
 
-#. Skew. The tree of release 2.0 puts the sorter's last stage, both kept lists, the final merge
-   and the output places on one branch, so that the registers of each tight family share their
-   clock path down to the last levels and their skew after pessimism removal stays under about
-   10 ps. That alone gives back 20 to 64 ps to the tight families.
+#. Skew. The tree of release 2.0 feeds the clock gates of the sorter's last stage, both kept
+   lists, the final merge and the output places from one branch, so that the registers of each
+   tight family share the trunk and that branch. These registers are spread over the band, from
+   the sorter's last stage near the west edge (its centre at x = 29 um) to the output places at
+   the east edge (199 to 255 um), so the shared part ends well above the gates and each side keeps
+   250 to 300 ps of clock path of its own. With 5% derates that leaves 30 to 50 ps of skew against
+   each tight family, about what release 1.2 had, and the budget below counts it.
 #. Sizing. At 850 MHz the repair stopped once each path met its target, so the tight families
    were never sized for speed. At 1,052 ps the placement repairs every violating endpoint with a
    margin of 10 ps (``REPAIR_TNS_PERCENT`` and ``SETUP_SLACK_MARGIN`` in ``flow/g950.mk``).
@@ -965,42 +968,202 @@ The time comes from three places, in this order:
    spread over three cycles by three interleaved lists and a three-way final merge, about 1,500
    more flip-flops and one or two cycles, and that change is reviewed before it is made.
 
-With the tree's skew under 10 ps, the data path of a tight family must fit in about 960 ps at SS
-after routing, against 1,022 to 1,079 ps at 850 MHz.
+With 30 to 50 ps of skew, the data path of a tight family must fit in 920 to 940 ps at SS after
+routing, against 1,022 to 1,079 ps at 850 MHz.
 
 .. list-table:: Placed trial at 1,052 ps, ideal clocks, func at SS
    :header-rows: 1
 
    * - Family
      - Trial 1, repair of 20% of endpoints
-     - Trial 2, repair of all endpoints
-     - Data path in trial 2
+     - Trial 2, trial 1 repaired again for all endpoints
+     - Run place-1, ``make g950-place``
    * - key lane
      - -58.1 ps
      - +5.8 ps
-     - 983.0 ps
+     - -12.8 ps
    * - list, first half
      - -97.8 ps
      - +5.8 ps
-     - 963.6 ps
+     - -11.3 ps
    * - list, second half
      - -85.2 ps
      - +6.9 ps
-     - 972.8 ps
+     - -10.8 ps
    * - final merge
      - -74.6 ps
      - +7.7 ps
-     - 968.9 ps
+     - -15.3 ps
    * - output places
      - -60.5 ps
      - +7.3 ps
-     - 976.0 ps
+     - -11.5 ps
    * - whole design (WNS, TNS)
      - -97.8 ps, -19,918.7 ps
      - +5.8 ps, 0 ps
-     -
+     - -15.3 ps, -888.7 ps
 
-The trial (``runs/g950.rst``) met the placed target of 5% of the period without a register stage,
-so release 2.0 has no RTL change and keeps the latency of 535 cycles. Its synthesized netlist is
-exactly that of release 1.1, because the map does not depend on the period. The repair cost 0.1%
-of cell area, and the SLVT share rose to 26.2% of cells.
+Trial 2 was a second repair outside make. The flow itself (run place-1, one repair of every
+endpoint with a 10 ps margin) ends at -15.3 ps, within the placed target of 5% of the period
+(52.6 ps), for 0.2% more cell area and 26.4% SLVT. The scan stitch that follows makes some chain
+ends drive a ``scan_out`` gate across the die, which takes the key lane to about -90 ps with ideal
+clocks until the repair after the tree buffers those nets. The synthesized netlist is exactly that
+of release 1.1, because the map does not depend on the period.
+
+Whether a register stage is needed is therefore decided at the tree stage, with propagated clocks,
+after the repair that follows the tree. With the tree script of 1.x on the 2.0 placement
+(run cts-1x), that repair ended at -19.9 ps on 43 endpoints, and hold at FF at +14.1 ps, which the
+routed ECO of the 1.x flow has so far always improved. The first candidate, if the tree of 2.0
+misses by more than the ECO recovers, is a register after the key lane (one cycle, 536 of 544).
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters on the west edge in the band between the bank rows, and about three quarters of the
+core's 9,903 register clock pins are behind 33 clock gates. The sorter's last stage lies near the
+west edge of the band, the kept lists and the final merge across its middle (x = 49 to 220 um), the
+output places at the east edge, the key lanes and the bank registers in the pockets of both rows,
+and the 544 ``axi_clk`` registers under the north row.
+
+In release 1.x the tree builder started from the port, so the root net crossed half the die and the
+H-tree above the clusters was sized for the whole core. Release 1.0's tree (the build of run s21,
+before its repair) gives 464.4 ps of mean insertion at SS over 13 to 15 levels. The same script on
+the 2.0 placement (run cts-1x) gives 467.6 ps.
+
+.. list-table:: Mean insertion of release 1.0's tree at SS, by part
+   :header-rows: 1
+
+   * - Part
+     - Mean over all registers
+   * - port to the root of the builder
+     - 62.5 ps
+   * - buffers the builder put on the root net
+     - 73.6 ps
+   * - H-tree levels
+     - 114.8 ps
+   * - leaf buffers
+     - 71.5 ps
+   * - delay buffers ahead of the clock gates
+     - 75.8 ps
+   * - clock gates and the buffers after them
+     - 64.6 ps
+
+The tree of release 2.0 (``flow/g950_cts.tcl``) is built from the floorplan instead. The SRAM clock
+pins come off first, as in 1.x. A trunk of ``BUFx16f`` buffers carries ``clk`` from the port into
+the band, and taps placed at the centres of the register groups (the pockets of each row, the
+west and east halves of the band) feed the builder, which then builds only below the taps. The
+sorter's last stage, both lists, the final merge and the output places hang from one tap, so the
+launch and capture registers of every tight family share the trunk and that tap. The gated branches
+are balanced to the free registers of their tap, the ``axi_aclk`` tree to the ``core_clk`` tree,
+and the SRAMs get their own buffers as in 1.x.
+
+.. list-table:: Trees on the 2.0 placement at SS, before the repair (estimated wires)
+   :header-rows: 1
+
+   * - Tree
+     - Mean ``core_clk`` insertion
+     - Spread (5% to 95% of registers)
+     - Levels
+     - ``axi_clk`` mean
+     - Worst clock-pin slew
+   * - 1.x script
+     - 464.4 ps
+     - 20.6 ps
+     - 13 to 15
+     - 482.5 ps
+     - 55.2 ps
+   * - trunk and taps, gates not balanced
+     - 325.6 ps
+     - 35.3 ps
+     - 6 to 9
+     - 338.5 ps
+     - 48.5 ps
+   * - trunk and taps, gates balanced
+     - 391.1 ps
+     - 36.2 ps
+     - 8 to 15
+     - 403.1 ps
+     - 48.5 ps
+
+The trunk and taps reach the planned 350 ps before the gated branches are balanced. Balancing the
+33 gates to the free registers of their taps then adds 56 ps on average (delay buffers ahead of
+the gates), because the branch of the latest gate sets the target for all of them. That figure is
+the one to cut next: a gate whose branch is early should get its buffer below the gate, on its
+own registers, rather than move the free registers later. The clock power that ``report_power`` gives at SS with its default
+activity is 3.74 mW with the 1.x tree and 4.22 mW with the balanced trunk and taps (2.1% and 2.4%
+of its total). The workload's figure comes from the sign-off run.
+
+Supply drop at 950 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the grid of release 1.2, built by its own grid stage (``flow/g950_pdn.tcl``)
+from the start: the core grid of ``flow/pdn.tcl``, no M8 straps over the banks, a stack from every
+M4 supply pin of a bank to each M9 strap of its net that crosses it, and three V5 cuts in every bank
+stack. On the 1.0 scan database it gives 2,640 bank stacks, each with three cuts on V4 to V8, and
+every supply shape equal to that of release 1.2's final database.
+
+The block's limit is now 1.0% on each rail (7.0 mV at 0.70 V), and the level above keeps the other
+1.0%. The drop scales with the power. A bank draws its Liberty power at the workload's activity,
+which rises with the clock, plus 2.8 mW in place of 2.5 mW. ``scripts/ir_estimate.tcl`` is an
+OpenROAD analysis of both rails with the sign-off's supply, sheet resistances and bank power. On
+release 1.2's final database with the activity of its sign-off run it gives 5.39 mV on ``VDD`` and
+4.23 mV on ``VSS`` at the cells that sign-off names, the sign-off figures exactly. At 950 MHz the
+same activity is scaled by 1,176/1,052.
+
+.. list-table:: Static drop at 950 MHz, estimates (typical-only SRAM view)
+   :header-rows: 1
+
+   * - Database
+     - ``VDD``, worst bank and worst cell
+     - ``VSS``, worst bank and worst cell
+   * - release 1.2 at 850 MHz, final (check of the script)
+     - 3.47 mV, 5.39 mV (0.77%)
+     - 2.95 mV, 4.23 mV (0.60%)
+   * - release 2.0, placed (run place-1, no clock tree)
+     - 3.87 mV, 7.39 mV (1.06%)
+     - 3.29 mV, 4.56 mV (0.65%)
+
+Before the tree each clock gate drives all its registers' clock pins itself, so the worst cell of
+the placed database is the odd list's ``list_gate`` with 769 loads, a current that the tree later
+spreads over its buffers. The banks take 11% more than at 850 MHz and stay under 4 mV, so the grid
+over them needs no change. The figure that decides is the one after the tree, where release 1.2's
+worst cell was an SRAM clock buffer in a pocket.
+
+RTL
+~~~
+
+Release 2.0 has no RTL change. The patch set ``eco/g950`` holds only the clock periods of the
+design description (``clocks.patch``), so the bench measures the latency of release 1.1, 535 cycles
+of 544, and the nine cycles of margin stay free. A register stage from ``eco/g950`` would be charged
+to that margin, and the bench's ``workload`` run gives its latency.
+
+Flow of release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+``make g950`` runs the release stages of ``Flow`` in ``build/g950`` with the settings of
+``flow/g950.mk`` and two stage scripts of its own, ``flow/g950_pdn.tcl`` for the grid and
+``flow/g950_cts.tcl`` for the clock trees. ``flow/g950.mk`` includes ``flow/config.mk`` and sets
+the project folder to the source copy, whose ``constraints/`` holds the 950 MHz files under the
+names that the stage scripts read. The scripts of 1.x are not changed, so no stage of releases 1.0
+to 1.2 runs again. Note that the detailed route's guard of ``flow/route.tcl`` still stops at a setup
+miss of a tenth of 1,176 ps, not of 1,052 ps.
+
+.. list-table:: Targets of release 2.0
+   :header-rows: 1
+
+   * - Target
+     - What it builds or runs
+   * - ``make g950-sources``
+     - the source copy in ``build/g950/src`` and its design description
+   * - ``make g950-synth``, ``g950-place``, ``g950-cts``, ``g950-route``, ``g950``
+     - the stages up to the final database
+   * - ``make g950-handoff``
+     - the GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, with SHA-256 sums
+   * - ``make g950-own-checks``
+     - scan, collar, Vt, outline and clock checks, shift simulation and four-state simulation
+   * - ``make g950-pins``, ``g950-obstructions``
+     - the pins of the abstract against release 1.0's floorplan, whose pins equal 1.2's, and the
+       obstructions against release 1.2's abstract
+   * - ``make signoff-950``
+     - release 2.0 from the RTL to its hand-off, its own checks, the pin comparison and its run
+       of the sign-off command

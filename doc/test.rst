@@ -340,3 +340,16 @@ compares the lengths with it.
      - 1,853
    * - result
      - SCAN PASS, 200 s with 11 s of compilation
+
+Release 2.0
+-----------
+
+Release 2.0 has the RTL, testbench and BIST of release 1.1, so everything above holds for it. The
+sign-off command's function checks of its configuration (``make function-g950``, run s25-function)
+gave the same bench figures: 2,584 core cycles for a BIST run, a stuck cell found at the right bank
+and address in each of the 16 banks, 535 cycles of latency and 8 users per cycle.
+
+Its scan swap and stitch run on its own placement. Run place-1 (``make g950-place`` and
+``g950-scan_stitch``) stitched the 10,431 flip-flops of release 1.1 into 16 chains of 651 or 652
+(0.15%), with 16 lockup latches. The shift simulation of the final netlist of release 2.0 has not
+been run yet, because no final database of release 2.0 exists.

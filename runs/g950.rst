@@ -19,6 +19,29 @@ map does not depend on the period here::
 98,481 cells and 23,229 um2 with the SRAMs (11,150 um2 of standard cells), against the size bar of
 156,000 cells (1.5 times the ceiling of 104,000).
 
+Run s25-function: the function checks of release 2.0
+-----------------------------------------------------
+
+``make function-g950`` validated ``signoff/carluke_cps_950.toml`` and ran the sign-off command's
+lock, design, bench, coverage and mutants checks on the source copy in 284 s at 6 jobs. All five
+passed with release 1.1's figures::
+
+   figures: bench_bist_cycles=2584 bench_lanes=8 bench_users_per_cycle=8 bench_latency_cycles=535
+   SIGNOFF PARTIAL carluke_cps_950 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+Coverage was 99.66% of lines and 99.29% of branches, and 29 of 30 mutants were caught (20 of 20 in
+control logic). The survivor is the one of ``mutant-beat-reset`` in ``signoff/pending``.
+``make model-test-g950`` and ``make xcheck-g950`` passed as well.
+
+Run s25-pins: the frozen pins
+-----------------------------
+
+``scripts/pin_list.tcl`` listed the signal pins of release 1.0's floorplan database from run s21
+(``PIN_ODB``) and those of release 1.2's hand-off LEF from the same run (``PIN_LEF``). Both lists
+hold 324 pin shapes and are equal, so the floorplan database that ``[frozen]`` of
+``signoff/carluke_cps_950.toml`` and ``make g950-pins`` read stands for release 1.2's pins. Supply
+pins are not in the lists (``doc/design_review.rst``, SG-R8).
+
 Placed trial
 ------------
 
@@ -107,8 +130,70 @@ threads, about 15 minutes). Every violating endpoint was repaired, for 0.1% more
      - +746.4 ps, +788.8 ps
      -
 
-Trial 2 is within the placed target of 5% of the period (52.6 ps) with 5.8 ps to spare, so no
-register stage is added and the RTL stays that of release 1.1. Its SLVT share is 26.2% (26,396 of
-100,778 cells). The flow of 2.0 now repairs every endpoint with a 10 ps margin at placement and
-after the tree (``flow/g950.mk``). The same families at 850 MHz, from the final database of release
-1.2 in run s21, are in ``doc/plan.rst`` (Timing budget).
+Trial 2 was within the placed target of 5% of the period (52.6 ps) with 5.8 ps to spare, at an
+SLVT share of 26.2% (26,396 of 100,778 cells). The flow of 2.0 therefore repairs every endpoint
+with a 10 ps margin at placement and after the tree (``flow/g950.mk``). The same families at
+850 MHz, from the final database of release 1.2 in run s21, are in ``doc/plan.rst`` (Timing
+budget).
+
+Run place-1: the placement of the flow
+--------------------------------------
+
+``make g950-place`` with those settings and the grid of ``flow/g950_pdn.tcl`` (which builds
+2,640 bank stacks, as release 1.2 has) ran from synthesis, because a change of ``flow/g950.mk``
+reaches every stage's stamp. Its one repair of all 3,267 violating endpoints ended at -15.3 ps,
+within the placed target but not at trial 2's +5.8 ps, which had two rounds::
+
+   [INFO RSZ-0099] Repairing 3267 out of 3267 (100.00%) violating endpoints...
+       final |      13 |    3925 |      219 |      2 |   124 |    +0.2% |  -12.164 |   -24483.6 |     -549.8 |    423 | ...
+   worst slack max -15.3
+   tns max -888.7
+
+The design area is 24,983 um2 (54% of the core) and the SLVT share 26.4%. ``make
+g950-scan_stitch`` then stitched 10,431 flip-flops into 16 chains of 651 or 652 (0.15%) with 16
+lockup latches. The families with ideal clocks were key lane -12.8 ps, list halves -11.3 and
+-10.8 ps, final merge -15.3 ps and output places -11.5 ps, with every other family above +109 ps.
+
+Static drop before routing
+--------------------------
+
+The sign-off IR check cannot run on a placed database (``extraction found no routed net``), so
+``scripts/ir_estimate.tcl`` gives the estimate before routing. It was first run on release 1.2's
+final database with its SPEF, the activity of its sign-off run (eco2-so-1 as repeated by s21) and
+2.5 mW a bank, and gave the sign-off figures exactly::
+
+   ir_estimate: VDD worst bank gen_bank\[7\].u_state/u_wrapper.u_sram 3.47 mV, worst cell sram_clock_buffer_7 5.39 mV (0.77%) at (40.1760, 143.3700)
+   ir_estimate: VSS worst bank gen_bank\[4\].u_state/u_wrapper.u_sram 2.95 mV, worst cell FILLER_57_2790 4.23 mV (0.60%) at (152.8740, 17.8200)
+
+On the database of run place-1, with that activity scaled by 1,176/1,052 and 2.8 mW a bank::
+
+   ir_estimate: VDD worst bank gen_bank\[7\].u_state/u_wrapper.u_sram 3.87 mV, worst cell u_odd_list.list_gate.gate 7.39 mV (1.06%) at (74.6280, 106.6500)
+   ir_estimate: VSS worst bank gen_bank\[4\].u_state/u_wrapper.u_sram 3.29 mV, worst cell u_even_list.mid_gate.gate 4.56 mV (0.65%) at (74.4660, 108.0000)
+
+The banks take 11% more than at 850 MHz. The worst cells are clock gates that drive their 769
+registers' clock pins directly until the tree exists, so this figure says little about the rows.
+The figure after the tree decides (``doc/design_review.rst``, SG-R4).
+
+Run cts-1x: the tree of 1.x on the 2.0 placement
+------------------------------------------------
+
+To see where the 1.x flow stands at 950 MHz, ``make g950-cts G950_CTS_SCRIPT=cts`` built the tree
+with ``flow/cts.tcl`` and repaired it with the settings of 2.0 (every violating endpoint, 10 ps of
+margin). Its mean register arrival at SS was 467.6 ps on ``core_clk`` and 471.0 ps on
+``axi_clk`` after 11 balance buffers. The repair after the tree started at -124.2 ps on 3,451
+endpoints. The stage with its timing reports took from 13:35 to 15:49 UTC, most of it in that
+repair, which worked on the total slack for over an hour after the worst path had stalled::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -124.246 |   -51254.8 |   -81862.3 |   3451 | gen_lane\[2\].u_key_lane.partial_q\[9\]$_DFF_P_/D
+    final |      11 |    3112 |      226 |      2 |   165 |    +0.2% |  -19.089 |   -24876.1 |      -65.8 |     43 | gen_lane\[4\].u_key_lane.partial_q\[11\]$_DFF_P_/D
+
+With 7,846 hold buffers ahead of 3,953 SI pins in shift, timing on the repaired tree was::
+
+   timing: func slow setup WNS -19.9 ps TNS -69.3 ps
+   timing: func fast hold WNS 14.1 ps TNS 0.0 ps
+   timing: mbist slow setup WNS -19.9 ps TNS -69.3 ps
+   timing: shift slow setup WNS 1684.0 ps TNS 0.0 ps
+   timing: shift fast hold WNS 14.1 ps TNS 0.0 ps
+
+This run was not routed. It is the reference against which the tree of ``flow/g950_cts.tcl`` is
+judged at the same stage.

@@ -48,3 +48,10 @@ s20,424ee21,make signoff of all three releases in a fresh clone on clean-1's rel
 trace-1,cf4c7a0,reading of the sign-off reports of clean-1 (release 1.1) and eco2-so-1 (release 1.2) with scripts/trace: 331 more stock DRC markers from one swapped DRC window and V5 cuts added by the reroute; hold 2 to 3 ps lower at TT and SS from lighter launch clock nets,8,,,,,,,117004,15032.9,56.8,runs/eco2.rst,1
 ir-taps-1,e4e11f7,make eco2-ir-taps on clean-1's release 1.1 and eco2-1's release 1.2 with the activity of eco2-so-1 (2762 s): M9 fed at 13.7 um taps gives 5.45 mV (0.78%) worst on VDD in 1.2; 1.2 better than 1.1 at every bank with every feed; six narrow M9 pin pieces need taps,8,,,,,,,117004,15032.9,56.8,runs/ir_drop.rst,4
 s21,7067816,make signoff of all three releases from an empty build folder in a fresh clone (22295 s): SIGNOFF PASS carluke_cps; carluke_cps_eco1 and carluke_cps_eco2; every own check passed; digests of every release; ECO 1 and ECO 2 stage equal to clean-1; eco2-1 and s20,8,5.55,0.0,5.55,7.224,0,0,117004,15032.9,56.8,runs/eco2.rst,14
+s25-synth,a19d13a,synthesis of release 2.0 at 950 MHz (make g950-synth): netlist byte-equal to release 1.1's,8,,,,,,,98481,11993.4,,runs/g950.rst,
+s25-function,a19d13a,make function-g950 (284 s): lock; design; bench; coverage and mutants of carluke_cps_950 passed; latency 535 cycles; BIST 2584 cycles,8,,,,,,,,,,runs/g950.rst,6
+s25-pins,a19d13a,signal pins of release 1.0's floorplan database against release 1.2's LEF (run s21): 324 equal shapes,8,,,,,,,,,,runs/g950.rst,1
+trial-1,a19d13a,placed trial of release 2.0 with 1.0's grid stage and the placement settings of 1.x (repair of 20% of endpoints),8,-97.8,-19918.7,,,,,100778,,54,runs/g950.rst,8
+trial-2,a19d13a,repair_timing of all endpoints with a 10 ps margin on trial-1 outside make,8,5.8,0.0,,,,,100778,,54,runs/g950.rst,4
+place-1,a19d13a,make g950-place and g950-scan_stitch with the settings and grid of release 2.0,8,-15.3,-888.7,,,,,100756,,54,runs/g950.rst,8
+cts-1x,a19d13a,make g950-cts G950_CTS_SCRIPT=cts: the tree of 1.x on the 2.0 placement and its repair (467.6 ps mean insertion at SS),8,-19.9,-69.3,-19.9,14.1,,,,,,runs/g950.rst,8

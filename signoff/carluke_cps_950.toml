@@ -2,8 +2,8 @@ include = "signoff/carluke_cps_950.limits.toml"
 design = "build/g950/design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The stage picks the database: the final one for sign-off, or an earlier one (place, cts) to judge
-# the grid and power of a trial before routing.
+# The stage picks the database: the final one for sign-off. The IR check needs routed nets, so
+# before routing use scripts/ir_estimate.tcl.
 [vars]
 stage = "final"
 

@@ -3,7 +3,7 @@
 carluke-cps is the candidate preselection engine of one carrier in a base-station MAC accelerator.
 Each slot it reads the records of 4,096 users from 16 single-port SRAMs, keys every eligible user
 by proportional fairness and returns the 32 best users to the frequency-domain scheduler. It is a
-flat ASAP7 block of 259.470 by 186.840 um at 850 MHz, with 16 `fakeram_256x64` macros, an
+flat ASAP7 block of 259.470 by 186.840 um at 850 MHz (950 MHz in release 2.0), with 16 `fakeram_256x64` macros, an
 AXI4-Lite register port, a March C- memory BIST and full scan. It is built with 8 lanes, so a scan
 takes 512 cycles.
 
@@ -23,30 +23,33 @@ named with their runs.
 ## Targets and results
 
 The current release is 1.2. Run eco2-1 is `make eco2` and its own checks, and eco2-so-1 its
-sign-off run (`runs/eco2.rst`). Run s21 repeated every figure of the table from an empty build folder. Figures that involve an SRAM pin, and the power and IR figures,
-rest on the typical-only SRAM view and are estimates.
+sign-off run (`runs/eco2.rst`). Run s21 repeated every figure of its column from an empty build
+folder. Release 2.0 (950 MHz, `doc/plan.rst`, Speed grade of 950 MHz) is being built and is not
+signed off. Its column gives the stage that each figure comes from, in the runs of
+`runs/g950.rst` on commit `a19d13a` and later. Figures that involve an SRAM pin, and the power and
+IR figures, rest on the typical-only SRAM view and are estimates.
 
-| Target | Specification | Release 1.2 | Run |
-|---|---|---|---|
-| lanes | 8 to 16, nearest 52,000 cells | 8 | trial-synthesis-8 |
-| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 98,465 after synthesis, 117,004 on the final database | eco2-so-1 |
-| core clock setup, func and mbist | 1,176 ps at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 |
-| scan shift setup | 10 ns | +1,709.0 ps | eco2-so-1 |
-| hold | met in every mode | +7.224 ps in the sign-off command, +7.2 ps at FF in every mode on the final extraction | eco2-so-1, eco2-1 |
-| routing | no violation | 0 violations, opens or shorts over 118,196 signal nets, drc check passed | eco2-so-1 |
-| slew and capacitance | Liberty's limits | no pin over either limit (electrical check passed) | eco2-so-1 |
-| users per cycle | one per lane | 8.0 (`bench`) | eco2-so-1 |
-| latency | at most 4,096/lanes + 32 = 544 cycles | 535 cycles (`bench`) | eco2-so-1 |
-| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) | eco2-so-1 |
-| utilization | 53% at the start | 56.8% final, standard cells 43.1% of the core outside the macros | eco2-1 |
-| outline | about 1.4:1, wider than tall | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | eco2-so-1 |
-| SLVT share | at most 32% of cells | 22.4% of 117,004 cells | eco2-1 |
-| clock trees | balanced to each other, port registers within the window | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 |
-| static IR drop | 1.0% on each rail for release 1.2 (the specification's limit is 2%) | 0.77% on `VDD` (5.39 mV), 0.60% on `VSS` (4.23 mV), an estimate | eco2-so-1 |
-| power | none set | 93.15 mW at TT on the workload test, an estimate | eco2-so-1 |
-| scan chains | 16, balanced within 5% | 16 chains of 647 to 659 (1.82%), 18 lockup latches, shift simulation passes on the final netlist | eco2-1 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic | eco2-so-1 |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.29% of branches | eco2-so-1 |
+| Target | Specification | Release 1.2 (850 MHz) | Run | Release 2.0 (950 MHz) | Run |
+|---|---|---|---|---|---|
+| lanes | 8 to 16, nearest 52,000 cells (2.0: 8) | 8 | trial-synthesis-8 | 8 (`bench`) | s25-function |
+| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 98,465 after synthesis, 117,004 on the final database | eco2-so-1 | 98,481 after synthesis (the netlist of 1.1), 100,756 placed | s25-synth, place-1 |
+| core clock setup, func and mbist | 1,176 ps (2.0: 1,052 ps) at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 | not routed: -15.3 ps placed with ideal clocks, -19.9 ps after the 1.x tree and its repair | place-1, cts-1x |
+| scan shift setup | 10 ns | +1,709.0 ps | eco2-so-1 | +1,684.0 ps after the 1.x tree | cts-1x |
+| hold | met in every mode | +7.224 ps in the sign-off command, +7.2 ps at FF in every mode on the final extraction | eco2-so-1, eco2-1 | +14.1 ps at FF after the 1.x tree | cts-1x |
+| routing | no violation | 0 violations, opens or shorts over 118,196 signal nets, drc check passed | eco2-so-1 | not routed | |
+| slew and capacitance | Liberty's limits | no pin over either limit (electrical check passed) | eco2-so-1 | not judged | |
+| users per cycle | one per lane | 8.0 (`bench`) | eco2-so-1 | 8.0 (`bench`) | s25-function |
+| latency | at most 4,096/lanes + 32 = 544 cycles | 535 cycles (`bench`) | eco2-so-1 | 535 cycles (`bench`) | s25-function |
+| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) | eco2-so-1 | 2,584 cycles, every bank found (`bench`) | s25-function |
+| utilization | 53% at the start | 56.8% final, standard cells 43.1% of the core outside the macros | eco2-1 | 54% placed | place-1 |
+| outline | about 1.4:1, wider than tall (2.0: that of 1.2) | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | eco2-so-1 | the same die and core, 324 signal pins of 1.0's floorplan equal to 1.2's LEF | place-1, s25-pins |
+| SLVT share | at most 32% of cells | 22.4% of 117,004 cells | eco2-1 | 26.4% placed | place-1 |
+| clock trees | balanced to each other, port registers within the window (2.0: mean insertion at most 350 ps at SS) | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 | 467.6 ps with the 1.x tree; the tree of `flow/g950_cts.tcl` is in its first flow run | cts-1x |
+| static IR drop | 1.0% on each rail for releases 1.2 and 2.0 (the statement's limit is 2%) | 0.77% on `VDD` (5.39 mV), 0.60% on `VSS` (4.23 mV), an estimate | eco2-so-1 | banks 3.87 mV on `VDD` and 3.29 mV on `VSS` before the tree, an estimate of `scripts/ir_estimate.tcl` | place-1 |
+| power | none set | 93.15 mW at TT on the workload test, an estimate | eco2-so-1 | not measured | |
+| scan chains | 16, balanced within 5% | 16 chains of 647 to 659 (1.82%), 18 lockup latches, shift simulation passes on the final netlist | eco2-1 | 16 chains of 651 or 652 (0.15%), 16 lockup latches, no final netlist yet | place-1 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic | eco2-so-1 | 29 of 30, 20 of 20 in control logic | s25-function |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.29% of branches | eco2-so-1 | 99.66% of lines, 99.29% of branches | s25-function |
 
 Every figure of release 1.2 but those of the grid, the routes and the timing equals release 1.1's
 (eco1-3, repeated by run clean-1 from an empty build folder). The figures of release 1.0
@@ -62,6 +65,7 @@ Its RTL, testbench and model changes are patches in `eco/`, so `make` still buil
 | 1.0 | `1d8d91a` (design files of `9447e03`) | first release | release run of `9447e03` (`runs/signoff.rst`) | SIGNOFF PASS | +5.166 ps | +6.05 ps | 1.76% `VDD`, 1.52% `VSS` |
 | 1.1 | `276705e` (design files of `693b81d`) | ECO 1, the read-only register ELIGIBLE at 0x008 (`doc/eco1.rst`, `runs/eco1.rst`) | eco1-3, repeated by clean-1 | SIGNOFF PASS | +5.55 ps | +7.107 ps | 1.76% `VDD`, 1.52% `VSS` |
 | 1.2 | `424ee21`, tagged `v1.2` (stage scripts of `88d3484`) | ECO 2, a metal-only change of the supply grid over the banks for static IR drop (`doc/eco2.rst`, `runs/eco2.rst`) | eco2-1 and eco2-so-1 on clean-1's release 1.1, repeated by s20 and by s21 from an empty build folder | SIGNOFF PASS | +5.55 ps | +7.224 ps | 0.77% `VDD`, 0.60% `VSS` |
+| 2.0 | not released | release 1.1's function at 950 MHz, built from the RTL in the outline, pins and grid of 1.2 (`doc/plan.rst`, `runs/g950.rst`) | s25-synth, place-1, cts-1x | not signed off, not yet routed | | | |
 
 Setup and hold are the sign-off command's worst slacks. The releases are tagged `v1.0`, `v1.1` and
 `v1.2` where the repository holds tags. A build of release 1.0's own files does not repeat its release
@@ -76,6 +80,14 @@ These misses of the project's own checks stand in `signoff/pending`. Both apply 
 |---|---|
 | `scan-sim-models` | the shift simulation maps every LVT and SLVT cell to the RVT model (the platform's only behavioural model), so it checks connectivity and function but not the flavours' models |
 | `mutant-beat-reset` | 1 equivalent survivor (`rtl/cps_output.v:101`, bit 2 of the reset value of `beat_q`) is counted as a survivor, 29 of 30 caught |
+
+Release 2.0 is open. Its flow runs to the tree stage so far (`runs/g950.rst`), and every check
+of `signoff run signoff/carluke_cps_950.toml` but the function checks (lock, design, bench,
+coverage, mutants, which pass in CI) is still to be run. The review of its plan
+(`doc/design_review.rst`, SG-R1 to SG-R8) found that the tight families keep 30 to 50 ps of clock
+skew, that a register stage must be decided at the tree stage, that the clock interface and the IR
+drop after the tree are still to be measured, and that `make g950-pins` does not compare the supply
+pins yet.
 
 The sign-off command holds the M9 straps at the supply over their whole length, so the drop along
 the straps belongs to the level above. Run ir-taps-1 (`make eco2-ir-taps`, an OpenROAD analysis and
@@ -92,8 +104,9 @@ make ci
 ```
 
 It runs the model's self-checks, the four-state reset simulation and the sign-off command's
-function checks for releases 1.0 and 1.1, and reads the configuration of release 1.2 with
-`signoff validate`. Beside them it places the design into `build/ci`, which
+function checks for releases 1.0, 1.1 and 2.0, and reads the configurations of releases 1.2 and
+2.0 with `signoff validate`. The function checks of release 2.0 took 284 s alone (run
+s25-function). Beside them it places the design into `build/ci`, which
 no release stage reads, and runs the floorplan, constraint, scan and `signoff run --early` checks on
 it. `.ci/run` of `424ee21` passed in 886 s from an empty build folder and an empty `HOME`, on a
 machine shared with a detailed route (`runs/ci.rst`).
@@ -109,7 +122,8 @@ machine shared with a detailed route (`runs/ci.rst`).
 | `make picture`, `digests`, `congestion` | the layout picture, a digest of every stage's database, a trial global route of one stage |
 | `make eco1`, `eco1-handoff`, `eco1-own-checks`, `eco1-pins`, `signoff-eco1` | release 1.1 in `build/eco1/` (`doc/eco1.rst`) |
 | `make eco2`, `eco2-handoff`, `eco2-own-checks`, `eco2-pins`, `eco2-drc-windows`, `eco2-grid-picture`, `eco2-ir-taps`, `signoff-eco2` | release 1.2 in `build/eco2/` (`doc/eco2.rst`) |
-| `make signoff` | every release from the RTL to its hand-off, its own checks and its sign-off run |
+| `make g950`, `g950-handoff`, `g950-own-checks`, `g950-pins`, `signoff-950` | release 2.0 in `build/g950/` (`doc/plan.rst`, Speed grade of 950 MHz) |
+| `make signoff` | releases 1.0 to 1.2 from the RTL to their hand-off, their own checks and their sign-off runs |
 
 `make signoff` records its figures in `runs/signoff.csv`. It runs no detailed route beside a
 sign-off run, because a route takes up to 25 GB and a sign-off run up to 23 GB. From an empty build
