@@ -512,9 +512,10 @@ g950-gds g950-views g950-handoff g950-picture g950-digests: g950-%: $(G950)/desi
 g950-reports: $(G950)/design.json
 	$(G950_MAKE) reports TIMING_STAGE=$(or $(G950_STAGE),final)
 
-# The pins of 2.0's abstract against release 1.0's floorplan database, whose pins equal those of
-# releases 1.1 and 1.2 and which is built in minutes. Any difference fails.
-g950-pins: g950-handoff floorplan
+# The pins of 2.0's abstract against release 1.0's databases, which are built in minutes: the signal
+# pins against its floorplan and the M9 supply pins against its grid, both equal to those of
+# releases 1.1 and 1.2 (run s25-pins). Any difference fails.
+g950-pins: g950-handoff pdn
 	PIN_ODB=$(abspath $(BUILD))/floorplan/carluke_cps.odb PIN_OUT=$(abspath $(G950))/handoff/pins_1.x.txt \
 		openroad -exit -no_init scripts/pin_list.tcl
 	PIN_LEF=$(abspath $(G950))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(G950))/handoff/pins_2.0.txt \
@@ -522,6 +523,14 @@ g950-pins: g950-handoff floorplan
 	diff $(G950)/handoff/pins_1.x.txt $(G950)/handoff/pins_2.0.txt >$(G950)/handoff/pins.diff || \
 		{ echo "g950-pins: the pins of 2.0 differ from those of 1.x, see $(G950)/handoff/pins.diff"; exit 1; }
 	@echo "g950-pins: $$(wc -l <$(G950)/handoff/pins_2.0.txt) pin shapes, equal to release 1.x"
+	PIN_KIND=supply PIN_ODB=$(abspath $(BUILD))/pdn/carluke_cps.odb \
+		PIN_OUT=$(abspath $(G950))/handoff/supply_pins_1.x.txt openroad -exit -no_init scripts/pin_list.tcl
+	PIN_KIND=supply PIN_LEF=$(abspath $(G950))/handoff/carluke_cps.lef \
+		PIN_OUT=$(abspath $(G950))/handoff/supply_pins_2.0.txt openroad -exit -no_init scripts/pin_list.tcl
+	diff $(G950)/handoff/supply_pins_1.x.txt $(G950)/handoff/supply_pins_2.0.txt \
+		>$(G950)/handoff/supply_pins.diff || \
+		{ echo "g950-pins: the supply pins of 2.0 differ from those of 1.x, see $(G950)/handoff/supply_pins.diff"; exit 1; }
+	@echo "g950-pins: $$(wc -l <$(G950)/handoff/supply_pins_2.0.txt) supply pin shapes, equal to release 1.x"
 
 # The obstructions of 2.0's abstract against release 1.2's, listed and not judged
 .PHONY: g950-obstructions

@@ -487,5 +487,8 @@ tree.
      - ``scripts/pin_list.tcl`` leaves out the supply pins, ``g950-obstructions`` never fails, and
        the frozen table's database has no grid, so a 2.0 with other M9 straps passes every check.
      - minor
-     - ``make g950-pins`` must also compare the supply pin shapes with those of release 1.2.
-     - Open. Not yet added.
+     - ``make g950-pins`` now also compares the supply pin shapes of the 2.0 abstract with those of
+       release 1.0's grid database, which equal release 1.2's, and fails on any difference.
+     - Run s25-pins: 135 supply pin shapes of 1.0's grid database equal to those of the 1.0 and 1.2
+       abstracts. The comparison failed on a copy of 1.2's abstract with one narrow ``VDD`` piece
+       moved by 0.1 um.

@@ -1162,8 +1162,8 @@ miss of a tenth of 1,176 ps, not of 1,052 ps.
    * - ``make g950-own-checks``
      - scan, collar, Vt, outline and clock checks, shift simulation and four-state simulation
    * - ``make g950-pins``, ``g950-obstructions``
-     - the pins of the abstract against release 1.0's floorplan, whose pins equal 1.2's, and the
-       obstructions against release 1.2's abstract
+     - the signal pins of the abstract against release 1.0's floorplan and its supply pins against
+       release 1.0's grid, both equal to 1.2's, and the obstructions against release 1.2's abstract
    * - ``make signoff-950``
      - release 2.0 from the RTL to its hand-off, its own checks, the pin comparison and its run
        of the sign-off command

@@ -39,8 +39,17 @@ Run s25-pins: the frozen pins
 ``scripts/pin_list.tcl`` listed the signal pins of release 1.0's floorplan database from run s21
 (``PIN_ODB``) and those of release 1.2's hand-off LEF from the same run (``PIN_LEF``). Both lists
 hold 324 pin shapes and are equal, so the floorplan database that ``[frozen]`` of
-``signoff/carluke_cps_950.toml`` and ``make g950-pins`` read stands for release 1.2's pins. Supply
-pins are not in the lists (``doc/design_review.rst``, SG-R8).
+``signoff/carluke_cps_950.toml`` and ``make g950-pins`` read stands for release 1.2's pins. With
+``PIN_KIND=supply`` the script lists the supply pins instead, which the review asked for
+(``doc/design_review.rst``, SG-R8). Release 1.0's grid database and the abstracts of releases 1.0
+and 1.2 give the same 135 M9 shapes, so ``make g950-pins`` compares 2.0's supply pins with that
+database. On a copy of 1.2's abstract with one narrow ``VDD`` piece moved by 0.1 um the comparison
+found the difference::
+
+   52c52
+   < VDD M9 193.916 140.630 194.316 184.689
+   ---
+   > VDD M9 194.016 140.630 194.416 184.689
 
 Placed trial
 ------------

@@ -8,6 +8,15 @@
 set output_file $::env(PIN_OUT)
 set shapes {}
 
+# List the signal pins, or with PIN_KIND=supply the supply pins
+set kind [expr {[info exists ::env(PIN_KIND)] ? $::env(PIN_KIND) : "signal"}]
+if {$kind ni {signal supply}} {
+    error "pin_list: PIN_KIND must be signal or supply, not $kind"
+}
+proc listed {sig_type} {
+    expr {($sig_type in {POWER GROUND}) == ($::kind eq "supply")}
+}
+
 # Read the pins of an abstract
 if {[info exists ::env(PIN_LEF)]} {
     set tech_lef [expr {[info exists ::env(PIN_TECH_LEF)] ? $::env(PIN_TECH_LEF) :
@@ -23,7 +32,7 @@ if {[info exists ::env(PIN_LEF)]} {
     set width [expr {[$master getWidth] / $micron}]
     set height [expr {[$master getHeight] / $micron}]
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {![listed [$mterm getSigType]]} continue
         foreach pin [$mterm getMPins] {
             foreach box [$pin getGeometry] {
                 lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
@@ -44,7 +53,7 @@ if {[info exists ::env(PIN_LEF)]} {
     set width [expr {[$die xMax] / $micron}]
     set height [expr {[$die yMax] / $micron}]
     foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![listed [$bterm getSigType]]} continue
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
                 lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
@@ -54,7 +63,22 @@ if {[info exists ::env(PIN_LEF)]} {
     }
 }
 if {![llength $shapes]} {
-    error "pin_list: no signal pins in $source"
+    error "pin_list: no $kind pins in $source"
+}
+
+# Write the supply pins in order of net, layer and place
+if {$kind eq "supply"} {
+    set lines {}
+    foreach shape $shapes {
+        lassign $shape name layer x1 y1 x2 y2
+        lappend lines [format "%s %s %.3f %.3f %.3f %.3f" $name $layer [expr {$x1 / $micron}] \
+            [expr {$y1 / $micron}] [expr {$x2 / $micron}] [expr {$y2 / $micron}]]
+    }
+    set output [open $output_file w]
+    puts $output [join [lsort -dictionary $lines] \n]
+    close $output
+    puts "pin_list: [llength $shapes] supply pin shapes of [file tail $source] -> $output_file"
+    exit
 }
 
 # Sort the shapes onto edges

@@ -85,9 +85,8 @@ Release 2.0 is open. Its flow runs to the tree stage so far (`runs/g950.rst`), a
 of `signoff run signoff/carluke_cps_950.toml` but the function checks (lock, design, bench,
 coverage, mutants, which pass in CI) is still to be run. The review of its plan
 (`doc/design_review.rst`, SG-R1 to SG-R8) found that the tight families keep 30 to 50 ps of clock
-skew, that a register stage must be decided at the tree stage, that the clock interface and the IR
-drop after the tree are still to be measured, and that `make g950-pins` does not compare the supply
-pins yet.
+skew, that a register stage must be decided at the tree stage, and that the clock interface and the
+IR drop after the tree are still to be measured. `make g950-pins` now compares the supply pins too.
 
 The sign-off command holds the M9 straps at the supply over their whole length, so the drop along
 the straps belongs to the level above. Run ir-taps-1 (`make eco2-ir-taps`, an OpenROAD analysis and
