@@ -463,7 +463,9 @@ tree.
        6.3 mV, and keep tree buffers out of the pocket-row ends past the last strap. The comment
        on ``stage`` in ``signoff/carluke_cps_950.toml`` no longer offers the placed database for
        the IR check, which needs routed nets.
-     - ``scripts/ir_estimate.tcl`` after the tree stage, then the sign-off IR check.
+     - ``scripts/ir_estimate.tcl`` after the tree stage, then the sign-off IR check. On run
+       cts-1x (the 1.x tree repaired) it gave 7.20 mV (1.03%) on ``VDD`` at a string of hold
+       buffers ahead of scan inputs in a north pocket, over the limit.
    * - SG-R5
      - The gate balance of the tree script stopped at its round limit with changes still made, and
        the group means ran from 377.2 to 453.8 ps.

@@ -1057,41 +1057,53 @@ launch and capture registers of every tight family share the trunk and that tap.
 are balanced to the free registers of their tap, the ``axi_aclk`` tree to the ``core_clk`` tree,
 and the SRAMs get their own buffers as in 1.x.
 
-.. list-table:: Trees on the 2.0 placement at SS, before the repair (estimated wires)
+.. list-table:: Trees at SS before their repair (wires estimated on M5)
    :header-rows: 1
 
    * - Tree
      - Mean ``core_clk`` insertion
-     - Spread (5% to 95% of registers)
-     - Levels
      - ``axi_clk`` mean
-     - Worst clock-pin slew
-   * - 1.x script
-     - 464.4 ps
-     - 20.6 ps
-     - 13 to 15
+     - Levels
+     - Source
+   * - release 1.0's tree at 1,176 ps
+     - 464.4 ps (5% to 95% of registers within 20.6 ps)
      - 482.5 ps
-     - 55.2 ps
+     - 13 to 15
+     - build of run s21
+   * - ``flow/cts.tcl`` on the 2.0 placement
+     - 467.6 ps
+     - 471.0 ps
+     - not measured
+     - run cts-1x, stage log
    * - trunk and taps, gates not balanced
-     - 325.6 ps
-     - 35.3 ps
-     - 6 to 9
+     - 325.6 ps (within 35.3 ps)
      - 338.5 ps
-     - 48.5 ps
-   * - trunk and taps, gates balanced
-     - 391.1 ps
-     - 36.2 ps
-     - 8 to 15
+     - 6 to 9
+     - trial of the tree script
+   * - trunk and taps, gates balanced up to the latest gate
+     - 391.1 ps (within 36.2 ps)
      - 403.1 ps
-     - 48.5 ps
+     - 8 to 15
+     - trial of the tree script
+   * - ``flow/g950_cts.tcl`` as committed, gates balanced to the free registers
+     - 322.3 ps
+     - 329.7 ps
+     - not measured
+     - run cts-1, stage log
 
-The trunk and taps reach the planned 350 ps before the gated branches are balanced. Balancing the
-33 gates to the free registers of their taps then adds 56 ps on average (delay buffers ahead of
-the gates), because the branch of the latest gate sets the target for all of them. That figure is
-the one to cut next: a gate whose branch is early should get its buffer below the gate, on its
-own registers, rather than move the free registers later. The clock power that ``report_power`` gives at SS with its default
-activity is 3.74 mW with the 1.x tree and 4.22 mW with the balanced trunk and taps (2.1% and 2.4%
-of its total). The workload's figure comes from the sign-off run.
+The trunk and taps reach the planned 350 ps. Balancing then depends on the target. When the
+latest gate set it, every branch was delayed to that gate (the odd list's ``mid_gate``, reached
+through a repeater of the shared branch), and the mean rose by 66 ps. The committed script takes
+the mean of the free registers as the target (321.2 ps in run cts-1), gives each earlier gate or
+tap delay buffers ahead of it (101 in all), and then balances the ``axi_aclk`` tree to the
+``core_clk`` tree (means 7.5 ps apart). Its balance loop still stops at its round limit with a
+change of one buffer step (plus or minus 11 to 16 ps) in the last round. The SRAMs are clocked
+53 to 68 ps ahead of their nearest flop at SS, less than the 80 ps that 1.x aimed at, so hold at
+their inputs is repaired after the tree (``design_review.rst``, SG-R6).
+
+The clock power that ``report_power`` gives at SS with its default activity was 3.74 mW for release
+1.0's tree at 1,176 ps, about 4.18 mW at 1,052 ps, and 4.10 mW for the trial of the script closest
+to the committed one (2.3% of its total). The workload's figure comes from the sign-off run.
 
 Supply drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1122,12 +1134,18 @@ same activity is scaled by 1,176/1,052.
    * - release 2.0, placed (run place-1, no clock tree)
      - 3.87 mV, 7.39 mV (1.06%)
      - 3.29 mV, 4.56 mV (0.65%)
+   * - release 2.0 with the 1.x tree, repaired (run cts-1x)
+     - 3.87 mV, 7.20 mV (1.03%)
+     - 3.29 mV, 5.25 mV (0.75%)
 
 Before the tree each clock gate drives all its registers' clock pins itself, so the worst cell of
 the placed database is the odd list's ``list_gate`` with 769 loads, a current that the tree later
 spreads over its buffers. The banks take 11% more than at 850 MHz and stay under 4 mV, so the grid
-over them needs no change. The figure that decides is the one after the tree, where release 1.2's
-worst cell was an SRAM clock buffer in a pocket.
+over them needs no change. After the 1.x tree and its repair the worst ``VDD`` cell is a string of
+hold buffers ahead of scan inputs in a north pocket, at 7.20 mV, over the limit. Those buffers
+follow the functional output of the flip-flop ahead of them in the chain, so they switch in every
+mode. The rows of the pockets, not the banks, therefore decide the 1.0%, and the hold buffers of
+the scan inputs must be fewer or lie nearer the straps than in run cts-1x.
 
 RTL
 ~~~

@@ -204,5 +204,69 @@ With 7,846 hold buffers ahead of 3,953 SI pins in shift, timing on the repaired 
    timing: shift slow setup WNS 1684.0 ps TNS 0.0 ps
    timing: shift fast hold WNS 14.1 ps TNS 0.0 ps
 
+``scripts/ir_estimate.tcl`` on the repaired database (wires estimated, 950 MHz activity, 2.8 mW
+a bank) put the worst ``VDD`` cell over the limit, at a string of the hold buffers that the repair
+puts ahead of scan inputs, in the north pockets::
+
+   ir_estimate: VDD worst bank gen_bank\[7\].u_state/u_wrapper.u_sram 3.87 mV, worst cell scan_hold_shift_6377 7.20 mV (1.03%) at (87.0750, 143.3700)
+   ir_estimate: VSS worst bank gen_bank\[4\].u_state/u_wrapper.u_sram 3.29 mV, worst cell sram_clock_buffer_3 5.25 mV (0.75%) at (153.0900, 43.7400)
+
+Those buffers switch with the functional output of the flip-flop ahead of them in the chain, so
+they draw current in every mode, and 3,953 SI pins got 7,846 of them here (release 1.x: 3,652
+pins). The project's clock check on this database, with the platform's wire estimate and no SPEF,
+gave means of 509.0 and 478.2 ps at SS (30.8 ps apart, over its 30 ps) and 334.0 and 283.2 ps at FF,
+so the 1.x tree also misses the check's balance at 950 MHz before routing.
+
 This run was not routed. It is the reference against which the tree of ``flow/g950_cts.tcl`` is
 judged at the same stage.
+
+Run cts-1: the tree of release 2.0
+----------------------------------
+
+``make g950-cts`` with ``flow/g950_cts.tcl`` of ``333be8c`` started at 16:00 UTC on the database of
+run place-1. The tree stage built a trunk of two buffers over 178.6 um from ``clk`` and one over
+34.2 um from ``axi_aclk``, six taps for the free registers of ``clk`` and one for those of
+``axi_aclk``, and five branches for the clock gates, with the gates of the sorter's last stage, the
+lists, the final merge and the output places on the shared branch::
+
+   cts: clk trunk of 2 buffers over 178.644 um
+   cts: clk branch shared, 10 clock gates, fed from clock_trunk_clk_1
+   cts: balance round 0, targets clk 321.2 axi_aclk 184.0 ps, worst group -135.8 ps, 36 changes
+   cts: balance round 9, targets clk 321.2 axi_aclk 184.0 ps, worst group +10.6 ps, 1 changes
+   cts: 101 delay buffers ahead of clock gates and taps
+   cts: mean arrival at SS core_clk 322.3 ps, axi_clk 329.7 ps
+   cts: 6 balance buffers on axi_aclk, means -7.5 ps apart at SS
+
+The mean ``core_clk`` insertion at SS is 322.3 ps before the repair, against 467.6 ps for the 1.x
+tree on the same placement (run cts-1x), within the plan's 350 ps. The balance loop ended at its
+round limit with one change of a buffer step still made (review item SG-R5). The repair after the
+tree started from a smaller miss than with the 1.x tree::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -112.568 |   -41438.0 |   -54242.7 |   2670 | gen_lane\[2\].u_key_lane.partial_q\[9\]$_DFF_P_/D
+     720* |       1 |     617 |       68 |      0 |    55 |    +0.1% |  -26.030 |   -27693.4 |   -11730.8 |   2670 | u_final_merge.mid_entries_q\[324\]$_DFF_P_/D
+
+.. list-table:: The two trees at the start of the repair after the tree, func at SS
+   :header-rows: 1
+
+   * - Figure
+     - 1.x tree (run cts-1x)
+     - tree of 2.0 (run cts-1)
+   * - mean ``core_clk`` insertion
+     - 467.6 ps
+     - 322.3 ps
+   * - worst slack
+     - -124.2 ps
+     - -112.6 ps
+   * - violating endpoints
+     - 3,451
+     - 2,670
+   * - total negative slack of the endpoints
+     - -81,862.3 ps
+     - -54,242.7 ps
+   * - worst slack and endpoint total after 720 iterations of the repair
+     - -27.8 ps, -16,363.8 ps
+     - -26.0 ps, -11,730.8 ps
+
+The repair was still running when this record was written (16:22 UTC, iteration 720), so the
+timing after the repair, the hold repair, the clock check with propagated clocks and the IR
+estimate on this tree are not in yet, and nothing of release 2.0 has been routed.
