@@ -317,7 +317,10 @@ trees), so a level above that was balanced to the insertion delays of release 1.
 registers late against the block. Balance both clock pins again to the insertion delays of the 2.0
 timing models, and keep the skew between the ``clk`` and ``axi_aclk`` pins within the margin of
 the 2.0 clock crossings. Those figures come from the first routed database of release 2.0 and are
-not yet given here.
+not yet given here. For planning only, the tree stage of run cts-1 estimated the mean insertion
+before repair and routing as 322.3 ps at SS and 212.3 ps at FF on ``clk`` and 329.7 ps and
+198.5 ps on ``axi_aclk``, against 469.1 and 283.6 ps, and 473.7 and 274.1 ps, in release 1.0. Note
+that the fall from 1.x is larger at SS than at FF, so balance each corner to its own model.
 
 The block's share of the static drop is 1.0% of the supply on each rail, which its limits hold, so
 the level above keeps 1.0% on each rail. Each SRAM is taken at 2.8 mW at its full read rate, in

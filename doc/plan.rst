@@ -1085,25 +1085,54 @@ and the SRAMs get their own buffers as in 1.x.
      - 403.1 ps
      - 8 to 15
      - trial of the tree script
-   * - ``flow/g950_cts.tcl`` as committed, gates balanced to the free registers
-     - 322.3 ps
-     - 329.7 ps
-     - not measured
-     - run cts-1, stage log
+   * - ``flow/g950_cts.tcl`` as committed, gates balanced to the latest large group
+     - 322.3 ps (293.4 to 347.5), 212.3 ps at FF
+     - 329.7 ps, 198.5 ps at FF
+     - 7 to 12
+     - run cts-1 and its trial on the same placement
 
 The trunk and taps reach the planned 350 ps. Balancing then depends on the target. When the
-latest gate set it, every branch was delayed to that gate (the odd list's ``mid_gate``, reached
-through a repeater of the shared branch), and the mean rose by 66 ps. The committed script takes
-the mean of the free registers as the target (321.2 ps in run cts-1), gives each earlier gate or
-tap delay buffers ahead of it (101 in all), and then balances the ``axi_aclk`` tree to the
-``core_clk`` tree (means 7.5 ps apart). Its balance loop still stops at its round limit with a
-change of one buffer step (plus or minus 11 to 16 ps) in the last round. The SRAMs are clocked
-53 to 68 ps ahead of their nearest flop at SS, less than the 80 ps that 1.x aimed at, so hold at
-their inputs is repaired after the tree (``design_review.rst``, SG-R6).
+latest gate set it through a long repeater of the shared branch, every branch was delayed to that
+gate and the mean rose by 66 ps. The committed script feeds the shared branch straight from the
+end of the trunk, with the lists, the latest registers, on the fewest stages, drops the root
+buffer that the builder adds behind each tap (about 25 ps), and uses SLVT buffers above the taps
+and gates (about 20 ps). It then balances every gate and tap at SS to the latest large group
+(321.2 ps in run cts-1) with 101 delay buffers, and the ``axi_aclk`` tree to the ``core_clk``
+tree (means 7.4 ps apart at SS and 13.8 ps at FF). The worst clock-pin slew at TT is 38.5 ps at a
+register and 43.0 ps at a gate, against 60 ps. The registers of the tight families share their
+clock down to the shared branch, with 18.0 ps of pessimism removed on each.
 
-The clock power that ``report_power`` gives at SS with its default activity was 3.74 mW for release
-1.0's tree at 1,176 ps, about 4.18 mW at 1,052 ps, and 4.10 mW for the trial of the script closest
-to the committed one (2.3% of its total). The workload's figure comes from the sign-off run.
+.. list-table:: Skew of the trees, register clock pins, wires estimated on M5
+   :header-rows: 1
+
+   * - Tree
+     - SS, all registers
+     - SS, 5% to 95%
+     - FF, all registers
+   * - release 1.0's tree
+     - 69.1 ps
+     - 20.6 ps
+     - 41.0 ps
+   * - ``flow/g950_cts.tcl``
+     - 54.1 ps
+     - 30.2 ps
+     - 61.5 ps
+
+The balance is made at SS only, and the branches padded with cells and those long in wire scale
+differently to FF, so the skew at FF grew. Before routing the project's clock check, which
+estimates clock wires at the platform's 51 ohm/um, reads the ``core_clk`` tree 51 ps later than
+the ``axi_clk`` tree at SS and 76 ps at FF and fails its 30 ps, because the core tree has far more
+wire than the ``axi_clk`` tree, which is balanced with cells. On a global route the means are
+within 16 ps. The check that decides is the one on the routed SPEF.
+
+The balance loop of the script still stops at its round limit with a change of one buffer step
+(plus or minus 11 to 16 ps) in the last round. The SRAMs are clocked 40 to 81 ps ahead of their
+nearest flop at SS, against about 100 ps in 1.x, and banks 8, 9 and 11 only about 25 ps at FF, so
+hold at their inputs is repaired after the tree (``design_review.rst``, SG-R6).
+
+The clock power that ``report_power`` gives at 950 MHz at TT with its default activity is 5.17 mW
+for release 1.0's tree and 5.04 mW for the committed script, whose 945 tree buffers take
+124.6 um2 against 112.9 um2. The workload's figure comes from the sign-off run.
 
 Supply drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
