@@ -201,3 +201,14 @@ Release 1.2 keeps the sources of release 1.1, so CI only reads its configuration
 ``SIGNOFF ERROR`` (exit 2) on a key that the command does not know. ``.ci/run`` of ``424ee21``, in a
 fresh clone with an empty build folder and an empty ``HOME``, passed in 886 s. It shared the machine
 with the detailed route of ECO 2 in run s20, so the cores were oversubscribed for part of it.
+
+Release 2.0 in CI
+-----------------
+
+CI runs the function checks of release 2.0 beside those of 1.0 and 1.1: ``make model-test-g950``,
+``xcheck-g950`` and ``function-g950``, which first validates ``signoff/carluke_cps_950.toml`` and
+then runs the lock, design, bench, coverage and mutants checks on the source copy that
+``make g950-sources`` builds. ``.ci/run`` of ``3a4a8e7``, in a fresh clone with an empty build
+folder and an empty ``HOME``, passed in 1,144 s (16:22:53 to 16:41:57 UTC). Release 2.0's mutants
+took 364 s of it. The machine was shared with the repair of run cts-1 and a clock-tree trial, so
+the time is longer than it would be alone. Run s25-function took 284 s for the same checks.

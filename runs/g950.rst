@@ -19,6 +19,18 @@ map does not depend on the period here::
 98,481 cells and 23,229 um2 with the SRAMs (11,150 um2 of standard cells), against the size bar of
 156,000 cells (1.5 times the ceiling of 104,000).
 
+Stages of releases 1.0 to 1.2
+-----------------------------
+
+Release 2.0 changes no input of a 1.x stage: its scripts, settings, constraints and patches are
+files of their own, and the Makefile passes them only to the sub-make of ``build/g950``. After the
+last change of this record, make recomputed every stamp of the build folder of run s21 in place.
+The 37 stamps of the 1.x stages kept their content and dates from run s21, so make rebuilds none
+of those databases and their digests stay those of run s21. Only ``reports.sha256``, the stamp of
+the timing reports, was rewritten, because the check first ran it for the placement rather than the
+final database. A build of the 1.x releases from an empty folder after these changes has not been
+run.
+
 Run s25-function: the function checks of release 2.0
 -----------------------------------------------------
 

@@ -104,11 +104,10 @@ make ci
 
 It runs the model's self-checks, the four-state reset simulation and the sign-off command's
 function checks for releases 1.0, 1.1 and 2.0, and reads the configurations of releases 1.2 and
-2.0 with `signoff validate`. The function checks of release 2.0 took 284 s alone (run
-s25-function). Beside them it places the design into `build/ci`, which
+2.0 with `signoff validate`. Beside them it places the design into `build/ci`, which
 no release stage reads, and runs the floorplan, constraint, scan and `signoff run --early` checks on
-it. `.ci/run` of `424ee21` passed in 886 s from an empty build folder and an empty `HOME`, on a
-machine shared with a detailed route (`runs/ci.rst`).
+it. `.ci/run` of `3a4a8e7` passed in 1,144 s from an empty build folder and an empty `HOME`, on a
+machine shared with a clock-tree repair (`runs/ci.rst`).
 
 `make` builds the hand-off views of release 1.0 in `build/handoff/`.
 
