@@ -1179,9 +1179,10 @@ the scan inputs must be fewer or lie nearer the straps than in run cts-1x.
 RTL
 ~~~
 
-Release 2.0 has no RTL change. The patch set ``eco/g950`` holds only the clock periods of the
-design description (``clocks.patch``), so the bench measures the latency of release 1.1, 535 cycles
-of 544, and the nine cycles of margin stay free. A register stage from ``eco/g950`` would be charged
+Release 2.0 has no RTL change so far. The patch set ``eco/g950`` holds only the clock periods of
+the design description (``clocks.patch``), so the bench measures the latency of release 1.1, 535
+cycles of 544, and the nine cycles of margin stay free. Whether the key lane needs its register
+stage is decided after the repair of the tree stage (Timing budget). A register stage from ``eco/g950`` would be charged
 to that margin, and the bench's ``workload`` run gives its latency.
 
 Flow of release 2.0
