@@ -278,7 +278,20 @@ tree started from a smaller miss than with the 1.x tree::
    * - worst slack and endpoint total after 720 iterations of the repair
      - -27.8 ps, -16,363.8 ps
      - -26.0 ps, -11,730.8 ps
+   * - at the end of the setup repair
+     - -19.1 ps, 43 endpoints, -65.8 ps
+     - -20.5 ps, 8 endpoints, -73.6 ps
+   * - worst endpoint at the end
+     - ``gen_lane[4].u_key_lane.partial_q[11]``
+     - ``gen_lane[4].u_key_lane.partial_q[11]``
 
-The repair was still running when this record was written (16:22 UTC, iteration 720), so the
-timing after the repair, the hold repair, the clock check with propagated clocks and the IR
-estimate on this tree are not in yet, and nothing of release 2.0 has been routed.
+The setup repair of run cts-1 ended at 16:58 UTC::
+
+    final |      11 |    2353 |      229 |      1 |   177 |    +0.2% |  -20.531 |   -19790.0 |      -73.6 |      8 | gen_lane\[4\].u_key_lane.partial_q\[11\]$_DFF_P_/D
+
+With either tree the key lane is the family that is left, and the shorter tree leaves 8 endpoints
+against 43. That makes the key lane's register stage the first candidate if the routed ECO does
+not recover the last 20 ps. The hold repair, the timing reports of the stage, the clock check with
+propagated clocks and the IR estimate on this tree were still running or not started when this
+record was written, and nothing of release 2.0 has been routed. A make of ``g950`` and then
+``signoff-950`` was queued behind the stage.

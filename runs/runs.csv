@@ -55,6 +55,6 @@ trial-1,a19d13a,placed trial of release 2.0 with 1.0's grid stage and the placem
 trial-2,a19d13a,repair_timing of all endpoints with a 10 ps margin on trial-1 outside make,8,5.8,0.0,,,,,100778,,54,runs/g950.rst,4
 place-1,a19d13a,make g950-place and g950-scan_stitch with the settings and grid of release 2.0,8,-15.3,-888.7,,,,,100756,,54,runs/g950.rst,8
 cts-1x,a19d13a,make g950-cts G950_CTS_SCRIPT=cts: the tree of 1.x on the 2.0 placement and its repair (467.6 ps mean insertion at SS),8,-19.9,-69.3,-19.9,14.1,,,,,,runs/g950.rst,8
-cts-1,333be8c,make g950-cts with flow/g950_cts.tcl: tree at 322.3 ps mean insertion at SS (axi 329.7 ps); repair after the tree from -112.6 ps on 2670 endpoints still running at the record (-26.0 ps after 720 iterations),8,-26.0,,,,,,,,,runs/g950.rst,8
+cts-1,333be8c,make g950-cts with flow/g950_cts.tcl: tree at 322.3 ps mean insertion at SS (axi 329.7 ps); setup repair after the tree from -112.6 ps on 2670 endpoints to -20.5 ps on 8 (key lane); hold repair still running at the record,8,-20.5,-73.6,,,,,,,,runs/g950.rst,8
 review-g950,333be8c,review of the 950 MHz plan with the placed trial and the tree trials (SG-R1 to SG-R8 in doc/design_review.rst),8,,,,,,,,,,doc/design_review.rst,4
 ci-g950,3a4a8e7,.ci/run in a fresh clone with an empty build folder and HOME (1144 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,

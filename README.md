@@ -33,7 +33,7 @@ IR figures, rest on the typical-only SRAM view and are estimates.
 |---|---|---|---|---|---|
 | lanes | 8 to 16, nearest 52,000 cells (2.0: 8) | 8 | trial-synthesis-8 | 8 (`bench`) | s25-function |
 | cells | about 52,000, at most 1.5 times 104,000 after synthesis | 98,465 after synthesis, 117,004 on the final database | eco2-so-1 | 98,481 after synthesis (the netlist of 1.1), 100,756 placed | s25-synth, place-1 |
-| core clock setup, func and mbist | 1,176 ps (2.0: 1,052 ps) at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 | not routed: -15.3 ps placed with ideal clocks, -19.9 ps after the 1.x tree and its repair | place-1, cts-1x |
+| core clock setup, func and mbist | 1,176 ps (2.0: 1,052 ps) at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 | not routed: -15.3 ps placed with ideal clocks, -20.5 ps on 8 key-lane endpoints after the 2.0 tree and its setup repair (-19.9 ps on 43 with the 1.x tree) | place-1, cts-1, cts-1x |
 | scan shift setup | 10 ns | +1,709.0 ps | eco2-so-1 | +1,684.0 ps after the 1.x tree | cts-1x |
 | hold | met in every mode | +7.224 ps in the sign-off command, +7.2 ps at FF in every mode on the final extraction | eco2-so-1, eco2-1 | +14.1 ps at FF after the 1.x tree | cts-1x |
 | routing | no violation | 0 violations, opens or shorts over 118,196 signal nets, drc check passed | eco2-so-1 | not routed | |
@@ -44,7 +44,7 @@ IR figures, rest on the typical-only SRAM view and are estimates.
 | utilization | 53% at the start | 56.8% final, standard cells 43.1% of the core outside the macros | eco2-1 | 54% placed | place-1 |
 | outline | about 1.4:1, wider than tall (2.0: that of 1.2) | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | eco2-so-1 | the same die and core, 324 signal pins of 1.0's floorplan equal to 1.2's LEF | place-1, s25-pins |
 | SLVT share | at most 32% of cells | 22.4% of 117,004 cells | eco2-1 | 26.4% placed | place-1 |
-| clock trees | balanced to each other, port registers within the window (2.0: mean insertion at most 350 ps at SS) | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 | 467.6 ps with the 1.x tree; the tree of `flow/g950_cts.tcl` is in its first flow run | cts-1x |
+| clock trees | balanced to each other, port registers within the window (2.0: mean insertion at most 350 ps at SS) | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 | 322.3 ps at SS before repair (467.6 ps with the 1.x tree), means 7.5 ps apart, 38.5 ps slew at TT, wires estimated; no routed figure yet | cts-1, cts-1x |
 | static IR drop | 1.0% on each rail for releases 1.2 and 2.0 (the statement's limit is 2%) | 0.77% on `VDD` (5.39 mV), 0.60% on `VSS` (4.23 mV), an estimate | eco2-so-1 | banks 3.87 mV on `VDD` and 3.29 mV on `VSS` before the tree, an estimate of `scripts/ir_estimate.tcl` | place-1 |
 | power | none set | 93.15 mW at TT on the workload test, an estimate | eco2-so-1 | not measured | |
 | scan chains | 16, balanced within 5% | 16 chains of 647 to 659 (1.82%), 18 lockup latches, shift simulation passes on the final netlist | eco2-1 | 16 chains of 651 or 652 (0.15%), 16 lockup latches, no final netlist yet | place-1 |
@@ -81,7 +81,7 @@ These misses of the project's own checks stand in `signoff/pending`. Both apply 
 | `scan-sim-models` | the shift simulation maps every LVT and SLVT cell to the RVT model (the platform's only behavioural model), so it checks connectivity and function but not the flavours' models |
 | `mutant-beat-reset` | 1 equivalent survivor (`rtl/cps_output.v:101`, bit 2 of the reset value of `beat_q`) is counted as a survivor, 29 of 30 caught |
 
-Release 2.0 is open. Its flow runs to the tree stage so far (`runs/g950.rst`), and every check
+Release 2.0 is open. Its flow has run to the repair after the tree so far (`runs/g950.rst`), and every check
 of `signoff run signoff/carluke_cps_950.toml` but the function checks (lock, design, bench,
 coverage, mutants, which pass in CI) is still to be run. The review of its plan
 (`doc/design_review.rst`, SG-R1 to SG-R8) found that the tight families keep 30 to 50 ps of clock
