@@ -550,17 +550,22 @@ g950-own-checks: g950
 	exit $$status
 
 # Sign-off of release 2.0
-# Its own checks and pin comparison run side by side once the hand-off is built, and the sign-off
-# command after them. The frozen table reads release 1.0's floorplan database.
+# The hand-off of 2.0 is built beside release 1.0's floorplan and grid databases, which the pin
+# comparison and the frozen table read. The own checks and the pin comparison then run one after the
+# other, so that no two sub-makes of build/g950 run at once, and the sign-off command after them.
 signoff-950:
 	status=0; \
-	$(MAKE) --no-print-directory -j2 -k g950-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 -k g950-handoff pdn floorplan || status=1; \
+	$(MAKE) --no-print-directory -k g950-checks || status=1; \
 	$(MAKE) --no-print-directory g950-signoff-run || status=1; \
 	exit $$status
 
 .PHONY: g950-checks
 g950-checks: g950-handoff
-	$(MAKE) --no-print-directory -k g950-own-checks g950-pins
+	status=0; \
+	$(MAKE) --no-print-directory -k g950-own-checks || status=1; \
+	$(MAKE) --no-print-directory g950-pins || status=1; \
+	exit $$status
 
 g950-signoff-run: g950-handoff floorplan
 	signoff run signoff/carluke_cps_950.toml --record -j 8
