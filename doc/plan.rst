@@ -1179,11 +1179,28 @@ the scan inputs must be fewer or lie nearer the straps than in run cts-1x.
 RTL
 ~~~
 
-Release 2.0 has no RTL change so far. The patch set ``eco/g950`` holds only the clock periods of
-the design description (``clocks.patch``), so the bench measures the latency of release 1.1, 535
-cycles of 544, and the nine cycles of margin stay free. Whether the key lane needs its register
-stage is decided after the repair of the tree stage (Timing budget). A register stage from ``eco/g950`` would be charged
-to that margin, and the bench's ``workload`` run gives its latency.
+The patch set ``eco/g950`` holds the clock periods of the design description (``clocks.patch``)
+and one RTL change, ``key_lane.patch``. No register stage was added: the bench measures release
+1.1's latency of 535 cycles of 544, and the nine cycles of margin stay free.
+
+The repair after the tree left the key lane alone over budget, at -20.5 ps on 8 endpoints with the
+2.0 tree (run cts-1) and -19.1 ps on 43 with the 1.x tree (run cts-1x), both at
+``gen_lane[4].u_key_lane.partial_q[11]``. On run cts-1x's database that path starts at the lane's
+bank select ``source_q``, crosses the 64-bit record multiplexer and then adds three operands
+(``log_rate``, ``~log_avg`` and the weight that ``qos_class`` looks up) into ``partial_q``: 978 ps
+of data at SS. The stage after it, ``partial_q`` plus the boost into ``key_q``, had 816.8 ps of
+slack. ``key_lane.patch`` therefore registers the weight beside the two-operand difference
+(``difference_q``, 11 bits, and ``weight_q``, 10 bits, in place of the 12-bit ``partial_q``) and adds
+the weight in the next stage with the boost. The key is the same sum in the same cycle, at most
+4,093, so the 12-bit key does not wrap; each lane gains nine flip-flops. Release 1.0 lost about
+60 ps from the tree stage's estimate to the routed extraction (run s21: +0.1 ps after the repair of
+the tree, -36.8 ps at global route, -60.4 ps extracted), so the key lane could not be left to the
+routed ECO.
+
+With the patch, ``make function-g950`` passed lock, design, bench, coverage and mutants with the
+figures of release 1.1 (latency 535, BIST 2,584 cycles, the same single surviving mutant in
+``u_output.beat_q``), and ``make xcheck-g950`` passed (run s26-function). Synthesis gives 99,483
+cells and 11,288 um2 of standard cells, against 98,481 and 11,150 um2 without it (run s26-synth).
 
 Flow of release 2.0
 ~~~~~~~~~~~~~~~~~~~
