@@ -295,3 +295,45 @@ not recover the last 20 ps. The hold repair, the timing reports of the stage, th
 propagated clocks and the IR estimate on this tree were still running or not started when this
 record was written, and nothing of release 2.0 has been routed. A make of ``g950`` and then
 ``signoff-950`` was queued behind the stage.
+
+The session ended while the hold repair of run cts-1 was running, so that run left no repaired
+database, no timing reports and no IR estimate of the 2.0 tree; the make of ``g950`` and
+``signoff-950`` queued behind it never started. The timing reports of ``build/g950/cts`` that
+remained are those of run cts-1x.
+
+Key lane path on run cts-1x's database
+--------------------------------------
+
+A report of the worst key-lane path on run cts-1x's repaired database (func at SS, wires estimated
+with ``flow/rc.tcl``) gave -28.9 ps at ``gen_lane[4].u_key_lane.partial_q[11]``. The path starts at
+the lane's bank select ``gen_two_banks.source_q``, which drives the 64 record multiplexers through a
+``BUFx16f`` and a ``BUFx24``, and then runs through the carry-save and carry chains of the
+three-operand sum into ``partial_q``: 978 ps of data from the clock pin of ``source_q``, with two
+wire buffers (84 ps) on the way. The next stage, ``partial_q`` plus the boost into ``key_q``, had
+816.8 ps of slack::
+
+   gen_lane[4].u_key_lane.gen_two_banks.source_q$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)    546.2
+   gen_lane[4].u_key_lane.partial_q[11]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)               1524.6
+   slack (VIOLATED)                                                                     -28.9
+   gen_lane[4].u_key_lane.partial_q[11] -> key_q[11]                                 slack (MET) 816.8
+
+``eco/g950/key_lane.patch`` moves the weight's addition into that next stage (``doc/plan.rst``,
+RTL). Release 1.0's record shows what routing costs after the tree's repair: run s21 went from
++0.1 ps after that repair to -36.8 ps at global route and -60.4 ps on the extracted routes, before
+its ECO.
+
+Run s26-function and s26-synth: the key-lane patch
+---------------------------------------------------
+
+With ``key_lane.patch``, ``make function-g950`` passed all five checks in 545 s at 6 jobs, with
+release 1.1's figures and the same survivor::
+
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 91 s
+   PASS  mutants      2 of 2 items passed, 350 s
+   figures: bench_bist_cycles=2584 bench_lanes=8 bench_users_per_cycle=8 bench_latency_cycles=535
+
+Coverage stayed at 99.66% of lines and 99.29% of branches, and 29 of 30 mutants were caught (all
+of the control logic's). ``make model-test-g950`` and ``make xcheck-g950`` passed (``XCHECK PASS: 400 cycles after reset with
+every control output known``). ``make g950-synth`` gave 99,483 cells with 11,288 um2 of standard
+cells, against release 1.1's 98,481 cells and 11,150 um2.

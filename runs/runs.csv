@@ -58,3 +58,5 @@ cts-1x,a19d13a,make g950-cts G950_CTS_SCRIPT=cts: the tree of 1.x on the 2.0 pla
 cts-1,333be8c,make g950-cts with flow/g950_cts.tcl: tree at 322.3 ps mean insertion at SS (axi 329.7 ps); setup repair after the tree from -112.6 ps on 2670 endpoints to -20.5 ps on 8 (key lane); hold repair still running at the record,8,-20.5,-73.6,,,,,,,,runs/g950.rst,8
 review-g950,333be8c,review of the 950 MHz plan with the placed trial and the tree trials (SG-R1 to SG-R8 in doc/design_review.rst),8,,,,,,,,,,doc/design_review.rst,4
 ci-g950,3a4a8e7,.ci/run in a fresh clone with an empty build folder and HOME (1144 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,
+s26-function,0f3bc4e,make function-g950 with eco/g950/key_lane.patch (545 s at 6 jobs): lock; design; bench; coverage and mutants passed with latency 535; BIST 2584; 29 of 30 mutants,8,,,,,,,,,,runs/g950.rst,6
+s26-synth,0f3bc4e,make g950-synth with eco/g950/key_lane.patch,8,,,,,,,99483,11288.0,,runs/g950.rst,
