@@ -366,11 +366,17 @@ proc mean_of {pins latencies} {
 # Recomputed each round, it climbed from 351 to 415 ps in a trial, because a BUFx2 step of about
 # 20 ps overshoots the band of 10 ps each side. An early group gets a BUFx2 ahead of its gate or
 # tap in each round. A late one moves one level up, and gives back a delay buffer first.
+# A group that would turn back after a change of the other sign lies within one step of the
+# target, where no change brings it closer: it settles there. One group of the 2.0 tree went from
+# +11.7 to -15.1 ps and back in each round until the round limit ended the balance. The balance
+# stops with an error if a round limit is reached while groups still change.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_count 0
 set targets {}
 proc balance_groups {rounds} {
     global block members group_port targets delay_master delay_count
+    set last_change {}
+    set settled {}
     for {set round 0} {$round < $rounds} {incr round} {
         set latencies [slow_latencies]
         set means [dict map {name pins} $members {mean_of $pins $latencies}]
@@ -397,6 +403,12 @@ proc balance_groups {rounds} {
             set cell [$block findInst $name]
             set pin [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
             set net [$pin getNet]
+            set direction [expr {$offset < -10 ? 1 : $offset > 10 ? -1 : 0}]
+            if {$direction != 0 && [dict exists $last_change $name] &&
+                [dict get $last_change $name] == -$direction} {
+                dict set settled $name $offset
+                continue
+            }
             if {$offset < -10} {
                 set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
                 set delayed [odb::dbNet_create $block clock_delay_${delay_count}_net]
@@ -409,6 +421,7 @@ proc balance_groups {rounds} {
                 $buffer setPlacementStatus PLACED
                 incr delay_count
                 incr changes
+                dict set last_change $name 1
             } elseif {$offset > 10} {
                 set driver [[driver_of $net] getInst]
                 set upper [[$driver findITerm A] getNet]
@@ -422,23 +435,28 @@ proc balance_groups {rounds} {
                     odb::dbNet_destroy $net
                 }
                 incr changes
+                dict set last_change $name -1
             }
         }
-        puts [format "cts: balance round %d, targets %s ps, worst group %+.1f ps, %d changes" $round \
-            [dict map {port mean} $targets {format %.1f $mean}] $worst $changes]
+        puts [format "cts: balance round %d, targets %s ps, worst group %+.1f ps, %d changes, %d settled" \
+            $round [dict map {port mean} $targets {format %.1f $mean}] $worst $changes [dict size $settled]]
         if {$changes == 0} {
-            break
+            dict for {name offset} $settled {
+                puts [format "cts: %s settled at %+.1f ps, within one step of its target" $name $offset]
+            }
+            return
         }
     }
+    error "cts: the balance still changed $changes groups after $rounds rounds"
 }
 set_propagated_clock [all_clocks]
-balance_groups 10
+balance_groups 20
 
 # Legalize and balance again
 # Legalization can move part of a delay string 20 um from its gate in a crowded pocket, and each
 # BUFx2 then drives the longer wire slowly. A bank's write registers came 62 ps late that way.
 detailed_placement
-balance_groups 4
+balance_groups 10
 puts "cts: $delay_count delay buffers ahead of clock gates and taps"
 
 # Arrival of a rising clock edge at a pin at one corner, in ps
@@ -609,6 +627,117 @@ for {set trim 0} {$trim < 3} {incr trim} {
     detailed_placement
 }
 puts [format "cts: %d balance buffers on %s, means %.1f ps apart at SS" $added $early_port $remaining]
+
+# Keep the clock cells where both rails are fed
+# In the pockets between the banks the M1 and M2 rails reach the grid only at the stacks of the
+# pocket's straps, so a rail end beyond the outermost stack of its net is fed from one side. The
+# static drop estimate of an earlier tree put its worst cell, a tree buffer 8.4 um west of the
+# first VDD stack of the pocket east of bank 14, at 7.45 mV (1.06%), over the 1.0% limit
+# (runs/g950.rst). A clock cell switches twice a cycle into its loads, so every cell that drives a
+# clock net is moved to within 2 um of the outermost M2 to M3 stacks of both rails in its pocket
+# and legalized there.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set pockets {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$core xMin] || [$box xMax] < [$core xMax]} {
+        dict lappend pockets [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+}
+set stacks {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getBottomLayer] getName] ne "M2"} {
+                continue
+            }
+            lappend stacks [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+set reach [expr {2 * $dbu}]
+set fed {}
+dict for {span row_spans} $pockets {
+    lassign $span x_low x_high
+    foreach band [list [lmap r $row_spans {if {[lindex $r 0] < [$core yMax] / 2} {set r} else continue}] \
+            [lmap r $row_spans {if {[lindex $r 0] >= [$core yMax] / 2} {set r} else continue}]] {
+        if {![llength $band]} {
+            continue
+        }
+        set y_low [tcl::mathfunc::min {*}[lmap r $band {lindex $r 0}]]
+        set y_high [tcl::mathfunc::max {*}[lmap r $band {lindex $r 1}]]
+        set low $x_low
+        set high $x_high
+        foreach net_name {VDD VSS} {
+            set xs {}
+            foreach stack $stacks {
+                lassign $stack name x y
+                if {$name eq $net_name && $x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+                    lappend xs $x
+                }
+            }
+            if {![llength $xs]} {
+                error "cts: no $net_name stack in the pocket from [expr {$x_low / double($dbu)}] um"
+            }
+            set low [expr {max($low, [tcl::mathfunc::min {*}$xs] - $reach)}]
+            set high [expr {min($high, [tcl::mathfunc::max {*}$xs] + $reach)}]
+        }
+        if {$low >= $high} {
+            error "cts: the stacks of the pocket from [expr {$x_low / double($dbu)}] um leave no fed span"
+        }
+        lappend fed [list $x_low $x_high $y_low $y_high $low $high]
+        puts [format "cts: pocket %.2f to %.2f um, y %.2f to %.2f um, clock cells kept in %.2f to %.2f um" \
+            [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_low / double($dbu)}] \
+            [expr {$y_high / double($dbu)}] [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+    }
+}
+proc clock_drivers {} {
+    global block
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+proc unfed_clock_cells {fed} {
+    set outside {}
+    foreach inst [clock_drivers] {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        foreach pocket $fed {
+            lassign $pocket x_low x_high y_low y_high low high
+            if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high &&
+                ($x < $low || $x + $width > $high)} {
+                lappend outside [list $inst [expr {max($low, min($x, $high - $width))}] $y]
+            }
+        }
+    }
+    return $outside
+}
+set moved [unfed_clock_cells $fed]
+foreach entry $moved {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+}
+detailed_placement
+set left [unfed_clock_cells $fed]
+puts "cts: [llength $moved] clock cells moved into the fed span of their pocket, [llength $left] left outside"
+foreach entry $left {
+    puts "cts: outside the fed span: [[lindex $entry 0] getName]"
+}
 
 # Report the trees
 estimate_parasitics -placement
