@@ -465,13 +465,20 @@ tree.
        the IR check, which needs routed nets.
      - ``scripts/ir_estimate.tcl`` after the tree stage, then the sign-off IR check. On run
        cts-1x (the 1.x tree repaired) it gave 7.20 mV (1.03%) on ``VDD`` at a string of hold
-       buffers ahead of scan inputs in a north pocket, over the limit.
+       buffers ahead of scan inputs in a north pocket, over the limit. Both that spot and the
+       7.45 mV of run cts-1's tree script on the key-lane placement (run s26) lie at a pocket's
+       rail end beyond its outermost ``VDD`` stack. The tree script of run cts-2 keeps clock cells
+       within 2 um of the outermost stacks of both rails: 3.52 mV on ``VDD`` before repair. The
+       estimate after its repair and the sign-off IR check are still to run.
    * - SG-R5
      - The gate balance of the tree script stopped at its round limit with changes still made, and
        the group means ran from 377.2 to 453.8 ps.
      - minor
-     - The balance must run until it converges or fail.
-     - The group table of the tree stage's log.
+     - The balance must run until it converges or fail. Since run cts-2 a group that would turn
+       back settles within one step of its target, and a balance still changing at its round
+       limit stops the stage with an error.
+     - The balance lines of the tree stage's log: in run cts-2 the two balances ended after 9 and
+       2 rounds with no change, three groups settled. The error path has not been seen to fire.
    * - SG-R6
      - The SRAM clocks led the nearest flop by 46.6 to 62.9 ps, not the 80 ps assumed, and at bank 3
        at FF the SRAM clock came 5.5 ps after ``address_q[5]`` (hold -1.9 ps before repair).

@@ -1085,11 +1085,17 @@ and the SRAMs get their own buffers as in 1.x.
      - 403.1 ps
      - 8 to 15
      - trial of the tree script
-   * - ``flow/g950_cts.tcl`` as committed, gates balanced to the latest large group
+   * - ``flow/g950_cts.tcl`` of run cts-1, gates balanced to the latest large group
      - 322.3 ps (293.4 to 347.5), 212.3 ps at FF
      - 329.7 ps, 198.5 ps at FF
      - 7 to 12
      - run cts-1 and its trial on the same placement
+   * - ``flow/g950_cts.tcl`` of run cts-2, clock cells kept where both rails are fed (key-lane
+       patch placed)
+     - 321.1 ps (293.0 to 349.6), 212.0 ps at FF
+     - 329.8 ps, 197.6 ps at FF
+     - not measured
+     - run cts-2, stage log
 
 The trunk and taps reach the planned 350 ps. Balancing then depends on the target. When the
 latest gate set it through a long repeater of the shared branch, every branch was delayed to that
@@ -1125,8 +1131,12 @@ the ``axi_clk`` tree at SS and 76 ps at FF and fails its 30 ps, because the core
 wire than the ``axi_clk`` tree, which is balanced with cells. On a global route the means are
 within 16 ps. The check that decides is the one on the routed SPEF.
 
-The balance loop of the script still stops at its round limit with a change of one buffer step
-(plus or minus 11 to 16 ps) in the last round. The SRAMs are clocked 40 to 81 ps ahead of their
+In run cts-1 the balance loop stopped at its round limit while one group still went from +11.7 to
+-15.1 ps and back, a buffer step either way (``design_review.rst``, SG-R5). Since run cts-2 a group
+that would turn back after a change of the other sign settles where it is, within one step of its
+target, and a balance that still changes groups at its round limit stops the stage with an error.
+In run cts-2 the first balance ended after 9 rounds with two groups settled, and the balance after
+legalization after 2 rounds with one group settled at -15.1 ps. The SRAMs are clocked 40 to 81 ps ahead of their
 nearest flop at SS, against about 100 ps in 1.x, and banks 8, 9 and 11 only about 25 ps at FF, so
 hold at their inputs is repaired after the tree (``design_review.rst``, SG-R6).
 
@@ -1166,6 +1176,12 @@ same activity is scaled by 1,176/1,052.
    * - release 2.0 with the 1.x tree, repaired (run cts-1x)
      - 3.87 mV, 7.20 mV (1.03%)
      - 3.29 mV, 5.25 mV (0.75%)
+   * - release 2.0, tree of run cts-1's script on the key-lane placement, before repair (run s26)
+     - 3.87 mV, 7.45 mV (1.06%)
+     - 3.29 mV, 5.41 mV (0.77%)
+   * - release 2.0, tree of run cts-2, before repair
+     - 3.87 mV, 3.52 mV (0.50%)
+     - 3.29 mV, 4.63 mV (0.66%)
 
 Before the tree each clock gate drives all its registers' clock pins itself, so the worst cell of
 the placed database is the odd list's ``list_gate`` with 769 loads, a current that the tree later
@@ -1173,8 +1189,20 @@ spreads over its buffers. The banks take 11% more than at 850 MHz and stay under
 over them needs no change. After the 1.x tree and its repair the worst ``VDD`` cell is a string of
 hold buffers ahead of scan inputs in a north pocket, at 7.20 mV, over the limit. Those buffers
 follow the functional output of the flip-flop ahead of them in the chain, so they switch in every
-mode. The rows of the pockets, not the banks, therefore decide the 1.0%, and the hold buffers of
-the scan inputs must be fewer or lie nearer the straps than in run cts-1x.
+mode. The rows of the pockets, not the banks, therefore decide the 1.0%.
+
+Both hot spots lie at a rail end in a bank pocket. There the M1 and M2 rails reach the grid only
+at the M2 to M3 stacks under the pocket's straps, and in the four wide pockets the outermost
+``VDD`` stack stands 6.5 to 8.4 um from one end of the rows (west of 226.94 um in the pocket east
+of bank 14, for example), so the cells beyond it draw their current along the rail from one side.
+In run cts-1x a 1.x SRAM clock buffer and a string of scan hold buffers sat at the west end of the
+pocket east of bank 2 (7.20 mV), and on the tree of run cts-1's script a tree buffer sat 8.4 um
+west of that first stack east of bank 14 (7.45 mV). A clock cell switches twice a cycle into its
+loads, so since run cts-2 the tree script moves every cell that drives a clock net to within 2 um
+of the outermost stacks of both rails in its pocket before its last legalization. In run cts-2 it
+moved 389 clock cells, and legalization left 201 clock cells outside those spans in the crowded
+pockets; the worst cell of the estimate fell to 3.52 mV on ``VDD`` and 4.63 mV on ``VSS``. The estimate after the tree stage's
+repair, which adds the hold buffers, decides whether the data cells need the same.
 
 RTL
 ~~~

@@ -337,3 +337,41 @@ Coverage stayed at 99.66% of lines and 99.29% of branches, and 29 of 30 mutants 
 of the control logic's). ``make model-test-g950`` and ``make xcheck-g950`` passed (``XCHECK PASS: 400 cycles after reset with
 every control output known``). ``make g950-synth`` gave 99,483 cells with 11,288 um2 of standard
 cells, against release 1.1's 98,481 cells and 11,150 um2.
+
+Run s26: make signoff-950 from an empty build folder
+----------------------------------------------------
+
+``make signoff-950`` was started at 17:32 UTC in a fresh clone of commit 0f3bc4e (the key-lane
+patch) with an empty build folder, on 15 cores. Its part times and memory are taken from the
+stage logs and a minute log of free memory. At the placement the key lane was no longer the
+worst family: ``scripts/path_families.tcl`` on the placed database of the same commit gave the key
+lane +0.3 ps (worst path now ``u_shadow_select.slot_q[0]`` into ``eligible_q``), against -12.8 ps
+on run place-1 without the patch, and the final merge -19.6 ps. The setup repair after the tree
+ended at +9.8 ps with the 10 ps margin on 2 endpoints, with no negative slack left::
+
+    final |       7 |    1141 |       71 |      0 |    50 |    +0.1% |    9.839 |   -19736.8 |        0.0 |      2 | u_even_list.mid_entries_q\[653\]$_DFF_P_/D
+
+The tree of this run is that of run cts-1's script. ``scripts/ir_estimate.tcl`` (with its supply
+connection, added in this record) on its tree database gave the worst ``VDD`` cell at 7.45 mV
+(1.06%), the tree buffer ``clkbuf_1_1__f_clock_tap_clk_4_net`` at (219.56, 36.99) um in the pocket
+east of bank 14, beside the rows' edge cells at 218.65 um. The pocket's first ``VDD`` stack stands
+at 226.94 um. ``VSS`` was at 5.41 mV, and the banks at 3.87 and 3.29 mV.
+
+Run cts-2: clock cells where both rails are fed
+-----------------------------------------------
+
+``flow/g950_cts.tcl`` of commit 36d773d moves each cell that drives a clock net to within 2 um of
+the outermost M2 to M3 stacks of ``VDD`` and ``VSS`` in its bank pocket, and settles a balance
+group that would turn back. On the placement of commit 0f3bc4e (``build/g950`` of the working
+folder) its log gives the spans::
+
+   cts: pocket 218.59 to 238.57 um, y 2.16 to 46.17 um, clock cells kept in 224.94 to 235.01 um
+   cts: pocket 61.61 to 65.99 um, y 2.16 to 46.17 um, clock cells kept in 63.32 to 64.91 um
+   cts: 389 clock cells moved into the fed span of their pocket, 201 left outside
+   cts: core_clk slow insertion 321.1 ps (293.0 to 349.6) over 9975 pins
+   cts: axi_clk slow insertion 329.8 ps (319.6 to 366.6) over 544 pins
+
+The IR estimate of its tree database gave 3.52 mV (0.50%) on ``VDD`` at
+``clkbuf_2_0_0_clock_tap_clk_2_net`` in the band and 4.63 mV (0.66%) on ``VSS``, with no cell over
+6.0 mV. The first balance ended after 9 rounds with two groups settled, and the second after 2
+rounds with one group settled at -15.1 ps.

@@ -22,6 +22,9 @@ read_liberty $library_dir/fakeram_256x64.lib
 # Read the database and its wires
 # Before routing the wires are estimated from the placement with the platform's values.
 read_db $database
+# The tree stage writes its database before the supply pins of its new buffers are connected, so
+# they are connected here; on a connected database this changes nothing.
+global_connect
 set ::clock_tree_built 0
 read_sdc $constraints
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
