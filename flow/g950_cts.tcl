@@ -306,6 +306,54 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $merged root buffers behind taps removed"
 
+# Split the spread leaves
+# The builder clusters a gate's registers into leaves of 20, and its last leaf can gather the
+# registers left over across the band: on the placement of the key-lane patch, one leaf of
+# u_even_list.mid_clk spanned 158 um, and after the repair its wire gave 120.4 ps of clock slew at
+# SS (run s26), against 55.2 ps for release 1.0's tree. A leaf whose registers span more than
+# 80 um (x plus y) is split into regions of at most 40 um, and each region gets a buffer of the
+# leaf's master at its centre, fed from the leaf buffer's input; the region nearest the leaf buffer
+# stays on it. The balance below then takes up the latency of the new buffers.
+set split_limit [expr {80 * [$block getDbUnitsPerMicron]}]
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver [driver_of $net]
+    set loads [loads_of $net]
+    if {$driver eq "" || [llength $loads] < 2} {
+        continue
+    }
+    set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $split_limit} {
+        continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input_net [[$leaf_buffer findITerm A] getNet]
+    set regions [split_pins $loads [expr {int(ceil($span / ($split_limit / 2.0)))}]]
+    set regions [lmap region $regions {if {[llength $region]} {set region} else continue}]
+    set nearest [lindex [lsort -integer -index 0 [lmap region $regions {
+        list [distance [centre_of [lmap pin $region {$pin getInst}]] [$leaf_buffer getLocation]] $region
+    }]] 0 1]
+    set added 0
+    foreach region $regions {
+        if {$region eq $nearest} {
+            continue
+        }
+        add_buffer clock_split_${split_count}_$added [[$leaf_buffer getMaster] getName] \
+            [centre_of [lmap pin $region {$pin getInst}]] $input_net $region
+        incr added
+    }
+    puts [format "cts: %s spans %.1f um, %d registers split into %d leaves" [$net getName] \
+        [expr {$span / double([$block getDbUnitsPerMicron])}] [llength $loads] [expr {$added + 1}]]
+    incr split_count
+}
+puts "cts: $split_count spread leaves split"
+
 # Find the clock gate or tap that leads each register, and its port
 proc group_of {inst} {
     set net [[$inst findITerm CLK] getNet]
