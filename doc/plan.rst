@@ -1131,6 +1131,14 @@ the ``axi_clk`` tree at SS and 76 ps at FF and fails its 30 ps, because the core
 wire than the ``axi_clk`` tree, which is balanced with cells. On a global route the means are
 within 16 ps. The check that decides is the one on the routed SPEF.
 
+The builder clusters each gate's registers into leaves of 20. On the placement of the key-lane
+patch its last leaf of ``u_even_list.mid_clk`` gathered registers from across the band, 158 um
+apart, and after the repair of run s26 its wire gave 120.4 ps of clock-pin slew at SS, against
+55.2 ps for release 1.0's tree and 76.0 ps in run cts-1x. Since run cts-3 the script splits a leaf
+whose registers span more than 80 um (x plus y) into regions of at most 40 um, each with a buffer
+of its own fed from the leaf buffer's input, ahead of the balance. In run cts-3 that split two
+leaves of ``u_even_list.mid_clk`` (173.5 and 82.1 um) into five and three.
+
 In run cts-1 the balance loop stopped at its round limit while one group still went from +11.7 to
 -15.1 ps and back, a buffer step either way (``design_review.rst``, SG-R5). Since run cts-2 a group
 that would turn back after a change of the other sign settles where it is, within one step of its

@@ -375,3 +375,44 @@ The IR estimate of its tree database gave 3.52 mV (0.50%) on ``VDD`` at
 ``clkbuf_2_0_0_clock_tap_clk_2_net`` in the band and 4.63 mV (0.66%) on ``VSS``, with no cell over
 6.0 mV. The first balance ended after 9 rounds with two groups settled, and the second after 2
 rounds with one group settled at -15.1 ps.
+
+Run cts-3: spread leaves split, and the repair after the tree
+-------------------------------------------------------------
+
+``flow/g950_cts.tcl`` of commit 9d7451c also splits a leaf whose registers span more than 80 um.
+In run s26 the repair after the tree had left 120.4 ps of clock-pin slew at SS on the leaf
+``clknet_leaf_36_u_even_list.mid_clk``, whose 20 registers the builder had gathered from 74 to
+232 um across the band. ``make g950-cts`` on the placement of commit 0f3bc4e (``build/g950`` of the
+working folder, 8 threads) gave::
+
+   cts: clknet_leaf_30_u_even_list.mid_clk spans 82.1 um, 20 registers split into 3 leaves
+   cts: clknet_leaf_36_u_even_list.mid_clk spans 173.5 um, 20 registers split into 5 leaves
+   cts: 389 clock cells moved into the fed span of their pocket, 201 left outside
+       final |       5 |    1116 |       79 |      0 |    50 |    +0.1% |    9.865 |   -22184.3 |        0.0 |      1 | u_even_list.mid_entries_q\[653\]$_DFF_P_/D
+   cts: shift, 6641 hold buffers ahead of 3635 SI pins
+       final |       0 |    1793 |            0 |    +0.5% |  -2.730 |  -4.130 | gen_bank[8].u_state/read_data_q[1]$_DFF_P_/SE
+   cts: core_clk slow insertion 321.6 ps (293.0 to 355.8), spread 62.8 ps over 9975 pins
+   cts: core_clk fast insertion 212.2 ps (184.8 to 247.8), spread 63.0 ps over 9975 pins
+   cts: axi_clk slow insertion 330.4 ps (320.4 to 366.8), spread 46.4 ps over 544 pins
+   cts: axi_clk fast insertion 197.9 ps (190.5 to 208.0), spread 17.5 ps over 544 pins
+   cts: worst clock pin slew 69.7 ps (u_even_list.fold[0].start_q$_DFF_P_/CLK)
+
+The setup repair ended at +9.9 ps against its 10 ps margin, and hold at -2.7 ps on a scan enable
+pin, which the routed ECO takes up. The worst clock-pin slew at SS fell from 120.4 to 69.7 ps
+(an upper bound of the typical figure that the limit of 60 ps applies to). The IR estimate of the
+repaired database, hold buffers included, equals that of the tree alone:
+
+.. list-table:: IR estimate after the repair of the tree stage (typical-only SRAM view)
+   :header-rows: 1
+
+   * - Database
+     - ``VDD`` worst cell
+     - ``VSS`` worst cell
+   * - run s26 (tree of run cts-1's script), repaired
+     - 7.46 mV (1.07%), ``clkbuf_1_1__f_clock_tap_clk_4_net`` at (219.56, 36.99)
+     - 5.75 mV (0.82%), ``sram_clock_delay_9_2`` at (106.46, 142.56)
+   * - run cts-3, repaired
+     - 3.52 mV (0.50%), ``clkbuf_2_0_0_clock_tap_clk_2_net`` at (23.54, 123.93)
+     - 4.63 mV (0.66%), ``u_eligible_count.lane_passed_q[0]`` at (20.22, 123.66)
+
+The banks stay at 3.87 and 3.29 mV in both.

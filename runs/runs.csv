@@ -60,3 +60,5 @@ review-g950,333be8c,review of the 950 MHz plan with the placed trial and the tre
 ci-g950,3a4a8e7,.ci/run in a fresh clone with an empty build folder and HOME (1144 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,
 s26-function,0f3bc4e,make function-g950 with eco/g950/key_lane.patch (545 s at 6 jobs): lock; design; bench; coverage and mutants passed with latency 535; BIST 2584; 29 of 30 mutants,8,,,,,,,,,,runs/g950.rst,6
 s26-synth,0f3bc4e,make g950-synth with eco/g950/key_lane.patch,8,,,,,,,99483,11288.0,,runs/g950.rst,
+cts-2,36d773d,tree stage of flow/g950_cts.tcl with clock cells kept where both pocket rails are fed and the settling balance (placement of 0f3bc4e): IR estimate of the tree 3.52 mV on VDD against 7.45 mV,8,,,,,,,,,,runs/g950.rst,8
+cts-3,9d7451c,make g950-cts with spread leaves split (placement of 0f3bc4e): setup +9.9 ps after the repair; hold -2.7 ps; clock-pin slew 69.7 ps at SS against 120.4 ps in s26; IR estimate 3.52 mV VDD and 4.63 mV VSS,8,9.9,,,-2.7,,,,,,runs/g950.rst,8
