@@ -27,6 +27,16 @@ set_dont_use $::env(FLOW_DONT_USE)
 # Clock nets route on M4 to M7, and the platform's clock estimate of 51 ohm/um belongs to the lower layers.
 set_wire_rc -clock -layer M5
 
+# Give each load of a tie cell a tie cell of its own
+# Synthesis leaves one TIELOx1 for the buffers of the eight constant outputs. Placed in the
+# south-east corner, it drove them on the north edge, 180 um away, and its wire gave 324 to 328 ps
+# of slew at SS on their inputs against the library's 320 ps (run s26). Each new tie cell stands
+# beside its load and is legalized with the tree buffers.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # Repair the scan nets
 estimate_parasitics -placement
 repair_design
