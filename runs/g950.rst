@@ -357,6 +357,53 @@ connection, added in this record) on its tree database gave the worst ``VDD`` ce
 east of bank 14, beside the rows' edge cells at 218.65 um. The pocket's first ``VDD`` stack stands
 at 226.94 um. ``VSS`` was at 5.41 mV, and the banks at 3.87 and 3.29 mV.
 
+The repair after the tree also left 120.4 ps of clock-pin slew at SS on one leaf (run cts-3
+below) and hold at -6.2 ps for the routed ECO. The rest of the flow ran as committed (14 routing
+threads):
+
+.. list-table:: Run s26 from the tree stage to the final database, func at SS and FF
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Source
+   * - after the repair of the tree stage (estimated wires)
+     - +9.8 ps (10 ps margin)
+     - -6.2 ps at a scan enable pin
+     - ``cts_repair.log``
+   * - global route (its parasitics), no overflow
+     - -29.0 ps, TNS -6,213.1 ps
+     - -12.2 ps
+     - ``route.log``
+   * - detailed route, 0 violations, extracted
+     - -38.1 ps
+     - -28.2 ps
+     - ``eco.log``
+   * - ECO repair (sizing and Vt only, 463 cells; 95 hold buffers, 284 scan-input buffers), on
+       the route's extraction
+     - +5.1 ps
+     - +10.0 ps
+     - ``eco.log``
+   * - ECO route of 742 changed nets, extracted
+     - -5.9 ps
+     - +8.7 ps
+     - ``eco_swap.log``
+   * - Vt swaps of 72 cells (L to SL), final database
+     - +5.0 ps (``u_final_merge.mid_entries_q[354]``)
+     - +4.0 ps (``u_odd_list.mid_entries_q[48]/SI``)
+     - ``build/g950/final/timing_func_*.rpt``
+
+Release 1.0 had lost 60.5 ps from the repair after the tree to the routed extraction (run s21);
+this run lost 47.9 ps. The final timing reports list eight slew misses at SS, 324 to 328 ps against
+the library's 320 ps, all on the inputs of the buffers of the eight constant outputs, which one
+``TIELOx1`` at (237.76, 4.05) um drives from the south-east corner to the north edge. Release 1.2
+has the same tie net within the limit. The tree stage of commit 6a4bfb1 gives each load of a tie
+cell its own tie cell.
+
+.. image:: g950_s26_layout.png
+   :alt: Run s26's final database: banks in blue, logic and flip-flops in the band and pockets
+
 Run cts-2: clock cells where both rails are fed
 -----------------------------------------------
 
