@@ -404,6 +404,35 @@ cell its own tie cell.
 .. image:: g950_s26_layout.png
    :alt: Run s26's final database: banks in blue, logic and flip-flops in the band and pockets
 
+Own checks and pins of run s26
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g950-checks`` on run s26's final database passed ``check-scan`` (16 chains of 656 and 657
+flip-flops, 10,503 in all, 16 lockup latches), ``check-collar``, ``check-vt`` (27.0% SLVT of
+112,226 cells, at most 32%), ``check-layout`` (42.1% of the free core, 56.1% with the banks),
+``scan-sim`` (``SCAN PASS: 16 chains, 10503 stages``) and ``xcheck-g950``, and ``make g950-pins``
+found the 324 signal and 135 supply pin shapes of the 2.0 abstract equal to release 1.x's.
+``check-clocks`` failed twice on the extracted database::
+
+   check_clocks: tree means       pass  core_clk 304.1 ps, axi_clk 324.5 ps, -20.4 ps apart at slow (at most 30 ps)
+   check_clocks: core_clk ports   FAIL  243 port registers from -36.3 to +4.8 ps of the mean, worst gen_bank[9].u_state/u_collar.expect_read_q$_DFF_P_/CLK (input) (within 30 ps)
+   check_clocks: tree means       pass  core_clk 198.8 ps, axi_clk 195.5 ps, +3.3 ps apart at fast (at most 30 ps)
+   check_clocks: slew bound       FAIL  worst clock pin slew at fast 88.6 ps (u_even_list.mid_entries_q[407]$_DFF_P_/CLK), typical limit 60 ps, FF is a lower bound
+
+The slew miss is the spread leaf that run cts-3 splits. The port miss is nine registers 30.8 to
+36.3 ps ahead of the mean at SS (``u_places.taken_q``, ``u_output.release_q``,
+``u_ingest.valid_q`` and ``ready_q``, and collar and read-data registers of banks 8 and 9). On the
+same run's tree-stage database with the tree script's wire estimate (M5 for clock nets) the same
+check read all port registers within -6.5 to +16.1 ps. Register arrivals compared one by one
+between that estimate and the final extraction, each relative to its own mean, show the error: the
+list and sorter registers (about 4,600, which set the mean) come 11 to 15 ps later on the
+extraction than estimated, and the control registers on the free taps 20 to 35 ps earlier (RMS of
+the differences 13.1 ps). Routed clock wires lie mostly on M3, M4 and M6 for the leaves and on M6
+and M7 above them; estimating every clock wire with the layer-weighted values of those routes
+(2.48e-2 per um and 0.197 fF per um for the leaves) made the difference larger (RMS 20.3 ps), so
+the error is not the leaves' layer. The tree's balance therefore needs a correction from the
+extraction, or the early port registers a clock delay on the routed database; neither is made yet.
+
 Run cts-2: clock cells where both rails are fed
 -----------------------------------------------
 
