@@ -425,7 +425,7 @@ The slew miss is the spread leaf that run cts-3 splits. The port miss is nine re
 same run's tree-stage database with the tree script's wire estimate (M5 for clock nets) the same
 check read all port registers within -6.5 to +16.1 ps. Register arrivals compared one by one
 between that estimate and the final extraction, each relative to its own mean, show the error: the
-list and sorter registers (about 4,600, which set the mean) come 11 to 15 ps later on the
+list and sorter registers (3,460 of the 9,975) come 11 to 15 ps later on the
 extraction than estimated, and the control registers on the free taps 20 to 35 ps earlier (RMS of
 the differences 13.1 ps). Routed clock wires lie mostly on M3, M4 and M6 for the leaves and on M6
 and M7 above them; estimating every clock wire with the layer-weighted values of those routes
