@@ -251,7 +251,10 @@ foreach port {clk axi_aclk} {
     # from the trunk end.
     dict for {group members} $groups {
         if {$group eq "shared"} {
-            set location [list [expr {[lindex $centre 0] + 2000}] [lindex $centre 1]]
+            # One strap pitch (12.15 um) east of the root, so that the two largest clock drivers
+            # draw from different straps: 2 um apart, they put 9.69 mV of static drop on VDD at
+            # the centre in run s26's sign-off, over the 7.0 mV limit.
+            set location [list [expr {[lindex $centre 0] + 12150}] [lindex $centre 1]]
             set parent $trunk_end
         } else {
             set location [centre_of $members]

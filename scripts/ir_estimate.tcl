@@ -25,8 +25,12 @@ read_db $database
 # The tree stage writes its database before the supply pins of its new buffers are connected, so
 # they are connected here; on a connected database this changes nothing.
 global_connect
-set ::clock_tree_built 0
+# The clocks are propagated, so that the clock nets get wires too: with ideal clocks the
+# estimate left them without wire capacitance and read the centre of run s26's tree at 2.59 mV,
+# where its sign-off found 9.69 mV.
+set ::clock_tree_built 1
 read_sdc $constraints
+set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(IR_SPEF)]} {
     read_spef $::env(IR_SPEF)
