@@ -407,8 +407,11 @@ tree.
      - serious
      - The plan lists the insertion at the pins, and the 2.0 integration notes ask the level
        above to balance both pins to the 2.0 timing models.
-     - The clock check on the 2.0 final database and the 2.0 Liberty at SS and FF. Neither exists
-       yet (SG-R3).
+     - The clock check on the 2.0 final database and the 2.0 Liberty at SS and FF. Run s26's
+       final database (not signed off) gives core_clk register means of 304.1 ps at SS and 198.8 ps
+       at FF and axi_clk 324.5 and 195.5 ps, on its extraction; its port registers missed the
+       check's 30 ps window (``signoff/pending``, g950-port-skew), so the integration notes do not
+       take these figures yet (SG-R3).
    * - SG-4
      - Only the die area held the outline, so a die of 260.0 by 186.46 um passed. Nothing held the
        pins or their order, and ``bench_lanes`` allowed 8 to 16.
@@ -468,8 +471,11 @@ tree.
        buffers ahead of scan inputs in a north pocket, over the limit. Both that spot and the
        7.45 mV of run cts-1's tree script on the key-lane placement (run s26) lie at a pocket's
        rail end beyond its outermost ``VDD`` stack. The tree script of run cts-2 keeps clock cells
-       within 2 um of the outermost stacks of both rails: 3.52 mV on ``VDD`` before repair. The
-       estimate after its repair and the sign-off IR check are still to run.
+       within 2 um of the outermost stacks of both rails. Those estimates left clock nets without
+       wires; with clock wires (commit 7f71e77) the repaired tree of run cts-4 reads 8.57 mV at the
+       centre, where the root and the shared branch's driver stood 2 um apart, and run s26's
+       sign-off ir check failed there at 9.69 mV (1.38%). The driver now stands one strap pitch
+       away; not yet run through sign-off (``signoff/pending``, g950-ir).
    * - SG-R5
      - The gate balance of the tree script stopped at its round limit with changes still made, and
        the group means ran from 377.2 to 453.8 ps.
@@ -484,7 +490,10 @@ tree.
        at FF the SRAM clock came 5.5 ps after ``address_q[5]`` (hold -1.9 ps before repair).
      - minor
      - Measure the lead against the bank's address and enable registers in the tree stage.
-     - Hold at the SRAM pins at FF on the 2.0 final database.
+     - Hold at the SRAM pins at FF on the 2.0 final database. In run s26 the tree stage put the
+       SRAM clocks 41.5 to 83.8 ps ahead of their nearest flop at SS, and the sign-off slack check
+       passed hold in every mode and corner (+4.0 ps worst, not at an SRAM pin); run s26 did not
+       sign off for other checks.
    * - SG-R7
      - The plan's table of the 1.x tree came from release 1.0's own database at 850 MHz, not from
        the 2.0 placement, and its 3.74 mW of clock power is at 850 MHz (4.18 mW at 950 MHz).

@@ -1184,12 +1184,16 @@ same activity is scaled by 1,176/1,052.
    * - release 2.0 with the 1.x tree, repaired (run cts-1x)
      - 3.87 mV, 7.20 mV (1.03%)
      - 3.29 mV, 5.25 mV (0.75%)
-   * - release 2.0, tree of run cts-1's script on the key-lane placement, before repair (run s26)
-     - 3.87 mV, 7.45 mV (1.06%)
-     - 3.29 mV, 5.41 mV (0.77%)
-   * - release 2.0, tree of run cts-2, before repair
-     - 3.87 mV, 3.52 mV (0.50%)
-     - 3.29 mV, 4.63 mV (0.66%)
+   * - release 2.0, run s26 (tree of run cts-1's script on the key-lane placement), repaired,
+       clock wires estimated
+     - 3.87 mV, 10.02 mV (1.43%)
+     - 3.29 mV, 7.33 mV (1.05%)
+   * - release 2.0, run cts-4 (pocket rule, split leaves), repaired, clock wires estimated
+     - 3.87 mV, 8.57 mV (1.22%)
+     - 3.29 mV, 6.50 mV (0.93%)
+   * - release 2.0, run s26, final database with its extraction (equal to its sign-off ir check)
+     - 3.87 mV, 9.69 mV (1.38%)
+     - 3.29 mV, 6.37 mV (0.91%)
 
 Before the tree each clock gate drives all its registers' clock pins itself, so the worst cell of
 the placed database is the odd list's ``list_gate`` with 769 loads, a current that the tree later
@@ -1209,8 +1213,18 @@ west of that first stack east of bank 14 (7.45 mV). A clock cell switches twice 
 loads, so since run cts-2 the tree script moves every cell that drives a clock net to within 2 um
 of the outermost stacks of both rails in its pocket before its last legalization. In run cts-2 it
 moved 389 clock cells, and legalization left 201 clock cells outside those spans in the crowded
-pockets; the worst cell of the estimate fell to 3.52 mV on ``VDD`` and 4.63 mV on ``VSS``. The estimate after the tree stage's
-repair, which adds the hold buffers, decides whether the data cells need the same.
+pockets.
+
+The estimates of the first rows (through run cts-1x) read the constraints with ideal clocks, and the
+parasitic estimate passes over ideal clock nets, so a clock driver drew only the charge of its
+pins. Since commit 7f71e77 the script propagates the clocks; on release 1.2's final database it
+still gives the sign-off figures. With clock wires, run s26's repaired tree reads 10.02 mV at the
+pocket buffer, and run cts-4, with the pocket rule, 8.57 mV at the centre, where the root of the
+core clock and the shared branch's driver, the two largest clock drivers, stood 2 um apart. Run
+s26's sign-off found 9.69 mV there. The tree script of commit 7f71e77 sets the shared branch's
+driver one strap pitch (12.15 um) east of the root, so that they draw from different straps. In
+the estimate without clock wires, the repair of the tree stage, hold buffers included, left the
+worst cells as they were (run cts-3).
 
 RTL
 ~~~

@@ -433,6 +433,77 @@ and M7 above them; estimating every clock wire with the layer-weighted values of
 the error is not the leaves' layer. The tree's balance therefore needs a correction from the
 extraction, or the early port registers a clock delay on the routed database; neither is made yet.
 
+Sign-off run and part times of run s26
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command then ran on the hand-off. ``make signoff-950`` ended at 21:44:42 UTC after
+15,129 s (4 h 12 min) with::
+
+   SIGNOFF FAIL carluke_cps_950 (not signed off): 26 passed; failed: ir, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  slack        54 of 54 items passed, 1340 s
+   FAIL  ir           1 of 2 items passed, 1327 s
+   FAIL  clocks       21 of 24 items passed, 2359 s
+           fail slew/func/TT: 93.101 ps (at most 60), u_even_list.mid_entries_q[407]$_DFF_P_/CLK; 6 of 10519 pins over
+   FAIL  electrical   10 of 19 items passed, 1337 s
+           fail slew/func/SS: 8 pins over; worst _170072_/A 0.3277 ns (at most 0.32), _170079_/A 0.3248 ns (at most 0.32)
+   figures: ... power_mw=104.08 period_ns=1.052 setup_slack_ns=0.005002 hold_slack_ns=0.00401 ...
+
+Setup (+5.0 ps) and hold (+4.0 ps) passed in the sign-off command in every mode and corner, and so
+did drc, lvs, routing, frozen (outline, pins and their order against release 1.0), grid, crossings,
+gatesim, equiv and the function checks. The ir check found 9.69 mV (1.38%) on ``VDD`` at
+``clock_root_clk`` and ``clock_branch_clk_shared``, the root of the core clock and the shared
+branch's driver, which stand 2 um apart at the centre (133.65, 96.39) um; ``VSS`` was at 6.37 mV.
+``scripts/ir_estimate.tcl`` with the sign-off run's activity on the final database and its
+extraction gives the same two figures. The clock-slew miss is the spread leaf of run cts-3, and
+the electrical miss the tie net of the constant outputs. The sign-off command wrote its figures to
+``runs/signoff.csv`` of the clone; they are not committed, since the run did not sign off.
+
+.. list-table:: Part times of run s26 (stage logs of the clone; 15 cores, 8 threads, 14 for routing)
+   :header-rows: 1
+
+   * - Part
+     - Ended (UTC)
+     - Minutes
+   * - synthesis of 2.0, beside that of 1.0 for the pin comparison
+     - 17:45:54
+     - 13.3
+   * - floorplan, scan swap and grid
+     - 17:46:34
+     - 0.7
+   * - placement and its repair, scan stitch
+     - 18:05:44
+     - 19.2
+   * - tree stage
+     - 18:19:43
+     - 14.0
+   * - repair after the tree, then its six timing reports
+     - 19:02 (about)
+     - 43
+   * - global route
+     - 19:08:43
+     - 6
+   * - detailed route, fill, extraction
+     - 19:44:46
+     - 36.1
+   * - ECO repair, ECO route, extraction, Vt swaps
+     - 20:36:41
+     - 51.9
+   * - router check and repair, final database and extraction
+     - 20:39:27
+     - 2.8
+   * - final timing reports, GDS, mode constraints and timing models
+     - 20:52:02
+     - 12.6
+   * - own checks and pin comparison
+     - 21:01:09
+     - 9.1
+   * - sign-off command
+     - 21:44:42
+     - 43.6
+
+The largest process held 23.6 GB (``/usr/bin/time``), and the machine kept at least 21.5 GB free
+(minute log, at 20:23 during the ECO route, when runs of the working folder ran beside it).
+
 Run cts-2: clock cells where both rails are fed
 -----------------------------------------------
 
@@ -449,7 +520,7 @@ folder) its log gives the spans::
 
 The IR estimate of its tree database gave 3.52 mV (0.50%) on ``VDD`` at
 ``clkbuf_2_0_0_clock_tap_clk_2_net`` in the band and 4.63 mV (0.66%) on ``VSS``, with no cell over
-6.0 mV. The first balance ended after 9 rounds with two groups settled, and the second after 2
+6.0 mV; that estimate left the clock nets without wires (see run cts-3). The first balance ended after 9 rounds with two groups settled, and the second after 2
 rounds with one group settled at -15.1 ps.
 
 Run cts-3: spread leaves split, and the repair after the tree
@@ -492,3 +563,32 @@ repaired database, hold buffers included, equals that of the tree alone:
      - 4.63 mV (0.66%), ``u_eligible_count.lane_passed_q[0]`` at (20.22, 123.66)
 
 The banks stay at 3.87 and 3.29 mV in both.
+
+These estimates, and those of runs s26 and cts-2 above, left the clock nets without wires: the
+script read the constraints with ideal clocks, and the parasitic estimate passes over ideal clock
+nets, so a clock driver drew only its pins' charge. On run s26's final database, where the
+extraction gives every net its wires, the script matched the sign-off's 9.69 mV at the centre, but
+on the same run's tree-stage database it read 2.59 mV there. Since commit 7f71e77 the script
+propagates the clocks (release 1.2's final database still gives 5.39 and 4.23 mV). With the
+sign-off run's activity:
+
+.. list-table:: IR estimate with clock wires, after the repair of the tree stage
+   :header-rows: 1
+
+   * - Database
+     - ``VDD`` worst cell
+     - ``VSS`` worst cell
+   * - run s26, repaired
+     - 10.02 mV (1.43%), ``clkbuf_1_1__f_clock_tap_clk_4_net`` at the pocket rail end east of
+       bank 14
+     - 7.33 mV (1.05%), ``clkbuf_3_3_0_clock_tap_clk_1_net``
+   * - run cts-4 (run cts-3's tree with the tie cells split, same figures), repaired
+     - 8.57 mV (1.22%), ``clock_branch_clk_shared`` at the centre
+     - 6.50 mV (0.93%), ``clock_root_clk`` at the centre
+   * - run s26, final database with its extraction (the sign-off's figures)
+     - 9.69 mV (1.38%), ``clock_root_clk`` at the centre
+     - 6.37 mV (0.91%), ``sram_clock_delay_9_2``
+
+The pocket rule removes the pocket hot spot, and the centre, where the root and the shared
+branch's driver stand 2 um apart, is left over the limit. The tree of commit 7f71e77 sets the
+shared branch's driver one strap pitch (12.15 um) east of the root.
