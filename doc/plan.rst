@@ -1222,7 +1222,10 @@ still gives the sign-off figures. With clock wires, run s26's repaired tree read
 pocket buffer, and run cts-4, with the pocket rule, 8.57 mV at the centre, where the root of the
 core clock and the shared branch's driver, the two largest clock drivers, stood 2 um apart. Run
 s26's sign-off found 9.69 mV there. The tree script of commit 7f71e77 sets the shared branch's
-driver one strap pitch (12.15 um) east of the root, so that they draw from different straps. In
+driver one strap pitch (12.15 um) east of the root, so that they draw from different straps. On
+its tree (run cts-5, before repair) the estimate reads 5.85 mV on ``VDD`` and 5.65 mV on ``VSS``
+at the root; with the 13% by which run s26's routed centre read above its tree-stage estimate,
+about 6.6 mV against 7.0 mV. In
 the estimate without clock wires, the repair of the tree stage, hold buffers included, left the
 worst cells as they were (run cts-3).
 

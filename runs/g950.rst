@@ -592,3 +592,41 @@ sign-off run's activity:
 The pocket rule removes the pocket hot spot, and the centre, where the root and the shared
 branch's driver stand 2 um apart, is left over the limit. The tree of commit 7f71e77 sets the
 shared branch's driver one strap pitch (12.15 um) east of the root.
+
+Run cts-5: the shared branch's driver one strap pitch from the root
+--------------------------------------------------------------------
+
+The tree stage of commit 7f71e77 (``build/g950`` of the working folder, placement of commit
+0f3bc4e) sets the shared branch's driver 12.15 um east of the root instead of 2 um. Its log::
+
+   cts: 391 clock cells moved into the fed span of their pocket, 203 left outside
+   cts: core_clk slow insertion 327.0 ps (298.7 to 361.2) over 9975 pins
+   cts: core_clk fast insertion 215.3 ps (187.5 to 251.0) over 9975 pins
+   cts: axi_clk slow insertion 329.8 ps (319.6 to 366.6) over 544 pins
+
+The mean core clock insertion rose by 5.5 ps. ``scripts/ir_estimate.tcl`` with clock wires and run
+s26's sign-off activity on its tree database:
+
+.. list-table:: Static drop at the centre, estimates with clock wires (typical-only SRAM view)
+   :header-rows: 1
+
+   * - Database
+     - ``clock_root_clk``
+     - ``clock_branch_clk_shared``
+     - worst cell, ``VDD`` and ``VSS``
+   * - run s26, repaired tree stage
+     - 8.44 mV
+     - 8.57 mV
+     - 10.02 mV (pocket), 7.33 mV
+   * - run s26, final database (sign-off ir check)
+     - 9.69 mV
+     - 9.59 mV
+     - 9.69 mV, 6.37 mV
+   * - run cts-5, tree stage before repair
+     - 5.85 mV
+     - 4.66 mV
+     - 5.85 mV (0.84%), 5.65 mV (0.81%)
+
+At the centre the routed database read 13% above the tree-stage estimate in run s26; the same
+ratio puts run cts-5's root at about 6.6 mV against the limit of 7.0 mV. Run cts-5 has not been
+repaired, routed or signed off.
