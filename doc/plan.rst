@@ -1148,6 +1148,17 @@ legalization after 2 rounds with one group settled at -15.1 ps. The SRAMs are cl
 nearest flop at SS, against about 100 ps in 1.x, and banks 8, 9 and 11 only about 25 ps at FF, so
 hold at their inputs is repaired after the tree (``design_review.rst``, SG-R6).
 
+Run s26 measured the tree on its extraction. The means of the two clocks were 20.4 ps apart at SS
+and 3.3 ps at FF (at most 30 ps), but nine core clock registers on port paths came 30.8 to
+36.3 ps ahead of the mean at SS, where the tree-stage estimate had every port register within
+-6.5 to +16.1 ps. Register by register, the extraction put the list and sorter registers 11 to
+15 ps later relative to the mean than the estimate did, and the control registers on the free
+taps 20 to 35 ps earlier. Estimating the clock wires with the routed layers' values made that
+error larger, so it is not the leaves' layer. Two ways remain open: a correction of the balance
+target by register group from the extraction, or a clock delay on the early port registers as a
+scripted stage on the routed database, where their launch paths have the slack
+(``signoff/pending``, g950-port-skew).
+
 The clock power that ``report_power`` gives at 950 MHz at TT with its default activity is 5.17 mW
 for release 1.0's tree and 5.04 mW for the committed script, whose 945 tree buffers take
 124.6 um2 against 112.9 um2. The workload's figure comes from the sign-off run.
