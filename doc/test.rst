@@ -344,12 +344,17 @@ compares the lengths with it.
 Release 2.0
 -----------
 
-Release 2.0 has the RTL, testbench and BIST of release 1.1, so everything above holds for it. The
-sign-off command's function checks of its configuration (``make function-g950``, run s25-function)
-gave the same bench figures: 2,584 core cycles for a BIST run, a stuck cell found at the right bank
-and address in each of the 16 banks, 535 cycles of latency and 8 users per cycle.
+Release 2.0 has the testbench and BIST of release 1.1 and its RTL with one patch,
+``eco/g950/key_lane.patch``, which registers a key lane's weight beside the rate difference and
+adds it in the next stage (``plan.rst``, RTL). The key is the same value in the same cycle, so the
+bench, the model and the tests above hold unchanged. With the patch, the sign-off command's
+function checks of its configuration (``make function-g950``, run s26-function) gave release
+1.1's figures: 2,584 core cycles for a BIST run, a stuck cell found at the right bank and address
+in each of the 16 banks, 535 cycles of latency, 8 users per cycle, 99.66% of lines and 99.29% of
+branches, and 29 of 30 mutants caught with the survivor of ``mutant-beat-reset``. The sign-off run
+of run s26 repeated them and passed gatesim and equiv on its netlist.
 
-Its scan swap and stitch run on its own placement. Run place-1 (``make g950-place`` and
-``g950-scan_stitch``) stitched the 10,431 flip-flops of release 1.1 into 16 chains of 651 or 652
-(0.15%), with 16 lockup latches. The shift simulation of the final netlist of release 2.0 has not
-been run yet, because no final database of release 2.0 exists.
+Its scan swap and stitch run on its own placement. In run s26 they stitched its 10,503 flip-flops
+(72 more than release 1.1, from the patch) into 16 chains of 656 or 657 (0.15%), with 16 lockup
+latches, and the shift simulation of the final netlist passed (``SCAN PASS: 16 chains, 10503
+stages, lengths 656 to 657, 1873 cycles``).
