@@ -212,3 +212,10 @@ then runs the lock, design, bench, coverage and mutants checks on the source cop
 folder and an empty ``HOME``, passed in 1,144 s (16:22:53 to 16:41:57 UTC). Release 2.0's mutants
 took 364 s of it. The machine was shared with the repair of run cts-1 and a clock-tree trial, so
 the time is longer than it would be alone. Run s25-function took 284 s for the same checks.
+
+``.ci/run`` of ``7f71e77``, with ``eco/g950/key_lane.patch`` in release 2.0's source copy, passed in
+the same way in 823 s (21:51:11 to 22:04:54 UTC, run ci-g950-2), while the repair of run cts-5 ran
+beside it. Its function checks of release 2.0 ended::
+
+   PASS  mutants      2 of 2 items passed, 272 s
+   SIGNOFF PARTIAL carluke_cps_950 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
