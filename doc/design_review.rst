@@ -443,8 +443,11 @@ tree.
      - The plan no longer rests the decision on the trial. A register stage is decided at the tree
        stage after its repair, with the key-lane stage as the first candidate.
      - Run cts-1x (1.x tree on the 2.0 placement): -19.9 ps on 43 endpoints after the repair, hold
-       +14.1 ps at FF. The same stage with ``flow/g950_cts.tcl`` and the bench's latency after
-       any stage are still to be run.
+       +14.1 ps at FF. Run cts-1 with ``flow/g950_cts.tcl``: -20.5 ps on 8 key-lane endpoints.
+       The decision taken was no register stage but ``eco/g950/key_lane.patch``, which moves the
+       weight's addition into the key lane's next stage (latency 535 unchanged, run
+       s26-function). Run s26 with the patch: +9.8 ps after the tree's repair, and setup +5.0 ps
+       in its sign-off command.
    * - SG-R3
      - ``core_clk`` falls 78 ps at SS but only 28 ps at FF, so a level above that rebalances by the
        SS change takes 47 ps too much out at FF, and its registers reach the block 19 ps early
