@@ -322,6 +322,12 @@ before repair and routing as 322.3 ps at SS and 212.3 ps at FF on ``clk`` and 32
 198.5 ps on ``axi_aclk``, against 469.1 and 283.6 ps, and 473.7 and 274.1 ps, in release 1.0. Note
 that the fall from 1.x is larger at SS than at FF, so balance each corner to its own model.
 
+The first routed database, run s26, did not sign off, and the tree has changed since (pocket rule,
+split leaves, second driver moved), so its figures are not the release's either. On its
+extraction the mean register arrival was 304.1 ps at SS and 198.8 ps at FF on ``clk`` and 324.5
+and 195.5 ps on ``axi_aclk``; the workload power was 104.08 mW at TT, an estimate on the
+typical-only SRAM view.
+
 The block's share of the static drop is 1.0% of the supply on each rail, which its limits hold, so
 the level above keeps 1.0% on each rail. Each SRAM is taken at 2.8 mW at its full read rate, in
 place of 2.5 mW. Feed the M9 straps as release 1.2 asks, including the six narrow pin pieces
