@@ -630,3 +630,14 @@ s26's sign-off activity on its tree database:
 At the centre the routed database read 13% above the tree-stage estimate in run s26; the same
 ratio puts run cts-5's root at about 6.6 mV against the limit of 7.0 mV. Run cts-5 has not been
 repaired, routed or signed off.
+
+``make g950-cts`` and the global route of the same commit then gave, on the working folder::
+
+       final |       8 |    1095 |       80 |      0 |    53 |    +0.1% |   10.044 |   -22199.5 |        0.0 |      0 | u_output.place0_q\[178\]$_DFF_P_/D
+       final |       0 |     193 |            0 |    +0.1% |  -2.773 |  -4.291 | gen_bank[8].u_state/read_data_q[1]$_DFF_P_/SE
+   cts: core_clk slow insertion 327.1 ps (298.7 to 361.2), spread 62.5 ps over 9975 pins
+   cts: worst clock pin slew 69.7 ps (u_even_list.fold[0].start_q$_DFF_P_/CLK)
+   route: func at global route, setup at SS WNS -23.5 ps TNS -4488.7 ps, hold at FF WNS -4.6 ps
+
+The global route had no overflow. Setup at global route is 5.5 ps better than run s26's (-29.0 ps),
+and hold 7.6 ps better. The detailed route, ECO and sign-off of this tree are still to run.
