@@ -19,6 +19,9 @@ ESTIMATES := flow/rc.tcl
 # Stage scripts that release 2.0 replaces
 PDN_SCRIPT := pdn
 CTS_SCRIPT := cts
+ECO_SCRIPT := eco
+# Files that a replaced stage script sources, for its stamp
+ECO_SOURCES :=
 ROUTE_SETTINGS := flow/route.mk
 # The database that make reports times; set before the stamp rules below read it
 TIMING_STAGE ?= place
@@ -53,7 +56,7 @@ $(BUILD)/stamps/detail_route.sha256: $(BUILD)/route/carluke_cps_global.odb flow/
 	$(ROUTE_SETTINGS)
 $(BUILD)/stamps/route.sha256: $(BUILD)/route/carluke_cps_routed.odb flow/fill.tcl $(ROUTE_SETTINGS)
 $(BUILD)/stamps/route_spef.sha256: $(BUILD)/route/carluke_cps.odb flow/extract.tcl
-$(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/eco.tcl flow/layers.tcl \
+$(BUILD)/stamps/eco.sha256: $(BUILD)/route/carluke_cps.odb $(BUILD)/route/carluke_cps.spef flow/$(ECO_SCRIPT).tcl $(ECO_SOURCES) flow/layers.tcl \
 	$(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
 $(BUILD)/stamps/eco_route.sha256: $(BUILD)/eco/carluke_cps_repaired.odb flow/eco_route.tcl flow/layers.tcl \
 	$(ROUTE_SETTINGS)
@@ -128,7 +131,7 @@ $(BUILD)/route/carluke_cps.spef: $(BUILD)/stamps/route_spef.sha256
 # the new routes lost by Vt swaps on their own extraction (eco_swap), which changes no wire.
 eco: $(BUILD)/eco_swap/carluke_cps.odb
 $(BUILD)/eco/carluke_cps_repaired.odb: $(BUILD)/stamps/eco.sha256
-	$(call RUN,eco)
+	$(call RUN,$(ECO_SCRIPT))
 
 $(BUILD)/eco/carluke_cps.odb: $(BUILD)/stamps/eco_route.sha256
 	$(call RUN,eco_route)
@@ -493,10 +496,13 @@ $(G950)/design.json: $(G950)/stamps/g950_sources.sha256
 # The release stages on the copy
 G950_PDN_SCRIPT := g950_pdn
 G950_CTS_SCRIPT := g950_cts
+G950_ECO_SCRIPT := g950_eco
+G950_ECO_SOURCES := flow/g950_port_clocks.tcl
 G950_MAKE = $(MAKE) --no-print-directory BUILD=$(G950) FLOW_CONFIG=flow/g950.mk \
 	SETTINGS="flow/config.mk flow/g950.mk" SDC="$(G950_CONSTRAINTS)" \
 	RTL="$(G950)/design.json $(call design_files,$(G950)/design.json)" \
-	PDN_SCRIPT=$(G950_PDN_SCRIPT) CTS_SCRIPT=$(G950_CTS_SCRIPT)
+	PDN_SCRIPT=$(G950_PDN_SCRIPT) CTS_SCRIPT=$(G950_CTS_SCRIPT) ECO_SCRIPT=$(G950_ECO_SCRIPT) \
+	ECO_SOURCES=$(G950_ECO_SOURCES)
 G950_FINAL := $(addprefix -o $(G950)/final/carluke_cps.,odb def spef v)
 
 g950: $(G950)/design.json

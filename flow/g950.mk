@@ -13,3 +13,10 @@ export PROJECT_DIR := $(BUILD_DIR)/src
 # +5.8 ps for 0.1% more area (runs/g950.rst, Placed trial).
 export REPAIR_TNS_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
+
+# Timing ECO: port register clocks (flow/g950_port_clocks.tcl)
+# A port register more than PORT_CLOCK_EARLY ps ahead of its clock's mean on the route's extraction
+# gets BUFx2 ahead of its clock pin, each counted as PORT_CLOCK_STEP ps at SS. The own clock check
+# allows 30 ps; the 10 ps left cover the change from the route's extraction to the final one.
+export PORT_CLOCK_EARLY = 20
+export PORT_CLOCK_STEP = 17
