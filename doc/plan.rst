@@ -1154,10 +1154,19 @@ and 3.3 ps at FF (at most 30 ps), but nine core clock registers on port paths ca
 -6.5 to +16.1 ps. Register by register, the extraction put the list and sorter registers 11 to
 15 ps later relative to the mean than the estimate did, and the control registers on the free
 taps 20 to 35 ps earlier. Estimating the clock wires with the routed layers' values made that
-error larger, so it is not the leaves' layer. Two ways remain open: a correction of the balance
-target by register group from the extraction, or a clock delay on the early port registers as a
-scripted stage on the routed database, where their launch paths have the slack
-(``signoff/pending``, g950-port-skew).
+error larger, so it is not the leaves' layer. Of the two ways open, a correction of the balance
+target by register group from the extraction, or a clock delay on the early port registers in the
+scripted ECO on the routed database, the second is taken, because it reads the extraction of the
+same run and not of an earlier tree. Since commit 35773ef the release 2.0 ECO
+(``flow/g950_eco.tcl``) first finds the registers on port paths as the clock check does, measures
+their late arrival at SS on the route's extraction against their clock's mean, and puts BUFx2 ahead
+of the clock pin of each register more than 20 ps early (``flow/g950_port_clocks.tcl``,
+``PORT_CLOCK_EARLY`` and ``PORT_CLOCK_STEP`` in ``flow/g950.mk``). The 10 ps left of the check's
+30 ps cover the change to the final extraction. The timing repair of the same ECO then sees the new
+arrivals, so hold at the delayed inputs is repaired there. On run s26's routed database it put 80
+buffers ahead of 67 registers, and the port registers of core_clk moved from -40.4..+7.9 ps to
+-13.4..+10.2 ps of the late mean, with the new nets not yet extracted (a probe, not routed). The
+first routed figure comes from the next full run (``signoff/pending``, g950-port-skew).
 
 The clock power that ``report_power`` gives at 950 MHz at TT with its default activity is 5.17 mW
 for release 1.0's tree and 5.04 mW for the committed script, whose 945 tree buffers take

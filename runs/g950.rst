@@ -431,7 +431,18 @@ the differences 13.1 ps). Routed clock wires lie mostly on M3, M4 and M6 for the
 and M7 above them; estimating every clock wire with the layer-weighted values of those routes
 (2.48e-2 per um and 0.197 fF per um for the leaves) made the difference larger (RMS 20.3 ps), so
 the error is not the leaves' layer. The tree's balance therefore needs a correction from the
-extraction, or the early port registers a clock delay on the routed database; neither is made yet.
+extraction, or the early port registers a clock delay on the routed database. The second was
+made after this run (commit 35773ef, ``doc/plan.rst``). Its step, run alone on this run's routed
+database and route extraction with the func constraints loaded (a probe; nothing routed or
+written)::
+
+   port_clocks: before, core_clk mean 330.0 ps, 243 port registers from -40.4 to +7.9 ps of it
+   port_clocks: before, axi_clk mean 347.7 ps, 83 port registers from -7.8 to +0.0 ps of it
+   port_clocks: 80 buffers ahead of 67 port registers
+   port_clocks: after, core_clk mean 330.1 ps, 243 port registers from -13.4 to +10.2 ps of it
+
+These are late arrivals with the derate, so they read about 4 ps wider than the check's midpoint
+figures; the new nets have no extraction in the probe.
 
 Sign-off run and part times of run s26
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

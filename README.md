@@ -94,7 +94,8 @@ ir, clocks and electrical failed. Its own checks passed but the clock check, and
 passed. The tree stage has since changed for each miss: clock cells off the pocket rail ends, spread
 leaves split, a tie cell for each load (runs cts-2 to cts-4, placed and repaired in the working
 folder) and the shared branch's driver one strap pitch from the root (commit `7f71e77`, run cts-5:
-5.85 mV estimated at the root before repair). None of these has been routed or signed off, and the port-register skew has no fix yet. The
+5.85 mV estimated at the root before repair). The ECO delays the clock of port registers that the route's extraction puts
+early (commit `35773ef`). None of these has been routed or signed off. The
 review of the plan (`doc/design_review.rst`, SG-R1 to SG-R8) stays open where it names those runs.
 
 The sign-off command holds the M9 straps at the supply over their whole length, so the drop along
