@@ -487,7 +487,9 @@ tree.
        back settles within one step of its target, and a balance still changing at its round
        limit stops the stage with an error.
      - The balance lines of the tree stage's log: in run cts-2 the two balances ended after 9 and
-       2 rounds with no change, three groups settled. The error path has not been seen to fire.
+       2 rounds with no change, three groups settled. The error path fired once on a copy of
+       the script with a limit of one round (probe balance-1 in ``runs/g950.rst``: 37 groups
+       still changing, the stage stopped with the error).
    * - SG-R6
      - The SRAM clocks led the nearest flop by 46.6 to 62.9 ps, not the 80 ps assumed, and at bank 3
        at FF the SRAM clock came 5.5 ps after ``address_q[5]`` (hold -1.9 ps before repair).

@@ -31,6 +31,16 @@ the timing reports, was rewritten, because the check first ran it for the placem
 final database. A build of the 1.x releases from an empty folder after these changes has not been
 run.
 
+Commit 35773ef gave the ECO stage a script variable (``ECO_SCRIPT``, default ``eco``) and an empty
+list of sourced files (``ECO_SOURCES``), which only the 2.0 sub-make sets. After it, make
+recomputed every stamp of run s21's build folder again, with every database, netlist and report of
+that folder marked old (``make -o``) so that no stage could run: the 37 stamps of the 1.x stages
+kept their content and dates, and only ``reports.sha256`` changed for the reason above (it was put
+back). ``make digests`` of run s21's build folder then gave the 159 digest lines of release 1.0's
+stages equal to run s21's, ``make digests BUILD=build/eco1`` the 71 lines of ECO 1's stages equal
+to run s21's, and ``scripts/db_digest.tcl`` on ECO 2's ``grid``, ``route``, ``drc_repair`` and
+``final`` databases the digests of run s21.
+
 Run s25-function: the function checks of release 2.0
 -----------------------------------------------------
 
@@ -652,3 +662,16 @@ repaired, routed or signed off.
 
 The global route had no overflow. Setup at global route is 5.5 ps better than run s26's (-29.0 ps),
 and hold 7.6 ps better. The detailed route, ECO and sign-off of this tree are still to run.
+
+Probe balance-1: the balance's round limit
+------------------------------------------
+
+A copy of ``flow/g950_cts.tcl`` of commit 35773ef with the first balance's limit set from 20 rounds
+to 1 (``sed 's/^balance_groups 20$/balance_groups 1/'``, nothing else changed) ran on the working
+folder's stitched placement (commit 0f3bc4e) in a folder of its own. The stage stopped as the
+script says it must when groups still change at the limit::
+
+   cts: balance round 0, targets clk 324.1 axi_aclk 185.5 ps, worst group -143.5 ps, 37 changes, 0 settled
+   Error: cts_one_round.tcl, 514 cts: the balance still changed 37 groups after 1 rounds
+
+The committed stage, with 20 rounds, settles on the same placement after 9 rounds (run cts-5).

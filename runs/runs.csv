@@ -67,3 +67,5 @@ cts-4,6a4bfb1,make g950-cts with each load of a tie cell on its own tie cell (pl
 cts-5,7f71e77,tree stage with the shared branch's driver one strap pitch from the root (placement of 0f3bc4e): core_clk 327.0 ps at SS; IR estimate with clock wires 5.85 mV VDD and 5.65 mV VSS at the root,8,,,,,,,,,,runs/g950.rst,8
 ci-g950-2,7f71e77,.ci/run in a fresh clone with an empty build folder and HOME (823 s): passed with the function checks of releases 1.0; 1.1 and 2.0 (key-lane patch),8,,,,,,,,,,runs/ci.rst,
 cts-5r,7f71e77,make g950-cts and global route of the tree of cts-5 (placement of 0f3bc4e): setup +10.0 ps after the repair; global route -23.5 ps TNS -4488.7 ps; hold -4.6 ps; no overflow,8,-23.5,-4488.7,,-4.6,0,,,,,runs/g950.rst,8
+balance-1,35773ef,copy of flow/g950_cts.tcl with the first balance limited to 1 round on the stitched placement of 0f3bc4e: the stage stopped with the round-limit error (37 groups still changing),8,,,,,,,,,,runs/g950.rst,2
+digests-s27,35773ef,1.x stamps recomputed in run s21's build folder (37 unchanged) and make digests of releases 1.0 (159 lines) and 1.1 (71) and the 4 ECO 2 stage digests: all equal to run s21,8,,,,,,,,,,runs/g950.rst,4
