@@ -389,7 +389,8 @@ tree.
        power, and the 2.0 integration notes give the level above 1.0% per rail.
      - ``scripts/ir_estimate.tcl`` on the placed database (run place-1: 3.87 mV at the worst bank,
        7.39 mV at an untreed clock gate) and after the tree (SG-R4). The sign-off IR check of
-       ``carluke_cps_950`` has not run yet.
+       ``carluke_cps_950`` failed in run s26 (1.38% on ``VDD``) and passed in run s27 with 0.92%
+       on ``VDD`` and 0.74% on ``VSS``, estimates on the typical-only SRAM view.
    * - SG-2
      - At 850 MHz the lists to the final merge (+5.6 ps) and the sorter to a list's update
        (+6.0 ps) sat near zero, and each must gain about 118 ps. The list update is a loop, where
@@ -410,8 +411,10 @@ tree.
      - The clock check on the 2.0 final database and the 2.0 Liberty at SS and FF. Run s26's
        final database (not signed off) gives core_clk register means of 304.1 ps at SS and 198.8 ps
        at FF and axi_clk 324.5 and 195.5 ps, on its extraction; its port registers missed the
-       check's 30 ps window (``signoff/pending``, g950-port-skew), so the integration notes do not
-       take these figures yet (SG-R3).
+       check's 30 ps window, so the integration notes did not take those figures (SG-R3). Run
+       s27 (SIGNOFF PASS) gives 309.2 and 201.1 ps on core_clk and 320.0 and 192.4 ps on axi_clk,
+       with every port register within 30 ps of its mean at both corners, and the integration
+       notes now give these figures with the crossings' hold margins at FF (+11.9 and +14.9 ps).
    * - SG-4
      - Only the die area held the outline, so a die of 260.0 by 186.46 um passed. Nothing held the
        pins or their order, and ``bench_lanes`` allowed 8 to 16.
@@ -458,7 +461,11 @@ tree.
      - The integration notes will give both clocks' insertion and the SRAM pins' at SS and FF from
        the final database, ask the level above to balance at each corner, and give the tolerated
        skew between the pins from the crossings' hold slack at FF.
-     - The clock check at SS and FF on the 2.0 final database, and the 2.0 Liberty. Not yet run.
+     - The clock check at SS and FF on the 2.0 final database of run s27 (SIGNOFF PASS): registers
+       309.2 and 201.1 ps on ``clk``, 320.0 and 192.4 ps on ``axi_aclk``, SRAM pins 238.0 and
+       160.3 ps; the crossings' hold at FF +11.9 ps (``clk`` to ``axi_aclk``) and +14.9 ps (the
+       other way), in the integration notes. The 2.0 Liberty of that run is in the hand-off; the
+       level above's balance against it has not been run.
    * - SG-R4
      - After the tree the estimate gave 6.13 mV (0.88%) on ``VDD`` at a tree buffer in a south
        pocket and 5.77 mV on ``VSS`` at an SRAM clock buffer. Release 1.0 gained 0.66 mV from its
@@ -478,7 +485,8 @@ tree.
        wires; with clock wires (commit 7f71e77) the repaired tree of run cts-4 reads 8.57 mV at the
        centre, where the root and the shared branch's driver stood 2 um apart, and run s26's
        sign-off ir check failed there at 9.69 mV (1.38%). The driver now stands one strap pitch
-       away; not yet run through sign-off (``signoff/pending``, g950-ir).
+       away, and the sign-off ir check of run s27 passed with 6.47 mV (0.92%) on ``VDD`` and
+       5.17 mV (0.74%) on ``VSS``.
    * - SG-R5
      - The gate balance of the tree script stopped at its round limit with changes still made, and
        the group means ran from 377.2 to 453.8 ps.
@@ -498,7 +506,8 @@ tree.
      - Hold at the SRAM pins at FF on the 2.0 final database. In run s26 the tree stage put the
        SRAM clocks 41.5 to 83.8 ps ahead of their nearest flop at SS, and the sign-off slack check
        passed hold in every mode and corner (+4.0 ps worst, not at an SRAM pin); run s26 did not
-       sign off for other checks.
+       sign off for other checks. Run s27 passed hold in every mode and corner with +5.5 ps in its
+       sign-off command (SIGNOFF PASS).
    * - SG-R7
      - The plan's table of the 1.x tree came from release 1.0's own database at 850 MHz, not from
        the 2.0 placement, and its 3.74 mW of clock power is at 850 MHz (4.18 mW at 950 MHz).

@@ -314,19 +314,58 @@ so it takes the same place in the engine row. What you change at the level above
 The budgets still count from the mean clock arrival at the block's registers. The tree of release
 2.0 is built from the floorplan and is shorter than that of release 1.x (``plan.rst``, Clock
 trees), so a level above that was balanced to the insertion delays of release 1.2 clocks its
-registers late against the block. Balance both clock pins again to the insertion delays of the 2.0
-timing models, and keep the skew between the ``clk`` and ``axi_aclk`` pins within the margin of
-the 2.0 clock crossings. Those figures come from the first routed database of release 2.0 and are
-not yet given here. For planning only, the tree stage of run cts-1 estimated the mean insertion
-before repair and routing as 322.3 ps at SS and 212.3 ps at FF on ``clk`` and 329.7 ps and
-198.5 ps on ``axi_aclk``, against 469.1 and 283.6 ps, and 473.7 and 274.1 ps, in release 1.0. Note
-that the fall from 1.x is larger at SS than at FF, so balance each corner to its own model.
+registers late against the block. Balance both clock pins again to the insertion delays below,
+each corner to its own figure, since the fall from 1.x is larger at SS than at FF.
 
-The first routed database, run s26, did not sign off, and the tree has changed since (pocket rule,
-split leaves, second driver moved), so its figures are not the release's either. On its
-extraction the mean register arrival was 304.1 ps at SS and 198.8 ps at FF on ``clk`` and 324.5
-and 195.5 ps on ``axi_aclk``; the workload power was 104.08 mW at TT, an estimate on the
-typical-only SRAM view.
+.. list-table:: Insertion delay of release 2.0 from the clock pin, run s27 (``check_clocks`` on the final database and its extraction, midpoint of early and late arrival)
+   :header-rows: 1
+
+   * - Pin
+     - SS, register mean (range)
+     - FF, register mean (range)
+     - Release 1.0, SS and FF
+   * - ``clk`` (``core_clk``, 9,975 registers)
+     - 309.2 ps (265.5 to 373.8)
+     - 201.1 ps (177.1 to 241.6)
+     - 469.1 and 283.6 ps
+   * - ``axi_aclk`` (``axi_clk``, 544 registers)
+     - 320.0 ps (309.9 to 332.7)
+     - 192.4 ps (186.4 to 200.9)
+     - 473.7 and 274.1 ps
+   * - ``clk`` at the 16 SRAM clock pins
+     - 238.0 ps (220.3 to 262.2)
+     - 160.3 ps (140.5 to 180.8)
+     -
+
+The two means are 10.8 ps apart at SS (``axi_aclk`` later) and 8.8 ps at FF (``clk`` later). The
+registers on port paths lie within -15.4 to +24.2 ps of their clock's mean at SS and -14.4 to
++18.6 ps at FF on ``clk``, and within -10.1 to -0.4 ps on ``axi_aclk``; the port budgets above
+assume 30 ps at most. Sixty-seven port registers of ``clk`` have their clock delayed by one to three
+buffers in the block's ECO, so that they meet that window after routing (``plan.rst``).
+
+The block times every path between the two clocks as synchronous, so the skew between the
+``clk`` and ``axi_aclk`` pins at your level counts against these hold margins at FF, which are the
+sign-off command's worst slacks by launch and capture clock in run s27
+(``scripts/trace/hold_by_clocks.py`` on its ``timing/*/FF/sta.tsv``), after the block's 8 ps of
+hold uncertainty:
+
+- from ``clk`` registers to ``axi_aclk`` registers +11.9 ps (``u_registers.eligible_sample[0]``),
+  so release 2.0 tolerates ``axi_aclk`` up to 11.9 ps later than ``clk`` at FF (1.2: 8.4 ps);
+- from ``axi_aclk`` registers to ``clk`` registers +14.9 ps
+  (``u_shadow_sets.shadow0_gap_length[1]``), so it tolerates ``axi_aclk`` up to 14.9 ps earlier
+  (1.2: 10.7 ps).
+
+At TT these margins are +11.5 and +28.8 ps, and at SS +11.3 and +46.1 ps.
+
+Static IR drop: the block's own drop in run s27 was 6.47 mV (0.92%) on ``VDD`` and 5.17 mV
+(0.74%) on ``VSS`` with the M9 straps held at the supply, within the 1.0% per rail that release
+1.2 already left to the block. Your grid keeps the rest of the budget, and the tapping rules of
+release 1.2 above apply unchanged. Power on the workload test was 104.25 mW at TT in the sign-off
+command of run s27 (1.2: 93.15 mW). Both figures are estimates on the typical-only SRAM view.
+
+Run s27 gave SIGNOFF PASS for ``carluke_cps_950`` on these views, whose SHA-256 sums are in
+``runs/g950_handoff.sha256``. Release 2.0 is not released yet: the block's own shift simulation
+still stands as a miss (``README.md``, Open items).
 
 The block's share of the static drop is 1.0% of the supply on each rail, which its limits hold, so
 the level above keeps 1.0% on each rail. Each SRAM is taken at 2.8 mW at its full read rate, in

@@ -358,3 +358,14 @@ Its scan swap and stitch run on its own placement. In run s26 they stitched its 
 (72 more than release 1.1, from the patch) into 16 chains of 656 or 657 (0.15%), with 16 lockup
 latches, and the shift simulation of the final netlist passed (``SCAN PASS: 16 chains, 10503
 stages, lengths 656 to 657, 1873 cycles``).
+
+Run s27 (``make signoff-950`` of commit 35773ef from an empty build folder) gave the same function
+figures in its sign-off command (SIGNOFF PASS, gatesim and equiv passed), the same 16 chains of 656
+or 657 with 16 lockup latches, and ``check_scan`` traced every chain whole. Its shift simulation of
+the final netlist failed on chain 3, which it found one stage short (655 of 656, 3 errors in 1,873
+cycles). Five of chain 3's flops are port registers whose clock the ECO delays by two BUFx2, and the
+kit's flop and buffer models have no delay, so such a flop takes its predecessor's new value in the
+same edge. With a 10 ps clock-to-output delay in copies of the 17 flip-flop models, the same netlist
+and bench gave ``SCAN PASS: 16 chains, 10503 stages, lengths 656 to 657, 1873 cycles`` (a probe;
+``runs/g950.rst``). The committed simulation is unchanged, and the miss stands as g950-scan-sim in
+``signoff/pending``. Hold at the SI pins is timed by the sign-off command (+5.5 ps at FF in shift).

@@ -675,3 +675,157 @@ script says it must when groups still change at the limit::
    Error: cts_one_round.tcl, 514 cts: the balance still changed 37 groups after 1 rounds
 
 The committed stage, with 20 rounds, settles on the same placement after 9 rounds (run cts-5).
+
+Run s27: make signoff-950 from an empty build folder with the port-register clock step
+---------------------------------------------------------------------------------------
+
+``make signoff-950`` was started at 23:41:30 UTC in a fresh clone of commit 35773ef with an empty
+build folder, on 15 cores (8 threads, 14 for routing). It holds every tree change made after run
+s26 (pocket rule, split leaves, a tie cell for each load, the shared branch's driver one strap
+pitch from the root) and the ECO's port-register clock step. The tree stage and the repair after it
+repeated run cts-5 and its global route to the figure (327.0 ps mean core clock insertion at SS
+before repair; -23.5 ps setup and -4.6 ps hold at global route, no overflow).
+
+.. list-table:: Run s27 from the tree stage to the final database, func at SS and FF
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Source
+   * - global route (its parasitics), no overflow
+     - -23.5 ps, TNS -4,488.7 ps
+     - -4.6 ps
+     - ``route.log``
+   * - detailed route, 0 violations, extracted
+     - -52.7 ps
+     - -23.1 ps
+     - ``g950_eco.log``
+   * - ECO: 134 BUFx2 ahead of 67 port registers, 540 cells resized, 68 hold buffers, 247 buffers
+       ahead of 180 SI pins; rerouted, extracted
+     - -12.7 ps
+     - +5.5 ps
+     - ``eco_swap.log``
+   * - 87 Vt swaps (L to SL), final
+     - +5.0 ps
+     - +5.5 ps
+     - ``eco_swap.log``, ``final/timing_*.rpt``
+
+Setup after the detailed route was 14.6 ps worse than in run s26 (-38.1 ps), and the ECO's
+repair by sizing and Vt swaps alone still reached its 5 ps margin. The port step read the core
+clock's port registers at -43.6 to +27.5 ps of the late mean on the route's extraction, and at
+-18.6 to +27.3 ps after its buffers, with the new nets not yet extracted. The worst path of each
+mode is in ``runs/g950_worst_paths.txt`` (``scripts/worst_paths.py``). The layout picture is
+``runs/g950_s27_layout.png``.
+
+.. image:: g950_s27_layout.png
+   :width: 700
+
+Own checks and pins of run s27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_scan``, ``check_collar``, ``check_vt`` (26.9% of 112,564 cells SLVT), ``check_layout``
+(standard cells 42.2% of the core outside the macros), ``check_clocks`` at both corners and
+``xcheck`` passed, and ``make g950-pins`` found 324 signal and 135 supply pin shapes equal to
+release 1.x's. ``check_clocks`` on the final database and its extraction::
+
+   check_clocks: core_clk registers     9975 pins, mean  309.2 ps ( 265.5 to  373.8), spread 108.3 ps
+   check_clocks: axi_clk registers      544 pins, mean  320.0 ps ( 309.9 to  332.7), spread  22.7 ps
+   check_clocks: tree means       pass  core_clk 309.2 ps, axi_clk 320.0 ps, -10.8 ps apart at slow (at most 30 ps)
+   check_clocks: core_clk ports   pass  243 port registers from -15.4 to +24.2 ps of the mean, worst u_odd_list.list_q[436]$_DFF_P_/CLK (input) (within 30 ps)
+   check_clocks: axi_clk ports    pass  83 port registers from -10.1 to -3.4 ps of the mean, worst u_axi_slave.axi_rdata[15]$_SDFFCE_PN0P_/CLK (output) (within 30 ps)
+   check_clocks: slew bound       pass  worst clock pin slew at slow 53.1 ps (u_even_list.fold[0].start_q$_DFF_P_/CLK), typical limit 60 ps, SS is an upper bound
+   check_clocks: core_clk registers     9975 pins, mean  201.1 ps ( 177.1 to  241.6), spread  64.5 ps
+   check_clocks: axi_clk registers      544 pins, mean  192.4 ps ( 186.4 to  200.9), spread  14.6 ps
+   check_clocks: tree means       pass  core_clk 201.1 ps, axi_clk 192.4 ps, +8.8 ps apart at fast (at most 30 ps)
+   check_clocks: core_clk ports   pass  243 port registers from -14.4 to +18.6 ps of the mean, worst gen_bank[10].u_state/read_data_q[20]$_DFF_P_/CLK (input) (within 30 ps)
+
+The mean core clock insertion at SS is 309.2 ps against the plan's 350 ps, and the clock-pin slew
+53.1 ps at SS, an upper bound of the typical figure, against 60 ps.
+
+The shift simulation (``scripts/scan_shift.sh``) failed::
+
+   scan: chain  3 length 655, not inverting
+   SCAN FAIL chain 3: 655 stages should     invert, but the chain does not invert
+   SCAN FAIL chain 3: 655 stages, but the chain list gives 656
+   SCAN FAIL the chains hold 10502 stages, but the netlist has 10503 scan flops
+   SCAN FAIL: 3 errors in 1873 cycles
+
+``check_scan`` traces chain 3 whole on the same database (656 flops, 2 latches, non-inverting).
+Five of chain 3's flops are port registers behind two of the ECO's clock buffers. The simulation
+uses the kit's cell models, whose flops and buffers have no delay, so a flop whose clock comes
+more zero-delay events after its predecessor's takes the predecessor's new value and the chain
+loses a stage. A probe compiled the same netlist and bench with copies of the 17 flip-flop models
+whose output ``buf`` has a 10 ps delay (``buf #0.01``), nothing else changed: all 16 chains had
+their listed lengths and the run ended ``SCAN PASS: 16 chains, 10503 stages, lengths 656 to 657,
+1873 cycles``. Hold at every SI pin is timed by the sign-off command's slack check (+5.5 ps at FF
+in shift in this run). The committed check is not changed, and its miss stands in
+``signoff/pending`` (g950-scan-sim), so the own checks of release 2.0 did not all pass.
+
+Sign-off run and part times of run s27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command then ran on the hand-off and ended with::
+
+   SIGNOFF PASS carluke_cps_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  slack        54 of 54 items passed, 1627 s
+   PASS  electrical   19 of 19 items passed, 1623 s
+   PASS  ir           2 of 2 items passed, 2529 s
+   PASS  clocks       24 of 24 items passed, 3048 s
+   figures: ... power_mw=104.25 period_ns=1.052 setup_slack_ns=0.005017 hold_slack_ns=0.005464 ...
+
+Every check that failed in run s26 passed: ir at 6.47 mV (0.92%) on ``VDD`` and 5.17 mV (0.74%)
+on ``VSS`` (``ir/VDD.log``, ``ir/VSS.log``; estimates on the typical-only SRAM view), the clock-pin
+slew at TT, and the electrical limits at every corner. Setup is +5.0 ps and hold +5.5 ps in every
+mode and corner. ``make signoff-950`` ended at 04:27:58 UTC after 17,188 s (4 h 46 min) with exit
+status 2, because the own checks' shift simulation failed (above); the sign-off command ran after
+it as the Makefile orders. The run's ``runs/signoff.csv`` rows for ``carluke_cps_950`` are
+committed. The hand-off's SHA-256 sums, written by ``make g950-handoff`` in this run, are in
+``runs/g950_handoff.sha256``.
+
+.. list-table:: Part times of run s27 (flow steps seen every 10 s in the process list; 15 cores)
+   :header-rows: 1
+
+   * - Part
+     - Ended (UTC)
+     - Minutes
+   * - synthesis of 2.0, beside that of 1.0 for the pin comparison
+     - 23:54:27
+     - 12.9
+   * - floorplan, scan swap and grid
+     - 23:55:28
+     - 1.0
+   * - placement and its repair, scan stitch
+     - 00:15:33
+     - 20.1
+   * - tree stage
+     - 00:27:07
+     - 11.6
+   * - repair after the tree, then its timing reports
+     - 01:09:38
+     - 42.5
+   * - global route
+     - 01:25:23
+     - 15.8
+   * - detailed route, fill, extraction
+     - 02:01:54
+     - 36.5
+   * - ECO repair with the port step, ECO route, extraction, Vt swaps
+     - 03:00:21
+     - 58.5
+   * - router check and repair, final database and extraction
+     - 03:03:42
+     - 3.4
+   * - final timing reports, GDS, mode constraints and timing models
+     - 03:19:46
+     - 16.1
+   * - own checks and pin comparison
+     - 03:28:49
+     - 9.1
+   * - sign-off command
+     - 04:27:58
+     - 59.2
+
+The largest process held 23.9 GB (``/usr/bin/time``), and the machine kept at least 24.3 GB free
+(minute log, at 01:45 during the detailed route). Beside the run, for its first 30 minutes, ran a
+one-round copy of the tree stage at 2 threads (probe balance-1) and the digests of the 1.x stages.

@@ -17,6 +17,24 @@ carluke_cps,synth_cells,102595
 carluke_cps,timed_endpoints,76666
 carluke_cps,users_per_lane_cycle,1
 carluke_cps,wire_length_um,1.14271e+06
+carluke_cps_950,bench_bist_cycles,2584
+carluke_cps_950,bench_lanes,8
+carluke_cps_950,bench_latency_cycles,535
+carluke_cps_950,bench_users_per_cycle,8
+carluke_cps_950,cell_area_um2,14692
+carluke_cps_950,core_area_um2,46570
+carluke_cps_950,die_area_um2,48479.4
+carluke_cps_950,excepted_endpoints,0
+carluke_cps_950,exceptions,4
+carluke_cps_950,hold_slack_ns,0.005464
+carluke_cps_950,latency_beyond_scan_cycles,23
+carluke_cps_950,period_ns,1.052
+carluke_cps_950,power_mw,104.253
+carluke_cps_950,setup_slack_ns,0.005017
+carluke_cps_950,synth_cells,99467
+carluke_cps_950,timed_endpoints,77633
+carluke_cps_950,users_per_lane_cycle,1
+carluke_cps_950,wire_length_um,1.10413e+06
 carluke_cps_eco1,bench_bist_cycles,2584
 carluke_cps_eco1,bench_lanes,8
 carluke_cps_eco1,bench_latency_cycles,535

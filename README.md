@@ -24,33 +24,33 @@ named with their runs.
 
 The current release is 1.2. Run eco2-1 is `make eco2` and its own checks, and eco2-so-1 its
 sign-off run (`runs/eco2.rst`). Run s21 repeated every figure of its column from an empty build
-folder. Release 2.0 (950 MHz, `doc/plan.rst`, Speed grade of 950 MHz) is being built and is not
-signed off. Its column gives run s26, `make signoff-950` of commit `0f3bc4e` from an empty build
-folder (`runs/g950.rst`), which ended in SIGNOFF FAIL on three checks; later commits change the
-tree stage for them and have not been run through. Figures that involve an SRAM pin, and the power and
+folder. Release 2.0 (950 MHz, `doc/plan.rst`, Speed grade of 950 MHz) is not released. Its
+column gives run s27, `make signoff-950` of commit `35773ef` in a fresh clone from an empty build
+folder (`runs/g950.rst`): SIGNOFF PASS for `carluke_cps_950`, with one own check failing (the
+zero-delay shift simulation, see Open items). Figures that involve an SRAM pin, and the power and
 IR figures, rest on the typical-only SRAM view and are estimates.
 
 | Target | Specification | Release 1.2 (850 MHz) | Run | Release 2.0 (950 MHz) | Run |
 |---|---|---|---|---|---|
-| lanes | 8 to 16, nearest 52,000 cells (2.0: 8) | 8 | trial-synthesis-8 | 8 (`bench`) | s26 |
-| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 98,465 after synthesis, 117,004 on the final database | eco2-so-1 | 99,467 after synthesis (with `eco/g950/key_lane.patch`), 119,250 on the final database | s26 |
-| core clock setup, func and mbist | 1,176 ps (2.0: 1,052 ps) at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 | +5.0 ps in the sign-off command (SIGNOFF FAIL on other checks) | s26 |
-| scan shift setup | 10 ns | +1,709.0 ps | eco2-so-1 | +1,709.9 ps on the final extraction | s26 |
-| hold | met in every mode | +7.224 ps in the sign-off command, +7.2 ps at FF in every mode on the final extraction | eco2-so-1, eco2-1 | +4.0 ps in the sign-off command | s26 |
-| routing | no violation | 0 violations, opens or shorts over 118,196 signal nets, drc check passed | eco2-so-1 | routing and drc checks passed | s26 |
-| slew and capacitance | Liberty's limits | no pin over either limit (electrical check passed) | eco2-so-1 | electrical check failed: 8 inputs on the constant outputs' tie net at 0.325 to 0.334 ns against 0.32 ns | s26 |
-| users per cycle | one per lane | 8.0 (`bench`) | eco2-so-1 | 8.0 (`bench`) | s26 |
-| latency | at most 4,096/lanes + 32 = 544 cycles | 535 cycles (`bench`) | eco2-so-1 | 535 cycles (`bench`) | s26 |
-| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) | eco2-so-1 | 2,584 cycles, every bank found (`bench`) | s26 |
-| utilization | 53% at the start | 56.8% final, standard cells 43.1% of the core outside the macros | eco2-1 | 56.1% final, standard cells 42.1% of the core outside the macros | s26 |
-| outline | about 1.4:1, wider than tall (2.0: that of 1.2) | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | eco2-so-1 | the same die and core; frozen check passed; 324 signal and 135 supply pin shapes equal to 1.x's | s26 |
-| SLVT share | at most 32% of cells | 22.4% of 117,004 cells | eco2-1 | 27.0% of 112,226 cells | s26 |
-| clock trees | balanced to each other, port registers within the window (2.0: mean insertion at most 350 ps at SS) | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 core_clk register mean 304.1 ps at SS and 198.8 ps at FF, axi_clk 324.5 and 195.5 ps (means 20.4 ps and 3.3 ps apart); clocks check failed on 93.1 ps of clock-pin slew at TT on one leaf; 9 port registers up to 36.3 ps from their mean at SS (own check failed) | s26 |
-| static IR drop | 1.0% on each rail for releases 1.2 and 2.0 (the statement's limit is 2%) | 0.77% on `VDD` (5.39 mV), 0.60% on `VSS` (4.23 mV), an estimate | eco2-so-1 ir check failed: 1.38% on `VDD` (9.69 mV at the centre clock drivers), 0.91% on `VSS` (6.37 mV), an estimate | s26 |
-| power | none set | 93.15 mW at TT on the workload test, an estimate | eco2-so-1 | 104.08 mW at TT on the workload test, an estimate | s26 |
-| scan chains | 16, balanced within 5% | 16 chains of 647 to 659 (1.82%), 18 lockup latches, shift simulation passes on the final netlist | eco2-1 | 16 chains of 656 or 657 (0.15%), 16 lockup latches, shift simulation passes on the final netlist | s26 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic | eco2-so-1 | 29 of 30, 20 of 20 in control logic | s26 |
-| coverage | 90% of lines and branches | 99.66% of lines, 99.29% of branches | eco2-so-1 | 99.66% of lines, 99.29% of branches | s26 |
+| lanes | 8 to 16, nearest 52,000 cells (2.0: 8) | 8 | trial-synthesis-8 | 8 (`bench`) | s27 |
+| cells | about 52,000, at most 1.5 times 104,000 after synthesis | 98,465 after synthesis, 117,004 on the final database | eco2-so-1 | 99,467 after synthesis (with `eco/g950/key_lane.patch`), 119,588 on the final database | s27 |
+| core clock setup, func and mbist | 1,176 ps (2.0: 1,052 ps) at SS, met | +5.55 ps in the sign-off command, +5.6 ps on the final extraction | eco2-so-1, eco2-1 | +5.0 ps in the sign-off command | s27 |
+| scan shift setup | 10 ns | +1,709.0 ps | eco2-so-1 | +1,730.8 ps on the final extraction | s27 |
+| hold | met in every mode | +7.224 ps in the sign-off command, +7.2 ps at FF in every mode on the final extraction | eco2-so-1, eco2-1 | +5.5 ps in the sign-off command | s27 |
+| routing | no violation | 0 violations, opens or shorts over 118,196 signal nets, drc check passed | eco2-so-1 | routing and drc checks passed | s27 |
+| slew and capacitance | Liberty's limits | no pin over either limit (electrical check passed) | eco2-so-1 | no pin over either limit (electrical check passed) | s27 |
+| users per cycle | one per lane | 8.0 (`bench`) | eco2-so-1 | 8.0 (`bench`) | s27 |
+| latency | at most 4,096/lanes + 32 = 544 cycles | 535 cycles (`bench`) | eco2-so-1 | 535 cycles (`bench`) | s27 |
+| BIST | at most 3,000 cycles, stuck cell found in every bank | 2,584 cycles, every bank found (`bench`) | eco2-so-1 | 2,584 cycles, every bank found (`bench`) | s27 |
+| utilization | 53% at the start | 56.8% final, standard cells 43.1% of the core outside the macros | eco2-1 | 56.1% final, standard cells 42.2% of the core outside the macros | s27 |
+| outline | about 1.4:1, wider than tall (2.0: that of 1.2) | die 259.470 by 186.840 um, core 255.150 by 182.520 um (1.398) | eco2-so-1 | the same die and core; frozen check passed; 324 signal and 135 supply pin shapes equal to 1.x's | s27 |
+| SLVT share | at most 32% of cells | 22.4% of 117,004 cells | eco2-1 | 26.9% of 112,564 cells | s27 |
+| clock trees | balanced to each other, port registers within the window (2.0: mean insertion at most 350 ps at SS) | means 16.1 ps apart at SS and 2.0 ps at FF (at most 30 ps), port registers within 21.9 ps of their mean, clock-pin slew 50.0 ps at SS (at most 60 ps) | eco2-1 | core_clk register mean 309.2 ps at SS and 201.1 ps at FF, axi_clk 320.0 and 192.4 ps (means 10.8 ps and 8.8 ps apart); port registers within -15.4 to +24.2 ps of their mean at SS; clock-pin slew 53.1 ps at SS; clocks check passed | s27 |
+| static IR drop | 1.0% on each rail for releases 1.2 and 2.0 (the statement's limit is 2%) | 0.77% on `VDD` (5.39 mV), 0.60% on `VSS` (4.23 mV), an estimate | eco2-so-1 | 0.92% on `VDD` (6.47 mV), 0.74% on `VSS` (5.17 mV), an estimate | s27 |
+| power | none set | 93.15 mW at TT on the workload test, an estimate | eco2-so-1 | 104.25 mW at TT on the workload test, an estimate | s27 |
+| scan chains | 16, balanced within 5% | 16 chains of 647 to 659 (1.82%), 18 lockup latches, shift simulation passes on the final netlist | eco2-1 | 16 chains of 656 or 657 (0.15%), 16 lockup latches; the zero-delay shift simulation of the final netlist fails on chain 3 (655 of 656 stages), and passes with 10 ps clock-to-output in the flop models (probe) | s27 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 in control logic | eco2-so-1 | 29 of 30, 20 of 20 in control logic | s27 |
+| coverage | 90% of lines and branches | 99.66% of lines, 99.29% of branches | eco2-so-1 | 99.66% of lines, 99.29% of branches | s27 |
 
 Every figure of release 1.2 but those of the grid, the routes and the timing equals release 1.1's
 (eco1-3, repeated by run clean-1 from an empty build folder). The figures of release 1.0
@@ -66,7 +66,7 @@ Its RTL, testbench and model changes are patches in `eco/`, so `make` still buil
 | 1.0 | `1d8d91a` (design files of `9447e03`) | first release | release run of `9447e03` (`runs/signoff.rst`) | SIGNOFF PASS | +5.166 ps | +6.05 ps | 1.76% `VDD`, 1.52% `VSS` |
 | 1.1 | `276705e` (design files of `693b81d`) | ECO 1, the read-only register ELIGIBLE at 0x008 (`doc/eco1.rst`, `runs/eco1.rst`) | eco1-3, repeated by clean-1 | SIGNOFF PASS | +5.55 ps | +7.107 ps | 1.76% `VDD`, 1.52% `VSS` |
 | 1.2 | `424ee21`, tagged `v1.2` (stage scripts of `88d3484`) | ECO 2, a metal-only change of the supply grid over the banks for static IR drop (`doc/eco2.rst`, `runs/eco2.rst`) | eco2-1 and eco2-so-1 on clean-1's release 1.1, repeated by s20 and by s21 from an empty build folder | SIGNOFF PASS | +5.55 ps | +7.224 ps | 0.77% `VDD`, 0.60% `VSS` |
-| 2.0 | not released | release 1.1's function at 950 MHz, built from the RTL with `eco/g950/key_lane.patch` in the outline, pins and grid of 1.2 (`doc/plan.rst`, `runs/g950.rst`) | s26 (`0f3bc4e`, from an empty build folder) | SIGNOFF FAIL (ir, clocks, electrical) | +5.0 ps | +4.0 ps | 1.38% `VDD`, 0.91% `VSS` |
+| 2.0 | not released (`35773ef`) | release 1.1's function at 950 MHz, built from the RTL with `eco/g950/key_lane.patch` in the outline, pins and grid of 1.2 (`doc/plan.rst`, `runs/g950.rst`) | s27 (`35773ef`, from an empty build folder) | SIGNOFF PASS; own shift simulation failed | +5.0 ps | +5.5 ps | 0.92% `VDD`, 0.74% `VSS` |
 
 Setup and hold are the sign-off command's worst slacks. The releases are tagged `v1.0`, `v1.1` and
 `v1.2` where the repository holds tags. A build of release 1.0's own files does not repeat its release
@@ -75,28 +75,22 @@ SIGNOFF PASS), as `runs/repeatability.rst` explains.
 
 ## Open items
 
-These misses stand in `signoff/pending`. The first two apply to every release, the others to
-release 2.0, whose figures come from run s26 (commit `0f3bc4e`, `runs/g950.rst`).
+These misses stand in `signoff/pending`. The first two apply to every release, the last to
+release 2.0, whose figures come from run s27 (commit `35773ef`, `runs/g950.rst`).
 
 | Item | Figure |
 |---|---|
 | `scan-sim-models` | the shift simulation maps every LVT and SLVT cell to the RVT model (the platform's only behavioural model), so it checks connectivity and function but not the flavours' models |
 | `mutant-beat-reset` | 1 equivalent survivor (`rtl/cps_output.v:101`, bit 2 of the reset value of `beat_q`) is counted as a survivor, 29 of 30 caught |
-| `g950-ir` | sign-off ir check: 9.69 mV (1.38%) on `VDD` at the root of the core clock and the shared branch's driver, 2 um apart at the centre, against 1.0% |
-| `g950-clock-slew` | sign-off clocks check: 93.1 ps of clock-pin slew at TT on one leaf spread over 158 um, against 60 ps |
-| `g950-tie-slew` | sign-off electrical check: 8 inputs on the constant outputs' tie net at 0.325 to 0.334 ns, against 0.32 ns |
-| `g950-port-skew` | own clock check: 9 of 243 core clock port registers 30.8 to 36.3 ps ahead of the mean at SS on the extraction, against 30 ps |
+| `g950-scan-sim` | own shift simulation of 2.0's final netlist: chain 3 has 655 of its 656 stages and no inversion (3 errors in 1,873 cycles); with 10 ps clock-to-output in copies of the flop models the same netlist passes, so it is a race of the zero-delay models behind the ECO's port clock buffers |
 
-Release 2.0 is open. Run s26 (`make signoff-950` in a fresh clone from an empty build folder, 4 h
-12 min, largest process 23.6 GB) built it with the key-lane patch and ended in SIGNOFF FAIL: 26
-checks passed, among them slack (setup +5.0 ps, hold +4.0 ps), drc, lvs, routing and frozen, and
-ir, clocks and electrical failed. Its own checks passed but the clock check, and `make g950-pins`
-passed. The tree stage has since changed for each miss: clock cells off the pocket rail ends, spread
-leaves split, a tie cell for each load (runs cts-2 to cts-4, placed and repaired in the working
-folder) and the shared branch's driver one strap pitch from the root (commit `7f71e77`, run cts-5:
-5.85 mV estimated at the root before repair). The ECO delays the clock of port registers that the route's extraction puts
-early (commit `35773ef`). None of these has been routed or signed off. The
-review of the plan (`doc/design_review.rst`, SG-R1 to SG-R8) stays open where it names those runs.
+Release 2.0 is not released. Run s27 (`make signoff-950` of `35773ef` in a fresh clone from an
+empty build folder, 4 h 46 min, largest process 23.9 GB) gave SIGNOFF PASS for `carluke_cps_950`
+(29 checks passed; setup +5.0 ps, hold +5.5 ps, ir 0.92% and 0.74%), and `make g950-pins` passed.
+Every own check passed but the shift simulation above, so `make signoff-950` ended with status 2
+and the acceptance of 2.0 is open on that item. The sign-off misses of run s26 (ir, clock-pin slew,
+tie-net slew) and its port-register skew are closed by the tree stage and the ECO's port clock
+step. The stamps and digests of the 1.x stages after these changes equal run s21's.
 
 The sign-off command holds the M9 straps at the supply over their whole length, so the drop along
 the straps belongs to the level above. Run ir-taps-1 (`make eco2-ir-taps`, an OpenROAD analysis and
