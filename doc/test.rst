@@ -363,9 +363,11 @@ Run s27 (``make signoff-950`` of commit 35773ef from an empty build folder) gave
 figures in its sign-off command (SIGNOFF PASS, gatesim and equiv passed), the same 16 chains of 656
 or 657 with 16 lockup latches, and ``check_scan`` traced every chain whole. Its shift simulation of
 the final netlist failed on chain 3, which it found one stage short (655 of 656, 3 errors in 1,873
-cycles). Five of chain 3's flops are port registers whose clock the ECO delays by two BUFx2, and the
-kit's flop and buffer models have no delay, so such a flop takes its predecessor's new value in the
-same edge. With a 10 ps clock-to-output delay in copies of the 17 flip-flop models, the same netlist
+cycles). The kit's flop and buffer models have no delay, so a flop whose clock passes more cells
+than its predecessor's can take the predecessor's new value in the same edge. Chain 3 is the only
+chain where that step reaches six cells (``u_shadow_select.boost_q[7]`` to ``[9]`` behind the
+tree's gate and balance buffers, after flops 8 cells down the tree); the others step at most five,
+as chain 3 did in run s26. With a 10 ps clock-to-output delay in copies of the 17 flip-flop models, the same netlist
 and bench gave ``SCAN PASS: 16 chains, 10503 stages, lengths 656 to 657, 1873 cycles`` (a probe;
 ``runs/g950.rst``). The committed simulation is unchanged, and the miss stands as g950-scan-sim in
 ``signoff/pending``. Hold at the SI pins is timed by the sign-off command (+5.5 ps at FF in shift).

@@ -752,10 +752,15 @@ The shift simulation (``scripts/scan_shift.sh``) failed::
    SCAN FAIL: 3 errors in 1873 cycles
 
 ``check_scan`` traces chain 3 whole on the same database (656 flops, 2 latches, non-inverting).
-Five of chain 3's flops are port registers behind two of the ECO's clock buffers. The simulation
-uses the kit's cell models, whose flops and buffers have no delay, so a flop whose clock comes
-more zero-delay events after its predecessor's takes the predecessor's new value and the chain
-loses a stage. A probe compiled the same netlist and bench with copies of the 17 flip-flop models
+The simulation uses the kit's cell models, whose flops and buffers have no delay, so a flop whose
+clock passes more cells than its predecessor's can take the predecessor's new value, and the chain
+loses a stage. Counting the buffers, inverters and gates from the clock port to each flop of the
+final netlist (``scripts/trace/clock_depth_steps.py``), chain 3 is the only chain with a step of six between neighbours:
+``u_scan_control.sram_valid_q``, ``sram_info_q[12]`` and ``gen_lane[2].u_key_lane.difference_q[5]``
+sit 8 cells down the tree and the ``u_shadow_select.boost_q[7]`` to ``[9]`` that follow them 14,
+behind the tree's gate and balance buffers. Every other chain steps at most five, and so did chain 3
+in run s26, whose simulation passed. The ECO's port clock buffers make steps of at most two. Which
+of the three steps loses the stage was not traced. A probe compiled the same netlist and bench with copies of the 17 flip-flop models
 whose output ``buf`` has a 10 ps delay (``buf #0.01``), nothing else changed: all 16 chains had
 their listed lengths and the run ended ``SCAN PASS: 16 chains, 10503 stages, lengths 656 to 657,
 1873 cycles``. Hold at every SI pin is timed by the sign-off command's slack check (+5.5 ps at FF

@@ -82,7 +82,7 @@ release 2.0, whose figures come from run s27 (commit `35773ef`, `runs/g950.rst`)
 |---|---|
 | `scan-sim-models` | the shift simulation maps every LVT and SLVT cell to the RVT model (the platform's only behavioural model), so it checks connectivity and function but not the flavours' models |
 | `mutant-beat-reset` | 1 equivalent survivor (`rtl/cps_output.v:101`, bit 2 of the reset value of `beat_q`) is counted as a survivor, 29 of 30 caught |
-| `g950-scan-sim` | own shift simulation of 2.0's final netlist: chain 3 has 655 of its 656 stages and no inversion (3 errors in 1,873 cycles); with 10 ps clock-to-output in copies of the flop models the same netlist passes, so it is a race of the zero-delay models behind the ECO's port clock buffers |
+| `g950-scan-sim` | own shift simulation of 2.0's final netlist: chain 3 has 655 of its 656 stages and no inversion (3 errors in 1,873 cycles); with 10 ps clock-to-output in copies of the flop models the same netlist passes, so it is a race of the zero-delay models, likely at the one step of six clock cells between chain neighbours (`u_shadow_select.boost_q`) |
 
 Release 2.0 is not released. Run s27 (`make signoff-950` of `35773ef` in a fresh clone from an
 empty build folder, 4 h 46 min, largest process 23.9 GB) gave SIGNOFF PASS for `carluke_cps_950`
