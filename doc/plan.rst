@@ -1166,7 +1166,16 @@ of the clock pin of each register more than 20 ps early (``flow/g950_port_clocks
 arrivals, so hold at the delayed inputs is repaired there. On run s26's routed database it put 80
 buffers ahead of 67 registers, and the port registers of core_clk moved from -40.4..+7.9 ps to
 -13.4..+10.2 ps of the late mean, with the new nets not yet extracted (a probe, not routed). The
-first routed figure comes from the next full run (``signoff/pending``, g950-port-skew).
+first routed figure came from run s27 (``make signoff-950`` of commit 35773ef from an empty build
+folder): the step put 134 buffers ahead of 67 port registers, and on the final extraction the own
+clock check found the core clock's port registers within -15.4 to +24.2 ps of the mean at SS and
+-14.4 to +18.6 ps at FF.
+
+Against the plan's clock targets, run s27's final database gives a mean core clock insertion of
+309.2 ps at SS (target at most 350 ps; 1.x 469.1 ps) and 201.1 ps at FF, ``axi_clk`` 320.0 and
+192.4 ps, the two means 10.8 ps apart at SS and 8.8 ps at FF, and 53.1 ps of clock-pin slew at SS,
+an upper bound of the typical figure, against 60 ps; the sign-off command's clocks check passed at
+TT. The workload's clock power was not split out of the sign-off run's power report.
 
 The clock power that ``report_power`` gives at 950 MHz at TT with its default activity is 5.17 mW
 for release 1.0's tree and 5.04 mW for the committed script, whose 945 tree buffers take
