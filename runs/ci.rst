@@ -219,3 +219,13 @@ beside it. Its function checks of release 2.0 ended::
 
    PASS  mutants      2 of 2 items passed, 272 s
    SIGNOFF PARTIAL carluke_cps_950 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+``.ci/run`` of ``f3820e4`` (the ECO's port clock step and the records of run s27), in a fresh
+clone with an empty build folder and an empty ``HOME``, passed in 991 s (04:34 to 04:51 UTC, run
+ci-g950-3), with no other run beside it. Its function checks of release 2.0 ended::
+
+   PASS  mutants      2 of 2 items passed, 318 s
+   SIGNOFF PARTIAL carluke_cps_950 (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, ...
+
+The clone stood in a folder without the lock beside it, so the sign-off command judged its lock
+check not applicable there, where the clone of run ci-g950-2 had it pass.

@@ -70,3 +70,4 @@ cts-5r,7f71e77,make g950-cts and global route of the tree of cts-5 (placement of
 balance-1,35773ef,copy of flow/g950_cts.tcl with the first balance limited to 1 round on the stitched placement of 0f3bc4e: the stage stopped with the round-limit error (37 groups still changing),8,,,,,,,,,,runs/g950.rst,2
 digests-s27,35773ef,1.x stamps recomputed in run s21's build folder (37 unchanged) and make digests of releases 1.0 (159 lines) and 1.1 (71) and the 4 ECO 2 stage digests: all equal to run s21,8,,,,,,,,,,runs/g950.rst,4
 s27,35773ef,make signoff-950 in a fresh clone from an empty build folder (17188 s; largest process 23.9 GB): SIGNOFF PASS carluke_cps_950 (29 passed; ir 0.92% VDD and 0.74% VSS); own checks passed but the zero-delay shift simulation (chain 3 one stage short; a probe with 10 ps clock-to-output passed); pins equal to 1.x,8,5.0,,5.0,5.5,0,0,119588,14896.8,56.1,runs/g950.rst,14
+ci-g950-3,f3820e4,.ci/run in a fresh clone with an empty build folder and HOME (991 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,
