@@ -200,6 +200,8 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps
 ECO1 := $(BUILD)/eco1
 ECO1_COPIED := rtl tb model design.json
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+# The mends of release 1.3, which release 2.0 takes too
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
 ECO1_SOURCE_FILES := $(shell find rtl tb model -type f -not -name '*.pyc') design.json $(ECO1_PATCHES) \
 	scripts/eco_design.py
 $(BUILD)/stamps/eco1_sources.sha256: $(ECO1_SOURCE_FILES)
@@ -463,14 +465,14 @@ eco2-own-checks: $(ECO2)/final/carluke_cps.odb
 
 # Release 2.0: speed grade of 950 MHz
 # Release 1.1's function built from the RTL at 950 MHz in the outline and pins of release 1.2. Its
-# sources are those of release 1.0 with the patches of eco/eco1 and then eco/g950 applied, in a copy
+# sources are those of release 1.0 with the patches of eco/eco1, eco/eco3 and then eco/g950 applied, in a copy
 # under build/g950/src that also holds the 950 MHz constraints and links to flow/ and scripts/. The
 # release stages then run unchanged in build/g950 with the settings of flow/g950.mk, which point the
 # flow at that copy, and with the stage scripts of their own for the grid and the clock trees.
 G950 := $(BUILD)/g950
 G950_PATCHES := $(sort $(wildcard eco/g950/*.patch))
 G950_CONSTRAINTS := constraints/common.tcl constraints/shift.sdc $(wildcard constraints/g950/*)
-G950_SOURCE_FILES := $(ECO1_SOURCE_FILES) $(G950_PATCHES) $(G950_CONSTRAINTS)
+G950_SOURCE_FILES := $(ECO1_SOURCE_FILES) $(ECO3_PATCHES) $(G950_PATCHES) $(G950_CONSTRAINTS)
 $(G950)/stamps/g950_sources.sha256: $(G950_SOURCE_FILES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum >$@.new
@@ -485,7 +487,7 @@ $(G950)/design.json: $(G950)/stamps/g950_sources.sha256
 	rm -rf $(G950)/src
 	mkdir -p $(G950)/src/constraints
 	cp -r $(ECO1_COPIED) $(G950)/src/
-	for patch in $(abspath $(ECO1_PATCHES) $(G950_PATCHES)); do \
+	for patch in $(abspath $(ECO1_PATCHES) $(ECO3_PATCHES) $(G950_PATCHES)); do \
 		patch -p1 -d $(G950)/src --no-backup-if-mismatch <$$patch; \
 	done
 	cp constraints/shift.sdc constraints/g950/func.sdc constraints/g950/mbist.sdc $(G950)/src/constraints/
@@ -575,6 +577,97 @@ g950-checks: g950-handoff
 
 g950-signoff-run: g950-handoff floorplan
 	signoff run signoff/carluke_cps_950.toml --record -j 8
+
+# Release 1.3: ECO 3
+# Release 1.1's function with the mends of eco/eco3, built from the RTL in the outline, pins and
+# grid of release 1.2 (doc/eco3.rst). Its sources are those of release 1.0 with the patches of
+# eco/eco1 and then eco/eco3 applied, in a copy under build/eco3/src that also holds the mode
+# constraints and links to flow/ and scripts/. The release stages then run unchanged in build/eco3
+# with the settings of flow/eco3.mk, which point the flow at that copy, and with release 1.2's grid.
+ECO3 := $(BUILD)/eco3
+ECO3_SOURCE_FILES := $(ECO1_SOURCE_FILES) $(ECO3_PATCHES) $(SDC)
+$(ECO3)/stamps/eco3_sources.sha256: $(ECO3_SOURCE_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco3-sources eco3 eco3-synth eco3-floorplan eco3-pdn eco3-place eco3-scan_stitch eco3-cts eco3-route \
+	eco3-eco eco3-drc_repair eco3-gds eco3-views eco3-handoff eco3-reports eco3-picture eco3-digests \
+	eco3-own-checks eco3-pins eco3-checks eco3-signoff-run signoff-eco3
+eco3-sources: $(ECO3)/design.json
+$(ECO3)/design.json: $(ECO3)/stamps/eco3_sources.sha256
+	rm -rf $(ECO3)/src
+	mkdir -p $(ECO3)/src/constraints
+	cp -r $(ECO1_COPIED) $(ECO3)/src/
+	test -n "$(ECO3_PATCHES)"
+	for patch in $(abspath $(ECO1_PATCHES) $(ECO3_PATCHES)); do \
+		patch -p1 -d $(ECO3)/src --no-backup-if-mismatch <$$patch; \
+	done
+	cp constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc $(ECO3)/src/constraints/
+	ln -s $(abspath flow) $(ECO3)/src/flow
+	ln -s $(abspath scripts) $(ECO3)/src/scripts
+	scripts/eco_design.py $(ECO3)/src/design.json $(ECO3)/src >$@
+
+# The release stages on the copy
+ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3) FLOW_CONFIG=flow/eco3.mk \
+	SETTINGS="flow/config.mk flow/eco3.mk" \
+	RTL="$(ECO3)/design.json $(call design_files,$(ECO3)/design.json)" PDN_SCRIPT=g950_pdn
+ECO3_FINAL := $(addprefix -o $(ECO3)/final/carluke_cps.,odb def spef v)
+
+eco3: $(ECO3)/design.json
+	$(ECO3_MAKE) final
+
+eco3-synth eco3-floorplan eco3-pdn eco3-place eco3-scan_stitch eco3-cts eco3-route eco3-eco eco3-drc_repair \
+	eco3-gds eco3-views eco3-handoff eco3-picture eco3-digests: eco3-%: $(ECO3)/design.json
+	$(ECO3_MAKE) $*
+
+eco3-reports: $(ECO3)/design.json
+	$(ECO3_MAKE) reports TIMING_STAGE=$(or $(ECO3_STAGE),final)
+
+# The pins of 1.3's abstract against release 1.0's floorplan and grid databases, as for 2.0
+eco3-pins: eco3-handoff pdn
+	PIN_ODB=$(abspath $(BUILD))/floorplan/carluke_cps.odb PIN_OUT=$(abspath $(ECO3))/handoff/pins_1.x.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	PIN_LEF=$(abspath $(ECO3))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO3))/handoff/pins_1.3.txt \
+		openroad -exit -no_init scripts/pin_list.tcl
+	diff $(ECO3)/handoff/pins_1.x.txt $(ECO3)/handoff/pins_1.3.txt >$(ECO3)/handoff/pins.diff || \
+		{ echo "eco3-pins: the pins of 1.3 differ from those of 1.x, see $(ECO3)/handoff/pins.diff"; exit 1; }
+	@echo "eco3-pins: $$(wc -l <$(ECO3)/handoff/pins_1.3.txt) pin shapes, equal to release 1.x"
+	PIN_KIND=supply PIN_ODB=$(abspath $(BUILD))/pdn/carluke_cps.odb \
+		PIN_OUT=$(abspath $(ECO3))/handoff/supply_pins_1.x.txt openroad -exit -no_init scripts/pin_list.tcl
+	PIN_KIND=supply PIN_LEF=$(abspath $(ECO3))/handoff/carluke_cps.lef \
+		PIN_OUT=$(abspath $(ECO3))/handoff/supply_pins_1.3.txt openroad -exit -no_init scripts/pin_list.tcl
+	diff $(ECO3)/handoff/supply_pins_1.x.txt $(ECO3)/handoff/supply_pins_1.3.txt \
+		>$(ECO3)/handoff/supply_pins.diff || \
+		{ echo "eco3-pins: the supply pins of 1.3 differ from those of 1.x, see $(ECO3)/handoff/supply_pins.diff"; exit 1; }
+	@echo "eco3-pins: $$(wc -l <$(ECO3)/handoff/supply_pins_1.3.txt) supply pin shapes, equal to release 1.x"
+
+# The own checks on 1.3's database, with the four-state simulation of its RTL copy
+eco3-own-checks: eco3
+	status=0; \
+	$(ECO3_MAKE) -k $(ECO3_FINAL) check-scan check-collar check-vt check-layout check-clocks scan-sim || status=1; \
+	$(MAKE) --no-print-directory xcheck-eco3 || status=1; \
+	exit $$status
+
+eco3-checks: eco3-handoff
+	status=0; \
+	$(MAKE) --no-print-directory -k eco3-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-pins || status=1; \
+	exit $$status
+
+eco3-signoff-run: eco3-handoff floorplan
+	signoff run signoff/carluke_cps_eco3.toml --record -j 8
+
+# Sign-off of release 1.3
+# The hand-off is built beside release 1.0's floorplan and grid databases, which the pin comparison
+# and the frozen table read. The own checks and the pin comparison then run one after the other, so
+# that no two sub-makes of build/eco3 run at once, and the sign-off command after them.
+signoff-eco3:
+	status=0; \
+	$(MAKE) --no-print-directory -j2 -k eco3-handoff pdn floorplan || status=1; \
+	$(MAKE) --no-print-directory -k eco3-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff-run || status=1; \
+	exit $$status
 
 # Sign-off
 # The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
@@ -816,6 +909,19 @@ function-g950: $(G950)/design.json
 	signoff validate signoff/carluke_cps_950.toml
 	signoff run signoff/carluke_cps_950.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function_g950
+
+# Release 1.3's copy gets the same function checks, after ECO 1's
+.PHONY: model-test-eco3 xcheck-eco3 function-eco3
+model-test-eco3: $(ECO3)/design.json
+	python3 -m unittest discover -s $(ECO3)/src/model -v
+
+xcheck-eco3: $(ECO3)/design.json | xcheck-eco1
+	scripts/xcheck.sh $(call design_files,$(ECO3)/design.json)
+
+function-eco3: $(ECO3)/design.json
+	signoff validate signoff/carluke_cps_eco3.toml
+	signoff run signoff/carluke_cps_eco3.toml --only lock,design,bench,coverage,mutants -j 6 \
+		--out $(BUILD)/signoff/function_eco3
 
 ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1 validate-eco2 \
 	model-test-g950 xcheck-g950 function-g950

@@ -41,8 +41,8 @@ proc load_mode {mode} {
 set ::clock_tree_built 1
 
 # Repair slew and capacitance in func and mbist
-# Case analysis holds the collar selects in both modes, and repair_design passes over a constant
-# net, so shift gets a pass of its own after setup repair. The margins leave room for the routed
+# Case analysis holds scan_en in both modes, and repair_design passes over a constant net, so
+# shift gets a pass of its own after setup repair. The margins leave room for the routed
 # wires: on the nets that missed the 320 ps limit in run route-3, the extracted slew was a median
 # 21% above this stage's estimate (runs/electrical.rst).
 foreach mode {func mbist} {

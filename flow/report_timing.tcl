@@ -37,3 +37,42 @@ puts [format "timing: %s %s %s WNS %.1f ps TNS %.1f ps" $mode $corner \
 report_checks -path_delay $check -group_path_count 20 -format end > $report
 report_checks -path_delay $check -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Time the collar select paths
+# In mbist each bist_select_q reaches the 74 inputs of its SRAM through the collar muxes. The
+# report stops if any of the 1,184 is not timed through its select.
+if {$mode eq "mbist"} {
+    set selects {}
+    foreach register [all_registers -cells] {
+        if {[string match *bist_select_q* [get_full_name $register]]} {
+            lappend selects [get_pins -of_objects $register -filter "direction == output"]
+        }
+    }
+    if {[llength $selects] != 16} {
+        error "timing: [llength $selects] collar select flops, not 16"
+    }
+    set paths [find_timing_paths -through $selects -path_delay $check -group_path_count 5000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set sram_pins 0
+    set worst ""
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set cell [get_cells -of_objects $endpoint]
+        if {[get_property $cell ref_name] ne "fakeram_256x64"} {
+            continue
+        }
+        incr sram_pins
+        # The property is given in the library's unit, ps.
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$sram_pins != 1184} {
+        error "timing: $sram_pins SRAM inputs timed through the collar selects, not 1184"
+    }
+    puts [format "timing: %s %s collar select %s WNS %.1f ps over %d SRAM inputs" $mode $corner \
+        [expr {$check eq "max" ? "setup" : "hold"}] $worst $sram_pins]
+    report_checks -through $selects -path_delay $check -group_path_count 3 -fields {slew cap fanout} \
+        -digits 1 >> $report
+}

@@ -385,6 +385,37 @@ foreach cell $sram_cells {
 judge sta-sram-pins [expr {$pins == 2208 && ![llength $untimed]}] \
     "$pins SRAM data pins (expected 2208), [llength $untimed] untimed or constant[sample $untimed]"
 
+# Check that the collar selects are timed in mbist
+# func holds every select at its functional value, so the select paths are timed in mbist alone.
+foreach register [all_registers -cells] {
+    if {[string match *bist_select_q* [get_full_name $register]]} {
+        unset_case_analysis [get_pins -of_objects $register -filter "direction == output"]
+    }
+}
+if {![file readable constraints/mbist.sdc]} {
+    give_up "constraints/mbist.sdc is not readable from [pwd]"
+}
+if {[catch {read_sdc constraints/mbist.sdc} message]} {
+    give_up "cannot read constraints/mbist.sdc: $message"
+}
+puts "check_collar: read constraints/mbist.sdc"
+set selects 0
+set held {}
+foreach register [all_registers -cells] {
+    if {![string match *bist_select_q* [get_full_name $register]]} {
+        continue
+    }
+    incr selects
+    set output [get_pins -of_objects $register -filter "direction == output"]
+    set slack [get_property $output slack_max]
+    set value [sta::pin_sim_logic_value $output]
+    if {![string is double -strict $slack] || abs($slack) > 1e6 || $value in {0 1}} {
+        lappend held "[get_full_name $output] (slack $slack, value $value)"
+    }
+}
+judge mbist-selects [expr {$selects == 16 && ![llength $held]}] \
+    "$selects collar selects in mbist (expected 16), [llength $held] untimed or constant[sample $held]"
+
 if {$failures} {
     puts "check_collar: FAIL ($failures failed)"
     exit 1

@@ -23,7 +23,8 @@ if {[llength $collar_selects] < [llength $banks] || [llength $banks] == 0} {
 foreach select $collar_selects {
     set output [get_pins -of_objects $select -filter "direction == output"]
     set inverted [string match *QN [get_full_name $output]]
-    # Hold every collar on its functional side, because BIST paths are timed in mbist alone.
+    # Hold every collar on its functional side. The selects and the BIST side of each collar
+    # are timed in mbist, where the selects are free.
     set_case_analysis [expr {$inverted ? 1 : 0}] $output
 }
 

@@ -8,23 +8,8 @@ source constraints/common.tcl
 # Hold scan_en low, because BIST runs on the functional clocks with every flop capturing.
 set_case_analysis 0 [get_ports scan_en]
 
-# Find the collar select flops
-set collar_selects {}
-foreach register [all_registers -cells] {
-    if {[string match *bist_select_q* [get_full_name $register]]} {
-        lappend collar_selects $register
-    }
-}
-set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *]
-if {[llength $collar_selects] < [llength $banks] || [llength $banks] == 0} {
-    error "found [llength $collar_selects] collar select flops for [llength $banks] SRAMs"
-}
-
-foreach select $collar_selects {
-    set output [get_pins -of_objects $select -filter "direction == output"]
-    set inverted [string match *QN [get_full_name $output]]
-    # Hold every collar on its BIST side, because functional paths are timed in func.
-    set_case_analysis [expr {$inverted ? 0 : 1}] $output
-}
+# Leave the collar selects free
+# Each select and both sides of the collar muxes behind it are then timed to the SRAM inputs
+# at the core period.
 
 source constraints/g950/functional_ports.tcl
