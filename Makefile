@@ -5,7 +5,7 @@ SHELL := /usr/bin/env bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-# Release 2.0 runs these stages with settings of its own (flow/g950.mk)
+# Releases 1.3 and 2.0 run these stages with settings of their own (flow/eco3.mk, flow/g950.mk)
 FLOW_CONFIG := flow/config.mk
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD))/orfs \
@@ -16,7 +16,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
 SETTINGS := flow/config.mk
 ESTIMATES := flow/rc.tcl
-# Stage scripts that release 2.0 replaces
+# Stage scripts that releases 1.3 and 2.0 replace
 PDN_SCRIPT := pdn
 CTS_SCRIPT := cts
 ECO_SCRIPT := eco

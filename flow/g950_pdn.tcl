@@ -1,4 +1,4 @@
-# carluke-cps power grid, release 2.0
+# carluke-cps power grid of releases 1.2, 1.3 and 2.0
 
 set build $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
