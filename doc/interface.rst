@@ -220,10 +220,10 @@ AXI4-Lite slave
 ---------------
 
 The slave has a 12-bit byte address and 32-bit data, and no PROT signals. Only word addresses are
-decoded (``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored). A write is performed at the first
-edge at which the slave holds both its address and its data. ``axi_bvalid`` is high from that edge
-on, so the response can be taken at the next edge. Read data is offered from the edge after the
-read address handshake. Write address and write data can arrive in either order or together. One write response and
+decoded (``axi_awaddr[1:0]`` and ``axi_araddr[1:0]`` are ignored). A write is performed at the
+``axi_aclk`` edge after the later of its address and data handshakes. ``axi_bvalid`` is high from
+that edge on, so the response can be taken at the next edge. Read data is offered from the edge after
+the read address handshake. A read is performed at that edge, at which its data is loaded. Write address and write data can arrive in either order or together. One write response and
 one read response are outstanding at most, and the slave takes no new write or read until its
 response has been taken. ``axi_wstrb`` enables each byte lane. A write with no strobe set performs
 no change and is answered normally.
@@ -243,8 +243,9 @@ no change and is answered normally.
 Register map
 ------------
 
-Staging registers read back what was written to them. Write-only registers read as 0. Reset values
-are 0 unless the table says otherwise.
+Staging registers read back what was written to them. Bits outside a register's fields read 0, and
+writes to them are ignored. Write-only registers read as 0. Reset values are 0 unless the table says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,7 @@ are 0 unless the table says otherwise.
    * - 0x004
      - STATUS
      - RO
-     - 0 scan active, 1 list place 0 taken, 2 list place 1 taken, 3 core in reset, 4 BIST running
+     - 0 scan active (scan control is issuing steps), 1 list place 0 taken, 2 list place 1 taken, 3 core in reset, 4 BIST running
    * - 0x008
      - ELIGIBLE (from release 1.1)
      - RO
@@ -310,7 +311,7 @@ refused. It is also high while the core runs BIST after an AXI reset.
      - BIST_STATUS and BIST_FAIL_BANKS
    * - start written
      - running 1
-   * - start accepted by the core
+   * - start accepted by the core (its idle test passed)
      - every other field and BIST_FAIL_BANKS cleared
    * - start refused (engine busy, or core in reset before the core accepted it)
      - running 0, refused 1, the previous result kept

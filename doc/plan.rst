@@ -197,8 +197,8 @@ Admission
 - scan control is idle, or issues the last step of the running scan at the next edge,
 - a list place is free.
 
-A command takes one of two list places when it is accepted and frees it after its last beat is
-taken. While both places are taken, the port accepts no word, record writes included, so a finished
+A command takes list place 0 when it is free and place 1 otherwise, and frees it at the edge after
+its last beat is taken. While both places are taken, the port accepts no word, record writes included, so a finished
 list is never overwritten however long ``out_ready`` stays low. With ``out_ready`` high a place is
 always free at the last step. Lists leave the output port in the order of their commands.
 
@@ -277,12 +277,12 @@ Start and refusal
 ~~~~~~~~~~~~~~~~~
 
 Software starts a run by writing 1 to BIST_CONTROL.start. The start is refused, with
-BIST_STATUS.refused set, when the core domain is in reset, or when any of ingest, scan control, the
-bank access stage or the output holds work or a list place is taken. A start request and an
-ingest word can meet, so the check is made in two steps. The request first forces ``in_ready`` low
-at the next edge. One cycle later, when any word accepted in the meantime has reached the ingest
-register, the engine is tested for idle, and the run either starts or is refused. ``in_ready``
-stays low while the run lasts and returns high after it.
+BIST_STATUS.refused set, when the core domain is in reset or is reset before the idle test, or when
+any of ingest, scan control, the bank access stage or the output holds work or a list place is
+taken. A start request and an ingest word can meet. With s the ``clk`` edge at which the start write
+is performed, the last word can be accepted at s+2 and the engine is tested for idle at s+3, where
+the run either starts or is refused. A word accepted at s, s+1 or s+2 refuses the start.
+``in_ready`` stays low while the run lasts and returns high after it.
 
 An accepted start clears the previous result. A core reset during a run aborts it and sets
 BIST_STATUS.aborted. A run, whole or aborted, leaves every record undefined. Software must rewrite

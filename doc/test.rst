@@ -131,10 +131,10 @@ A run goes as follows:
    from BIST_STATUS and the mask from BIST_FAIL_BANKS.
 5. Rewrite all 4,096 records before the next command, because a run leaves every record undefined.
 
-The start is accepted only when the engine is idle. The request first holds ``in_ready`` low, and
-one cycle later the core tests ingest, scan control, the bank access stage, the output and both
-list places. If any of them holds work, the run does not start: running returns to 0, refused is
-set and the previous result stays readable. A core reset (``rst_n``) during a run ends it with
+The start is accepted only when the engine is idle, at the idle test whose edges ``plan.rst``
+(Start and refusal) gives. The core then tests ingest, scan control, the bank access stage, the
+output and both list places. If any of them holds work, or the core is reset before the test, the
+run does not start: running returns to 0, refused is set and the previous result stays readable. A core reset (``rst_n``) during a run ends it with
 aborted set and the other result fields cleared. A start written while running is 1 is ignored.
 An AXI reset during a run does not stop it, and BIST_STATUS.running follows the core, so it still
 reads 1 until the run ends.
