@@ -31,7 +31,7 @@ ORFS_LOGS := $(BUILD)/orfs/logs/asap7/carluke_cps/base
 
 .PHONY: all synth floorplan scan pdn place scan_stitch cts route eco drc_repair final gds views handoff signoff \
 	reports picture check ci clean FORCE
-all: handoff
+all: eco3-handoff
 
 # Stage stamps
 # Each stamp holds the sha256 of its stage's inputs and is rewritten only when that changes,
@@ -195,8 +195,9 @@ $(HANDOFF)/SHA256SUMS: $(BUILD)/final/carluke_cps.odb $(BUILD)/final/carluke_cps
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 # ECO 1: eligible-user count
-# The ECO's RTL, testbench and model are those of release 1.0 with the patches of eco/eco1 applied in
-# the order of their names, in a copy under build/eco1/src. Its synthesis uses the flow's own settings.
+# The RTL, testbench and model of release 1.1 are those of release 1.0 with the patches of eco/eco1
+# applied in the order of their names, in a copy under build/eco1/src. Releases 1.3 and 2.0 start
+# from the same patches.
 ECO1 := $(BUILD)/eco1
 ECO1_COPIED := rtl tb model design.json
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
@@ -205,9 +206,8 @@ ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
 ECO1_SOURCE_FILES := $(shell find rtl tb model -type f -not -name '*.pyc') design.json $(ECO1_PATCHES) \
 	scripts/eco_design.py
 $(BUILD)/stamps/eco1_sources.sha256: $(ECO1_SOURCE_FILES)
-$(BUILD)/stamps/eco1_synth.sha256: $(ECO1_SOURCE_FILES) $(SDC) $(SETTINGS) flow/synth_keep.tcl
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources
 eco1-sources: $(ECO1)/design.json
 $(ECO1)/design.json: $(BUILD)/stamps/eco1_sources.sha256
 	rm -rf $(ECO1)/src
@@ -218,250 +218,6 @@ $(ECO1)/design.json: $(BUILD)/stamps/eco1_sources.sha256
 		patch -p1 -d $(ECO1)/src --no-backup-if-mismatch <$$patch; \
 	done
 	scripts/eco_design.py $(ECO1)/src/design.json $(ECO1)/src >$@
-
-eco1-synth: $(ECO1)/synth/carluke_cps.v
-$(ECO1)/synth/carluke_cps.v: $(BUILD)/stamps/eco1_synth.sha256 $(ECO1)/design.json
-	rm -rf $(ECO1)/orfs/results/asap7/carluke_cps/base/1_*
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		BUILD_DIR=$(abspath $(ECO1)) WORK_HOME=$(abspath $(ECO1))/orfs \
-		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-		VERILOG_FILES="$(abspath $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1)/design.json 2>/dev/null))" \
-		synth
-	mkdir -p $(@D)
-	sed 's#(\* src = "[^"]*" \*)##' $(ECO1)/orfs/results/asap7/carluke_cps/base/1_2_yosys.v >$@
-	cp $(ECO1)/orfs/reports/asap7/carluke_cps/base/synth_stat.txt $(@D)/synth_stat.txt
-
-# ECO 1 on the routed release database
-# The patch takes the cones of the new and changed registers from the ECO's netlist into the final
-# database of release 1.0 (scripts/eco_cones.py plans it, flow/eco1_patch.tcl makes it), and only
-# the nets that it touched are routed again. The repair and its route follow, and then the release
-# stages from the Vt swaps to the final database, run unchanged on build/eco1.
-ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	BUILD_DIR=$(abspath $(ECO1)) WORK_HOME=$(abspath $(ECO1))/orfs \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" ECO1_BASE=$(abspath $(BUILD))
-ECO1_RUN = $(ECO1_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
-ECO1_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
-ECO1_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)
-ECO1_CONES = scripts/eco_cones.py $(1) --lef $(ECO1_LEFS) --liberty $(ECO1_LIBERTY)
-# The ECO's final files, which the release targets below take as they are
-ECO1_FINAL := $(addprefix -o $(ECO1)/final/carluke_cps.,odb def spef v)
-
-$(BUILD)/stamps/eco1_plan.sha256: $(BUILD)/final/carluke_cps.v $(ECO1)/synth/carluke_cps.v scripts/eco_cones.py
-$(BUILD)/stamps/eco1_patch.sha256: $(BUILD)/final/carluke_cps.odb $(BUILD)/scan_stitch/chains.txt \
-	$(ECO1)/patch/plan.txt flow/eco1_patch.tcl flow/layers.tcl $(SETTINGS) $(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_route.sha256: $(ECO1)/patch/carluke_cps.odb flow/eco1_route.tcl flow/layers.tcl \
-	$(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_route_spef.sha256: $(ECO1)/route/carluke_cps.odb flow/extract.tcl
-$(BUILD)/stamps/eco1_repair.sha256: $(ECO1)/route/carluke_cps.odb $(ECO1)/route/carluke_cps.spef \
-	flow/eco1_repair.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_repair_route.sha256: $(ECO1)/eco/carluke_cps_repaired.odb flow/eco1_route.tcl \
-	flow/layers.tcl $(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_spef.sha256: $(ECO1)/eco/carluke_cps.odb flow/extract.tcl
-$(BUILD)/stamps/eco1_swap.sha256: $(ECO1)/eco/carluke_cps.odb $(ECO1)/eco/carluke_cps.spef flow/eco_swap.tcl \
-	flow/eco_swap_apply.tcl flow/layers.tcl $(SDC) $(SETTINGS) $(ESTIMATES) $(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_drc_repair.sha256: $(ECO1)/eco_swap/carluke_cps.odb flow/drc_repair.tcl flow/layers.tcl \
-	$(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco1_final.sha256: $(ECO1)/drc_repair/carluke_cps.odb flow/final.tcl flow/extract.tcl
-
-.PHONY: eco1 eco1-gds eco1-views eco1-handoff eco1-own-checks eco1-picture eco1-reports
-eco1: $(ECO1)/final/carluke_cps.odb
-
-# Plan the patch, make it, and check the patched netlist against the ECO's netlist
-$(ECO1)/patch/plan.txt: $(BUILD)/stamps/eco1_plan.sha256
-	mkdir -p $(@D)
-	$(call ECO1_CONES,$(BUILD)/final/carluke_cps.v $(ECO1)/synth/carluke_cps.v $@)
-
-$(ECO1)/patch/carluke_cps.odb: $(BUILD)/stamps/eco1_patch.sha256
-	$(call ECO1_RUN,eco1_patch)
-	$(call ECO1_CONES,$(ECO1)/patch/carluke_cps.v $(ECO1)/synth/carluke_cps.v - --check)
-
-$(ECO1)/route/carluke_cps.odb: $(BUILD)/stamps/eco1_route.sha256
-	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=eco1_route RUN_SCRIPT=flow/eco1_route.tcl \
-		ECO1_ROUTE_FROM=patch/carluke_cps ECO1_ROUTE_STAGE=route
-
-$(ECO1)/route/carluke_cps.spef: $(BUILD)/stamps/eco1_route_spef.sha256
-	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_route RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=route
-
-$(ECO1)/eco/carluke_cps_repaired.odb: $(BUILD)/stamps/eco1_repair.sha256
-	$(call ECO1_RUN,eco1_repair)
-
-$(ECO1)/eco/carluke_cps.odb: $(BUILD)/stamps/eco1_repair_route.sha256
-	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=eco1_repair_route RUN_SCRIPT=flow/eco1_route.tcl \
-		ECO1_ROUTE_FROM=eco/carluke_cps_repaired ECO1_ROUTE_STAGE=eco
-
-$(ECO1)/eco/carluke_cps.spef: $(BUILD)/stamps/eco1_spef.sha256
-	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_eco RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=eco
-
-# The release stages from the Vt swaps on, unchanged
-$(ECO1)/eco_swap/carluke_cps.odb: $(BUILD)/stamps/eco1_swap.sha256
-	$(call ECO1_RUN,eco_swap)
-	$(call ECO1_RUN,eco_swap_apply)
-
-$(ECO1)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/eco1_drc_repair.sha256
-	$(call ECO1_RUN,drc_repair)
-
-$(ECO1)/final/carluke_cps.odb: $(BUILD)/stamps/eco1_final.sha256
-	$(call ECO1_RUN,final)
-	$(ECO1_ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
-	$(MAKE) --no-print-directory reports BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL)
-
-# Release targets on the ECO's final database
-eco1-gds eco1-views eco1-handoff eco1-picture eco1-reports: eco1-%: $(ECO1)/final/carluke_cps.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO1) TIMING_STAGE=final $(ECO1_FINAL) $*
-
-# The pins of the ECO's abstract against those of release 1.0: one line a pin shape (edge, place,
-# name, layer, box), and any difference fails
-.PHONY: eco1-pins
-eco1-pins: handoff eco1-handoff
-	PIN_LEF=$(abspath $(HANDOFF))/carluke_cps.lef PIN_OUT=$(abspath $(ECO1))/handoff/pins_1.0.txt \
-		openroad -exit -no_init scripts/pin_list.tcl
-	PIN_LEF=$(abspath $(ECO1))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO1))/handoff/pins_1.1.txt \
-		openroad -exit -no_init scripts/pin_list.tcl
-	diff $(ECO1)/handoff/pins_1.0.txt $(ECO1)/handoff/pins_1.1.txt >$(ECO1)/handoff/pins.diff || \
-		{ echo "eco1-pins: the pins of 1.1 differ from those of 1.0, see $(ECO1)/handoff/pins.diff"; exit 1; }
-	@echo "eco1-pins: $$(wc -l <$(ECO1)/handoff/pins_1.1.txt) pin shapes, equal in both abstracts"
-
-# The own checks on the ECO's database, with the four-state simulation of the ECO's RTL copy
-eco1-own-checks: $(ECO1)/final/carluke_cps.odb
-	status=0; \
-	$(MAKE) --no-print-directory -k BUILD=$(ECO1) $(ECO1_FINAL) check-scan check-collar check-vt check-layout \
-		check-clocks scan-sim || status=1; \
-	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
-	exit $$status
-
-# ECO 2: via stacks on every bank supply pin
-# Metal and vias only, on a copy of release 1.1's final database under build/eco2/start. The grid
-# over the banks changes first (flow/eco2_grid.tcl), then only the signal nets that its new shapes
-# short or crowd are routed again (flow/eco2_route.tcl). The release's own check of the die and its
-# final stage follow unchanged on build/eco2. ECO 2 has no Vt swaps, so its routed database stands
-# where the release's check reads the swaps' one.
-ECO2 := $(BUILD)/eco2
-ECO2_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	BUILD_DIR=$(abspath $(ECO2)) WORK_HOME=$(abspath $(ECO2))/orfs \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
-ECO2_RUN = $(ECO2_ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=flow/$(1).tcl
-ECO2_FINAL := $(addprefix -o $(ECO2)/final/carluke_cps.,odb def spef v)
-
-$(BUILD)/stamps/eco2_start.sha256: $(ECO1)/final/carluke_cps.odb
-$(BUILD)/stamps/eco2_grid.sha256: $(ECO2)/start/carluke_cps.odb flow/eco2_grid.tcl
-$(BUILD)/stamps/eco2_route.sha256: $(ECO2)/grid/carluke_cps.odb flow/eco2_route.tcl flow/layers.tcl \
-	$(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco2_routed.sha256: $(ECO2)/route/carluke_cps.odb
-$(BUILD)/stamps/eco2_drc_repair.sha256: $(ECO2)/eco_swap/carluke_cps.odb flow/drc_repair.tcl flow/layers.tcl \
-	$(ROUTE_SETTINGS)
-$(BUILD)/stamps/eco2_final.sha256: $(ECO2)/drc_repair/carluke_cps.odb flow/final.tcl flow/extract.tcl
-
-.PHONY: eco2 eco2-grid eco2-gds eco2-views eco2-handoff eco2-own-checks eco2-picture eco2-reports eco2-pins \
-	eco2-grid-picture eco2-drc-windows eco2-ir-taps
-eco2: $(ECO2)/final/carluke_cps.odb
-eco2-grid: $(ECO2)/grid/carluke_cps.odb
-
-$(ECO2)/start/carluke_cps.odb: $(BUILD)/stamps/eco2_start.sha256
-	mkdir -p $(@D)
-	cp $(ECO1)/final/carluke_cps.odb $@
-
-$(ECO2)/grid/carluke_cps.odb: $(BUILD)/stamps/eco2_grid.sha256
-	$(call ECO2_RUN,eco2_grid)
-
-$(ECO2)/route/carluke_cps.odb: $(BUILD)/stamps/eco2_route.sha256
-	$(call ECO2_RUN,eco2_route)
-
-$(ECO2)/eco_swap/carluke_cps.odb: $(BUILD)/stamps/eco2_routed.sha256
-	mkdir -p $(@D)
-	cp $(ECO2)/route/carluke_cps.odb $@
-
-$(ECO2)/drc_repair/carluke_cps.odb: $(BUILD)/stamps/eco2_drc_repair.sha256
-	$(call ECO2_RUN,drc_repair)
-
-$(ECO2)/final/carluke_cps.odb: $(BUILD)/stamps/eco2_final.sha256
-	$(call ECO2_RUN,final)
-	$(ECO2_ORFS) run RUN_LOG_NAME_STEM=extract_final RUN_SCRIPT=flow/extract.tcl EXTRACT_STAGE=final
-	$(MAKE) --no-print-directory reports BUILD=$(ECO2) TIMING_STAGE=final $(ECO2_FINAL)
-
-# Release targets on ECO 2's final database
-eco2-gds eco2-views eco2-handoff eco2-picture eco2-reports: eco2-%: $(ECO2)/final/carluke_cps.odb
-	$(MAKE) --no-print-directory BUILD=$(ECO2) TIMING_STAGE=final $(ECO2_FINAL) $*
-
-# The pins of ECO 2's abstract against those of release 1.1, which must be equal, and the
-# obstructions of both abstracts, whose difference is listed
-eco2-pins: eco1-handoff eco2-handoff
-	PIN_LEF=$(abspath $(ECO1))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO2))/handoff/pins_1.1.txt \
-		openroad -exit -no_init scripts/pin_list.tcl
-	PIN_LEF=$(abspath $(ECO2))/handoff/carluke_cps.lef PIN_OUT=$(abspath $(ECO2))/handoff/pins_1.2.txt \
-		openroad -exit -no_init scripts/pin_list.tcl
-	diff $(ECO2)/handoff/pins_1.1.txt $(ECO2)/handoff/pins_1.2.txt >$(ECO2)/handoff/pins.diff || \
-		{ echo "eco2-pins: the pins of 1.2 differ from those of 1.1, see $(ECO2)/handoff/pins.diff"; exit 1; }
-	@echo "eco2-pins: $$(wc -l <$(ECO2)/handoff/pins_1.2.txt) pin shapes, equal in both abstracts"
-	sed -n '/^ *OBS/,/^ *END/p' $(ECO1)/handoff/carluke_cps.lef >$(ECO2)/handoff/obstructions_1.1.txt
-	sed -n '/^ *OBS/,/^ *END/p' $(ECO2)/handoff/carluke_cps.lef >$(ECO2)/handoff/obstructions_1.2.txt
-	test -s $(ECO2)/handoff/obstructions_1.2.txt
-	diff $(ECO2)/handoff/obstructions_1.1.txt $(ECO2)/handoff/obstructions_1.2.txt \
-		>$(ECO2)/handoff/obstructions.diff || true
-	@echo "eco2-pins: $$(grep -c '^[<>]' $(ECO2)/handoff/obstructions.diff || true) obstruction lines differ, see $(ECO2)/handoff/obstructions.diff"
-
-# The stock DRC deck on each bank outline grown by 1 um, release 1.1 against ECO 2. A rule that
-# marks the inside of the windows in ECO 2 but not in 1.1 fails the target.
-eco2-drc-windows: eco1-gds eco2-gds
-	mkdir -p $(ECO2)/drc_windows
-	BANK_ODB=$(abspath $(ECO2))/final/carluke_cps.odb BANK_WINDOWS=$(abspath $(ECO2))/drc_windows/banks.txt \
-		openroad -exit -no_init scripts/bank_windows.tcl
-	klayout -b -r scripts/drc_windows.py -rd gds=$(abspath $(ECO1))/final/carluke_cps.gds \
-		-rd windows=$(abspath $(ECO2))/drc_windows/banks.txt -rd out=$(abspath $(ECO2))/drc_windows/1.1 \
-		-rd threads=4
-	klayout -b -r scripts/drc_windows.py -rd gds=$(abspath $(ECO2))/final/carluke_cps.gds \
-		-rd windows=$(abspath $(ECO2))/drc_windows/banks.txt -rd out=$(abspath $(ECO2))/drc_windows/1.2 \
-		-rd threads=4
-	scripts/drc_compare.py $(ECO2)/drc_windows/banks.txt $(ECO2)/drc_windows/1.1 $(ECO2)/drc_windows/1.2 \
-		>$(ECO2)/drc_windows/compare.txt; \
-	status=$$?; \
-	cat $(ECO2)/drc_windows/compare.txt; \
-	exit $$status
-
-# Supply grid over bank 15 in releases 1.1 and 1.2, and a close-up of three stacks on its VDD strap
-eco2-grid-picture: eco1-gds eco2-gds
-	klayout -zz -r scripts/grid_picture.py -rd before=$(ECO1)/final/carluke_cps.gds \
-		-rd after=$(ECO2)/final/carluke_cps.gds -rd box=243,2,259,20 -rd png=runs/eco2_grid_bank15.png -rd width=1600
-	klayout -zz -r scripts/grid_picture.py -rd before=$(ECO1)/final/carluke_cps.gds \
-		-rd after=$(ECO2)/final/carluke_cps.gds -rd box=250.7,6.3,251.8,8.3 -rd png=runs/eco2_grid_stacks.png \
-		-rd width=1000
-
-# Static IR drop of releases 1.1 and 1.2 with the M9 straps fed only at taps
-# The workload activity comes from release 1.2's sign-off run, so the target runs after make signoff
-# and builds nothing itself.
-IR_ACTIVITY := $(BUILD)/signoff/carluke_cps_eco2/activity/activity.tcl
-IR_INPUTS := $(IR_ACTIVITY) $(foreach folder,$(ECO1) $(ECO2),$(addprefix $(folder)/final/carluke_cps,.odb .spef _func.sdc))
-eco2-ir-taps:
-	for file in $(IR_INPUTS); do test -s $$file || { echo "eco2-ir-taps: $$file is missing"; exit 1; }; done
-	mkdir -p $(ECO2)/ir_taps
-	for release in 1.1 1.2; do \
-		final=$$([ $$release = 1.1 ] && echo $(abspath $(ECO1)) || echo $(abspath $(ECO2)))/final; \
-		for narrow in tap none; do \
-			feeds=$$([ $$narrow = tap ] && echo "full p13.7 p42s p42n ends" || echo "p13.7 p42s p42n"); \
-			echo "eco2-ir-taps: release $$release, narrow pieces $$narrow"; \
-			IR_FINAL=$$final IR_RELEASE=$$release IR_OUT=$(abspath $(ECO2))/ir_taps/$$release \
-				IR_ACTIVITY=$(abspath $(IR_ACTIVITY)) IR_NARROW=$$narrow IR_FEEDS="$$feeds" \
-				openroad -no_splash -threads 4 -exit scripts/ir_taps.tcl \
-				>$(ECO2)/ir_taps/$${release}_$$narrow.log 2>&1 || \
-				{ tail -20 $(ECO2)/ir_taps/$${release}_$$narrow.log; exit 1; }; \
-			grep '^ir_taps: ' $(ECO2)/ir_taps/$${release}_$$narrow.log; \
-		done; \
-	done
-	{ echo "# Written by scripts/ir_taps.tcl through make eco2-ir-taps"; \
-		head -1 $(ECO2)/ir_taps/1.1/ir_taps_1.1_tap.csv; \
-		for file in $(ECO2)/ir_taps/1.1/ir_taps_1.1_tap.csv $(ECO2)/ir_taps/1.1/ir_taps_1.1_none.csv \
-			$(ECO2)/ir_taps/1.2/ir_taps_1.2_tap.csv $(ECO2)/ir_taps/1.2/ir_taps_1.2_none.csv; do \
-			tail -n +2 $$file; \
-		done; } >$(ECO2)/ir_taps/ir_taps.csv
-	test $$(grep -c '^1\.[12],' $(ECO2)/ir_taps/ir_taps.csv) -eq 32
-
-# The own checks on ECO 2's database; its chains and RTL are those of release 1.1
-eco2-own-checks: $(ECO2)/final/carluke_cps.odb
-	status=0; \
-	$(MAKE) --no-print-directory -k BUILD=$(ECO2) $(ECO2_FINAL) SCAN_CHAINS=$(ECO1)/scan_stitch/chains.txt \
-		check-scan check-collar check-vt check-layout check-clocks scan-sim || status=1; \
-	$(MAKE) --no-print-directory xcheck-eco1 || status=1; \
-	exit $$status
 
 # Release 2.0: speed grade of 950 MHz
 # Release 1.1's function built from the RTL at 950 MHz in the outline and pins of release 1.2. Its
@@ -540,13 +296,13 @@ g950-pins: g950-handoff pdn
 		{ echo "g950-pins: the supply pins of 2.0 differ from those of 1.x, see $(G950)/handoff/supply_pins.diff"; exit 1; }
 	@echo "g950-pins: $$(wc -l <$(G950)/handoff/supply_pins_2.0.txt) supply pin shapes, equal to release 1.x"
 
-# The obstructions of 2.0's abstract against release 1.2's, listed and not judged
+# The obstructions of 2.0's abstract against release 1.3's, listed and not judged
 .PHONY: g950-obstructions
-g950-obstructions: g950-handoff eco2-handoff
-	sed -n '/^ *OBS/,/^ *END/p' $(ECO2)/handoff/carluke_cps.lef >$(G950)/handoff/obstructions_1.2.txt
+g950-obstructions: g950-handoff eco3-handoff
+	sed -n '/^ *OBS/,/^ *END/p' $(ECO3)/handoff/carluke_cps.lef >$(G950)/handoff/obstructions_1.3.txt
 	sed -n '/^ *OBS/,/^ *END/p' $(G950)/handoff/carluke_cps.lef >$(G950)/handoff/obstructions_2.0.txt
 	test -s $(G950)/handoff/obstructions_2.0.txt
-	diff $(G950)/handoff/obstructions_1.2.txt $(G950)/handoff/obstructions_2.0.txt \
+	diff $(G950)/handoff/obstructions_1.3.txt $(G950)/handoff/obstructions_2.0.txt \
 		>$(G950)/handoff/obstructions.diff || true
 	@echo "g950-obstructions: $$(grep -c '^[<>]' $(G950)/handoff/obstructions.diff || true) obstruction lines differ, see $(G950)/handoff/obstructions.diff"
 
@@ -670,63 +426,11 @@ signoff-eco3:
 	exit $$status
 
 # Sign-off
-# The full run of the sign-off command on the hand-off of each release, recorded in runs/signoff.csv.
-# A detailed route (up to 25 GB) and a run of the sign-off command (up to 23 GB) never run beside
-# each other on this 47 GB machine: in run eco1-3 the kernel killed a release route that ran beside
-# the ECO's sign-off run. Each ECO starts from the final database of the release before it, so its
-# stages run beside that release's checks, and the lighter final stages and checks of ECO 2 run
-# beside the sign-off run of release 1.0.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory -j2 -k release-checks eco1 || status=1; \
-	$(MAKE) --no-print-directory -j2 -k eco1-checks eco2-routed || status=1; \
-	$(MAKE) --no-print-directory -j2 -k release-signoff-run eco2-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	exit $$status
-
-.PHONY: signoff-release release-checks release-signoff-run signoff-eco1 eco1-checks eco1-signoff-run \
-	signoff-eco2 eco2-routed eco2-checks eco2-signoff-run
-signoff-release: handoff
-	status=0; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
-	$(MAKE) --no-print-directory release-signoff-run || status=1; \
-	exit $$status
-
-# The release's own checks, once its hand-off is built, and its run of the sign-off command
-release-checks: handoff
-	$(MAKE) --no-print-directory -k own-checks
-
-release-signoff-run: handoff
-	signoff run signoff/carluke_cps.toml --record -j 8
-
-# ECO 1's own checks and pin comparison, and its run of the sign-off command
-eco1-checks: eco1-handoff
-	$(MAKE) --no-print-directory -k eco1-own-checks eco1-pins
-
-eco1-signoff-run: eco1-handoff
-	signoff run signoff/carluke_cps_eco1.toml --record -j 8
-
-signoff-eco1: eco1-handoff
-	status=0; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-run || status=1; \
-	exit $$status
-
-# ECO 2's routed database, its own checks and pin comparison, and its run of the sign-off command
-eco2-routed: $(ECO2)/drc_repair/carluke_cps.odb
-
-eco2-checks: eco2-handoff
-	$(MAKE) --no-print-directory -k eco2-own-checks eco2-pins
-
-eco2-signoff-run: eco2-handoff
-	signoff run signoff/carluke_cps_eco2.toml --record -j 8
-
-signoff-eco2: eco2-handoff
-	status=0; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff-run || status=1; \
-	exit $$status
+# make signoff builds the current release, 1.3, from the RTL and signs it off, recorded in
+# runs/signoff.csv. Release 2.0 has make signoff-950 of its own, which never runs beside it: a
+# detailed route (up to 25 GB) and a run of the sign-off command (up to 23 GB) never run beside
+# each other on this 47 GB machine.
+signoff: signoff-eco3
 
 # Own checks
 # CHECK_STAGE picks the database. The outline is the frozen one of doc/plan.rst. The clock check
@@ -816,9 +520,14 @@ check: $(BUILD)/place/carluke_cps.odb
 
 # Continuous integration
 # The flow runs through global placement, and the checks below fail on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-ci:
-	$(MAKE) --no-print-directory -j2 ci-flow ci-function
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It runs
+# on release 1.3's copy and grid, in build/eco3/ci.
+ci: $(ECO3)/design.json
+	$(MAKE) --no-print-directory -j2 ci-flow-eco3 ci-function
+
+.PHONY: ci-flow-eco3
+ci-flow-eco3: $(ECO3)/design.json
+	$(ECO3_MAKE) ci-flow CI_CONFIG=signoff/carluke_cps_eco3.toml
 
 # Build the grid and the CI placement in a serial make
 # The flow's rule for the netlist and its SDC has two targets that are not grouped, so a parallel
@@ -856,8 +565,9 @@ ci-design-%: $(CI_BUILD)/place/carluke_cps.odb
 	$(CI_ORFS) run RUN_LOG_NAME_STEM=check_design_$* RUN_SCRIPT=scripts/check_design.tcl \
 		CHECK_ODB=$(abspath $<) CHECK_MODE=$*
 
+CI_CONFIG := signoff/carluke_cps.toml
 ci-early: $(CI_BUILD)/place/carluke_cps.odb
-	signoff run signoff/carluke_cps.toml --early $<
+	signoff run $(CI_CONFIG) --early $<
 
 ci-scan: $(CI_BUILD)/scan_stitch/carluke_cps.odb
 	$(MAKE) --no-print-directory check-scan check-collar check-vt CHECK_STAGE=ci/scan_stitch
@@ -879,30 +589,12 @@ function:
 	signoff run signoff/carluke_cps.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function
 
-# ECO 1's copy gets the same function checks as the release
-# The four-state simulations share one folder, so the copy's runs after the release's.
-.PHONY: model-test-eco1 xcheck-eco1 function-eco1
-model-test-eco1: $(ECO1)/design.json
-	python3 -m unittest discover -s $(ECO1)/src/model -v
-
-xcheck-eco1: $(ECO1)/design.json | xcheck
-	scripts/xcheck.sh $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1)/design.json 2>/dev/null)
-
-function-eco1: $(ECO1)/design.json
-	signoff run signoff/carluke_cps_eco1.toml --only lock,design,bench,coverage,mutants -j 6 \
-		--out $(BUILD)/signoff/function_eco1
-
-# ECO 2 keeps release 1.1's sources, so CI only reads its configuration
-.PHONY: validate-eco2
-validate-eco2:
-	signoff validate signoff/carluke_cps_eco2.toml
-
-# Release 2.0's copy gets the same function checks, after ECO 1's
+# Release 2.0's copy gets the same function checks, after release 1.3's
 .PHONY: model-test-g950 xcheck-g950 function-g950
 model-test-g950: $(G950)/design.json
 	python3 -m unittest discover -s $(G950)/src/model -v
 
-xcheck-g950: $(G950)/design.json | xcheck-eco1
+xcheck-g950: $(G950)/design.json | xcheck-eco3
 	scripts/xcheck.sh $(call design_files,$(G950)/design.json)
 
 function-g950: $(G950)/design.json
@@ -910,12 +602,13 @@ function-g950: $(G950)/design.json
 	signoff run signoff/carluke_cps_950.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function_g950
 
-# Release 1.3's copy gets the same function checks, after ECO 1's
+# Release 1.3's copy gets the same function checks as release 1.0
+# The four-state simulations share one folder, so the copies' runs follow the release's.
 .PHONY: model-test-eco3 xcheck-eco3 function-eco3
 model-test-eco3: $(ECO3)/design.json
 	python3 -m unittest discover -s $(ECO3)/src/model -v
 
-xcheck-eco3: $(ECO3)/design.json | xcheck-eco1
+xcheck-eco3: $(ECO3)/design.json | xcheck
 	scripts/xcheck.sh $(call design_files,$(ECO3)/design.json)
 
 function-eco3: $(ECO3)/design.json
@@ -923,7 +616,7 @@ function-eco3: $(ECO3)/design.json
 	signoff run signoff/carluke_cps_eco3.toml --only lock,design,bench,coverage,mutants -j 6 \
 		--out $(BUILD)/signoff/function_eco3
 
-ci-function: model-test xcheck function model-test-eco1 xcheck-eco1 function-eco1 validate-eco2 \
+ci-function: model-test xcheck function model-test-eco3 xcheck-eco3 function-eco3 \
 	model-test-g950 xcheck-g950 function-g950
 
 clean:
