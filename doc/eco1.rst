@@ -9,6 +9,10 @@ scripts stay as they are and ``make`` still rebuilds release 1.0. The RTL change
 ``build/eco1/synth/carluke_cps.v``. ``make eco1`` then carries that netlist into the release
 database and finishes it with the release stages.
 
+The make targets named on this page are those of commit ``ead02a4``, at which ``make signoff``
+builds and signs off releases 1.0 to 1.2. Release 1.3 is built from the RTL (``plan.rst``, Release
+1.3), and the build no longer holds these targets.
+
 What the patch changes
 ----------------------
 

@@ -9,6 +9,10 @@ on a block that has taped out: on a copy of the final database of release 1.1, w
 added, removed, resized, moved or swapped. The function, netlist, sources, pins and outline of
 release 1.1 stay. ``plan.rst`` (Grid of release 1.2) derives the change and its drop.
 
+The make targets named on this page are those of commit ``ead02a4``, at which ``make signoff``
+builds and signs off releases 1.0 to 1.2. Release 1.3 is built from the RTL (``plan.rst``, Release
+1.3), and the build no longer holds these targets.
+
 What changes
 ------------
 

@@ -348,8 +348,9 @@ level. A value that the core samples from the AXI domain is stable for two core 
      - every functional path, SRAM pins included, with no exception
    * - ``mbist``
      - 1,176 and 2,352 ps
-     - ``scan_en`` 0, collar selects on the BIST side
-     - BIST broadcast, collar to SRAM, compare and fail return
+     - ``scan_en`` 0
+     - BIST broadcast, collar selects and both sides of every collar mux to SRAM, compare and fail
+       return
    * - ``shift``
      - both 10 ns
      - nothing
@@ -843,6 +844,28 @@ carries the power straps' ends and the pin shapes. ``make own-checks`` compares 
 with this outline, and the locked limits hold the die area as a goal on ``die_area_um2``.
 
 
+
+Release 1.3
+-----------
+
+Release 1.3 mends the BIST status after an early core reset and times the collar selects in
+``mbist`` (``eco3.rst``). It is built from the RTL with the patches of ``eco/eco1`` and
+``eco/eco3`` by the release stages and the grid stage of release 1.2, not made as a change of 1.2's
+final database, for three reasons:
+
+- Release 1.2's database exists only at the end of a chain of release 1.0's build, ECO 1's patch
+  and ECO 2's metal change. From an empty build folder that chain with its three sign-off runs took
+  22,295 s (run s21), and an ECO on it would add its own stages and sign-off run.
+- The constraint change lets every repair stage see the select paths in ``mbist``. A patch on 1.2
+  would time and repair them only in its own repair stage, on a layout that was repaired without
+  them.
+- The grid stage of release 1.2 already builds that grid on a new placement (``flow/g950_pdn.tcl``,
+  signed off in run s27 at 950 MHz), so one build gives 1.2's pins, outline and grid.
+
+The cost is a new placement and new trees, so the timing models change while the abstract's pins
+stay. The scripts of ECO 1's patch and ECO 2's grid stay in ``flow/`` and ``scripts/`` outside the
+build, and ``make signoff`` at commit ``ead02a4`` builds and signs off releases 1.0 to 1.2 with them.
+
 Speed grade of 950 MHz
 ----------------------
 
@@ -1291,8 +1314,8 @@ Flow of release 2.0
 ``flow/g950.mk`` and two stage scripts of its own, ``flow/g950_pdn.tcl`` for the grid and
 ``flow/g950_cts.tcl`` for the clock trees. ``flow/g950.mk`` includes ``flow/config.mk`` and sets
 the project folder to the source copy, whose ``constraints/`` holds the 950 MHz files under the
-names that the stage scripts read. The scripts of 1.x are not changed, so no stage of releases 1.0
-to 1.2 runs again. Note that the detailed route's guard of ``flow/route.tcl`` still stops at a setup
+names that the stage scripts read. Release 2.0 takes the mends of release 1.3 (``eco3.rst``), and
+its figures were taken before them. Note that the detailed route's guard of ``flow/route.tcl`` still stops at a setup
 miss of a tenth of 1,176 ps, not of 1,052 ps.
 
 .. list-table:: Targets of release 2.0

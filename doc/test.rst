@@ -87,10 +87,12 @@ again and matches them with the address of the read, delayed by five cycles. The
 the first read at which any bank failed: its address and the mask of the banks that failed there.
 The lowest bank in the mask is reported as the failing bank.
 
-The constraints hold the collar selects by name. ``func`` sets every ``bist_select_q`` to the
-functional side and ``mbist`` to the BIST side, so each mode times only its own side of the muxes.
-In ``mbist`` the worst setup paths at SS are the kept-list paths that ``func`` shares (+5.2 ps
-from ``u_even_list`` to ``u_final_merge``), not BIST paths.
+``func`` holds every ``bist_select_q`` on the functional side by case analysis, so that it times the
+functional paths into the SRAMs alone. ``mbist`` leaves the selects free, so it times each select
+through its 74 muxes and both sides of every mux, all at the core period. The ``mbist`` timing
+report stops unless all 1,184 SRAM inputs are timed through a select, and prints the worst setup and
+hold of those paths, and the collar check fails on a select that is constant or untimed in
+``mbist``.
 
 Running BIST over AXI4-Lite
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
