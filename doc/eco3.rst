@@ -37,10 +37,16 @@ cleared, although no run had started.
 status events of ``interface.rst`` (BIST status events) hold as written, and a core reset at s+3 or
 later aborts the run as before.
 
-``eco/eco3/tb.patch`` adds a case to the ``bist`` run of the testbench. From a state in which a
-previous run has completed, it resets the core with ``rst_n`` first sampled low at s, s+1, s+2 and
-s+3 and checks BIST_STATUS after each: refused with done kept at s, s+1 and s+2, aborted with the
-other fields cleared at s+3. On release 1.2's RTL the cases at s+1 and s+2 fail.
+``eco/eco3/tb.patch`` adds a case to the ``bist`` run of the testbench. After a complete run, once
+without a fault and once with a stuck cell, it resets the core with ``rst_n`` first sampled low at s,
+s+1, s+2 and s+3 and checks BIST_STATUS and BIST_FAIL_BANKS after each: refused with the previous
+result kept at s, s+1 and s+2, aborted with the other fields cleared at s+3. On the RTL of releases
+1.1 and 1.2 the four cases at s+1 and s+2 fail (``runs/eco3.rst``).
+
+The term ``bist_acknowledge`` in the refusal condition is redundant by reasoning. At every
+``axi_aclk`` edge at which the acknowledge is high, ``bist_request``, ``run_taken`` or
+``bist_report`` is high too, so a mutant that drops the term survives the testbench. It was not
+proved, and it is kept so that the condition names the moment of the acknowledge itself.
 
 Collar select paths
 -------------------

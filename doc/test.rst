@@ -169,6 +169,24 @@ reads 1 until the run ends.
      - ``0x1000``
      - the stuck-at-1 fails in M1, before the stuck-at-0 fails in M2
 
+The ``bist`` test also resets the core next to a start, after a run without a fault and after one
+with a stuck cell, with ``rst_n`` first sampled low at each of the four edges from s, the edge at
+which the start write is performed. The bench finds s from its own view of the write and checks
+that ``axi_bvalid`` rises there.
+
+.. list-table:: BIST_STATUS after a core reset next to the start (release 1.3, RTL, previous result ``0x00000002``)
+   :header-rows: 1
+
+   * - ``rst_n`` first sampled low at
+     - BIST_STATUS
+     - Meaning
+   * - s, s+1 or s+2
+     - ``0x0000000A``
+     - refused, the previous result kept (release 1.2 gave ``0x00000010`` at s+1 and s+2)
+   * - s+3
+     - ``0x00000010``
+     - the run started and is aborted, the other fields cleared
+
 Fault simulation
 ~~~~~~~~~~~~~~~~
 
