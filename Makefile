@@ -525,8 +525,12 @@ check: $(BUILD)/place/carluke_cps.odb
 ci: $(ECO3)/design.json
 	$(MAKE) --no-print-directory -j2 ci-flow-eco3 ci-function
 
+# The CI stages give the flow build/eco3/ci as its build folder, and flow/eco3.mk finds the source
+# copy beside the stage results, so a link puts it there.
 .PHONY: ci-flow-eco3
 ci-flow-eco3: $(ECO3)/design.json
+	mkdir -p $(ECO3)/ci
+	ln -sfn ../src $(ECO3)/ci/src
 	$(ECO3_MAKE) ci-flow CI_CONFIG=signoff/carluke_cps_eco3.toml
 
 # Build the grid and the CI placement in a serial make

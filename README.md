@@ -107,13 +107,13 @@ make ci
 ```
 
 It runs the model's self-checks, the four-state reset simulation and the sign-off command's
-function checks for releases 1.0, 1.1 and 2.0, and reads the configurations of releases 1.2 and
-2.0 with `signoff validate`. Beside them it places the design into `build/ci`, which
-no release stage reads, and runs the floorplan, constraint, scan and `signoff run --early` checks on
-it. `.ci/run` of `3a4a8e7` passed in 1,144 s from an empty build folder and an empty `HOME`, on a
-machine shared with a clock-tree repair (`runs/ci.rst`).
+function checks for releases 1.0, 1.3 and 2.0, and reads the configurations of releases 1.3 and
+2.0 with `signoff validate`. Beside them it places release 1.3's copy with its grid into
+`build/eco3/ci`, which no release stage reads, and runs the floorplan, constraint, scan and
+`signoff run --early` checks on it (`runs/ci.rst`).
 
-`make` builds the hand-off views of release 1.0 in `build/handoff/`.
+`make` builds the hand-off views of release 1.3 in `build/eco3/handoff/`. The stage targets below
+build release 1.0's RTL in `build/`, whose floorplan and grid databases the pin comparisons read.
 
 | Target | What it builds or runs |
 |---|---|
@@ -122,10 +122,9 @@ machine shared with a clock-tree repair (`runs/ci.rst`).
 | `make own-checks` | scan, collar, Vt, outline and clock checks, shift simulation and four-state reset simulation (`CHECK_STAGE` picks the database) |
 | `make reports TIMING_STAGE=cts` | timing of every mode |
 | `make picture`, `digests`, `congestion` | the layout picture, a digest of every stage's database, a trial global route of one stage |
-| `make eco1`, `eco1-handoff`, `eco1-own-checks`, `eco1-pins`, `signoff-eco1` | release 1.1 in `build/eco1/` (`doc/eco1.rst`) |
-| `make eco2`, `eco2-handoff`, `eco2-own-checks`, `eco2-pins`, `eco2-drc-windows`, `eco2-grid-picture`, `eco2-ir-taps`, `signoff-eco2` | release 1.2 in `build/eco2/` (`doc/eco2.rst`) |
+| `make eco3`, `eco3-handoff`, `eco3-own-checks`, `eco3-pins`, `signoff-eco3` | release 1.3 in `build/eco3/` (`doc/eco3.rst`) |
 | `make g950`, `g950-handoff`, `g950-own-checks`, `g950-pins`, `signoff-950` | release 2.0 in `build/g950/` (`doc/plan.rst`, Speed grade of 950 MHz) |
-| `make signoff` | releases 1.0 to 1.2 from the RTL to their hand-off, their own checks and their sign-off runs |
+| `make signoff` | release 1.3 from the RTL to its hand-off, its own checks, the pin comparison and its sign-off run (`make signoff-eco3`) |
 
 `make signoff` records its figures in `runs/signoff.csv`. It runs no detailed route beside a
 sign-off run, because a route takes up to 25 GB and a sign-off run up to 23 GB. From an empty build
@@ -148,5 +147,5 @@ went to building releases 1.0 and 1.1.
 - `doc/interface.rst`, the ports, pin order and registers
 - `doc/integration.rst`, how to place, clock and time the block, and the hand-off views
 - `doc/test.rst` (BIST and scan), `doc/model.rst`, `doc/design_review.rst`
-- `doc/eco1.rst` and `doc/eco2.rst`, the ECOs
+- `doc/eco1.rst`, `doc/eco2.rst` and `doc/eco3.rst`, the ECOs
 - `runs/runs.csv`, every run, with a record in `runs/` of each run that decided something
