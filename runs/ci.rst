@@ -229,3 +229,21 @@ ci-g950-3), with no other run beside it. Its function checks of release 2.0 ende
 
 The clone stood in a folder without the lock beside it, so the sign-off command judged its lock
 check not applicable there, where the clone of run ci-g950-2 had it pass.
+
+Release 1.3 in CI
+-----------------
+
+From release 1.3 on, CI places release 1.3's source copy with release 1.2's grid in
+``build/eco3/ci`` and runs the early sign-off checks of ``signoff/carluke_cps_eco3.toml`` on it, and
+it runs the function checks of releases 1.0, 1.3 and 2.0. The first ``.ci/run`` of ``4d9c1ca``
+stopped in the CI placement (run ci-eco3-1), because the CI stages give the flow ``build/eco3/ci`` as its build
+folder and ``flow/eco3.mk`` looked for the source copy there. Commit ``566b885`` links the copy into
+that folder. Its ``.ci/run``, in a fresh clone with an empty build folder and an empty ``HOME``,
+passed in 1,476 s (14:46:08 to 15:10:44 UTC, run ci-eco3-2). It was pinned to 8 of the 15 cores,
+beside the ECO route of run s28. Its checks of release 1.3 ended::
+
+   check_collar: mbist-selects        pass  16 collar selects in mbist (expected 16), 0 untimed or constant
+   SCAN PASS: 16 chains, 10432 stages, lengths 652 to 652, 1862 cycles
+   SIGNOFF PARTIAL carluke_cps_eco3 (not signed off): 4 passed; not applicable: lock; not run: design, bench, ...
+
+The clone stood in a folder without the lock beside it, so the lock check was not applicable.

@@ -71,3 +71,5 @@ balance-1,35773ef,copy of flow/g950_cts.tcl with the first balance limited to 1 
 digests-s27,35773ef,1.x stamps recomputed in run s21's build folder (37 unchanged) and make digests of releases 1.0 (159 lines) and 1.1 (71) and the 4 ECO 2 stage digests: all equal to run s21,8,,,,,,,,,,runs/g950.rst,4
 s27,35773ef,make signoff-950 in a fresh clone from an empty build folder (17188 s; largest process 23.9 GB): SIGNOFF PASS carluke_cps_950 (29 passed; ir 0.92% VDD and 0.74% VSS); own checks passed but the zero-delay shift simulation (chain 3 one stage short; a probe with 10 ps clock-to-output passed); pins equal to 1.x,8,5.0,,5.0,5.5,0,0,119588,14896.8,56.1,runs/g950.rst,14
 ci-g950-3,f3820e4,.ci/run in a fresh clone with an empty build folder and HOME (991 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,
+ci-eco3-1,4d9c1ca,.ci/run in a fresh clone with an empty build folder and HOME: stopped in the CI placement of release 1.3 (flow/eco3.mk read the source copy from build/eco3/ci); fixed by 566b885,8,,,,,,,,,,runs/ci.rst,8
+ci-eco3-2,566b885,.ci/run in a fresh clone with an empty build folder and HOME (1476 s; 8 cores beside the ECO route of run s28): passed with the function checks of releases 1.0; 1.3 and 2.0 and the CI placement of release 1.3,8,,,,,,,,,,runs/ci.rst,8
