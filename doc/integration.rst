@@ -280,6 +280,29 @@ What changes for you in the views of 1.2, from runs eco2-1 and eco2-so-1 against
 
 ``signoff/carluke_cps_eco2.toml`` gave SIGNOFF PASS (29 passed) on that database.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 mends two faults of release 1.2 (``eco3.rst``). It is built from the RTL with the mends,
+in the outline and with the pins and grid of release 1.2, so its cells, placement, trees and wires
+are new. ``make eco3-handoff`` (``make``) builds its views in ``build/eco3/handoff/``, and
+``make eco3-pins`` found the same 324 signal and 135 supply pin shapes as in releases 1.0 to 1.2.
+Its LEF is the same file as release 2.0's, byte for byte. The clocks, port budgets and modes are
+those of 1.2.
+
+What changes for you, from run s28 (``runs/eco3.rst``):
+
+- BIST_STATUS after a core reset with ``rst_n`` first sampled low one or two ``clk`` edges after
+  the start write is performed: refused with the previous result kept (``0x0000000A`` after a
+  clean run), where 1.2 read aborted (``0x00000010``). At every other edge it reads as before.
+- ``carluke_cps_mbist.sdc`` holds no case analysis on the collar selects, so it times the select
+  paths at the core period. ``carluke_cps_func.sdc`` and ``carluke_cps_shift.sdc`` are as before.
+- The timing models and the SPEF are new. Replace 1.2's at the level above.
+- Clock insertion of the registers, from the project's clock check on the final extraction:
+  ``core_clk`` 425.0 ps at SS and 259.9 ps at FF, ``axi_clk`` 434.7 and 250.5 ps (1.2: 16.1 ps
+  and 2.0 ps apart, now 9.7 and 9.4 ps). The SRAM clock pins are at 329.4 ps at SS and 208.9 ps at
+  FF.
+
 Release 2.0 at 950 MHz
 ----------------------
 
@@ -375,8 +398,8 @@ listed under Changes in release 1.2.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database and collects them with their SHA-256
-sums in ``build/handoff/``.
+``make eco3-handoff`` (``make``) builds every view of release 1.3 from its final database and
+collects them with their SHA-256 sums in ``build/eco3/handoff/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1

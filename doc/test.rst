@@ -361,6 +361,16 @@ compares the lengths with it.
    * - result
      - SCAN PASS, 200 s with 11 s of compilation
 
+Release 1.3
+-----------
+
+Release 1.3 has release 1.1's RTL and testbench with the patches of ``eco/eco3``, which change the
+BIST status after a core reset next to a start and add its test to the ``bist`` run (``eco3.rst``).
+Run s28 stitched its 10,432 flip-flops (one more than release 1.1, ``run_started``) into 16 chains
+of 652 (0.00%) with 20 lockup latches. ``check_scan`` traced every chain whole, and the shift
+simulation of the final netlist passed (``SCAN PASS: 16 chains, 10432 stages, lengths 652 to 652,
+1862 cycles``). A BIST run still takes 2,584 core cycles on the RTL.
+
 Release 2.0
 -----------
 
