@@ -302,6 +302,14 @@ What changes for you, from run s28 (``runs/eco3.rst``):
   ``core_clk`` 425.0 ps at SS and 259.9 ps at FF, ``axi_clk`` 434.7 and 250.5 ps (1.2: 16.1 ps
   and 2.0 ps apart, now 9.7 and 9.4 ps). The SRAM clock pins are at 329.4 ps at SS and 208.9 ps at
   FF.
+- Hold margins between the clocks at FF in the sign-off command, after the 8 ps of hold
+  uncertainty: paths from ``clk`` to ``axi_aclk`` registers +19.6 ps (1.2: +8.385 ps), those the
+  other way +13.2 ps (+10.707 ps), and the AXI inputs +15.8 ps (+8.627 ps), in every mode
+  (``scripts/trace/hold_by_clocks.py`` on the run's timing tables). If your tree delivers
+  ``axi_aclk`` later than ``clk``, 1.3 therefore tolerates 19.6 ps of that skew at FF, and 13.2 ps
+  the other way.
+- Static IR drop 0.82% (5.71 mV) on ``VDD`` and 0.72% (5.05 mV) on ``VSS`` in the sign-off command,
+  estimates on the typical-only SRAM view. Your share of the 2% is 1.18% and 1.28%.
 
 Release 2.0 at 950 MHz
 ----------------------

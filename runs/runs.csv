@@ -73,3 +73,4 @@ s27,35773ef,make signoff-950 in a fresh clone from an empty build folder (17188 
 ci-g950-3,f3820e4,.ci/run in a fresh clone with an empty build folder and HOME (991 s): passed with the function checks of releases 1.0; 1.1 and 2.0,8,,,,,,,,,,runs/ci.rst,
 ci-eco3-1,4d9c1ca,.ci/run in a fresh clone with an empty build folder and HOME: stopped in the CI placement of release 1.3 (flow/eco3.mk read the source copy from build/eco3/ci); fixed by 566b885,8,,,,,,,,,,runs/ci.rst,8
 ci-eco3-2,566b885,.ci/run in a fresh clone with an empty build folder and HOME (1476 s; 8 cores beside the ECO route of run s28): passed with the function checks of releases 1.0; 1.3 and 2.0 and the CI placement of release 1.3,8,,,,,,,,,,runs/ci.rst,8
+s28,5dc3e91,make signoff-eco3 (make signoff) of release 1.3 in a fresh clone from an empty build folder (17584 s; largest process 25.9 GB; own checks and sign-off from 4d9c1ca): SIGNOFF PASS carluke_cps_eco3 (29 passed; ir 0.82% VDD and 0.72% VSS); every own check passed; pins equal to 1.x; collar select paths in mbist +699.1 ps setup at SS and +37.1 ps hold at FF,8,5.1,0.0,5.1,8.3,0,0,114168,14813.8,56,runs/eco3.rst,14

@@ -71,3 +71,21 @@ carluke_cps_eco2,synth_cells,98465
 carluke_cps_eco2,timed_endpoints,77135
 carluke_cps_eco2,users_per_lane_cycle,1
 carluke_cps_eco2,wire_length_um,1.15344e+06
+carluke_cps_eco3,bench_bist_cycles,2584
+carluke_cps_eco3,bench_lanes,8
+carluke_cps_eco3,bench_latency_cycles,535
+carluke_cps_eco3,bench_users_per_cycle,8
+carluke_cps_eco3,cell_area_um2,14813.8
+carluke_cps_eco3,core_area_um2,46570
+carluke_cps_eco3,die_area_um2,48479.4
+carluke_cps_eco3,excepted_endpoints,0
+carluke_cps_eco3,exceptions,3
+carluke_cps_eco3,hold_slack_ns,0.008302
+carluke_cps_eco3,latency_beyond_scan_cycles,23
+carluke_cps_eco3,period_ns,1.176
+carluke_cps_eco3,power_mw,93.0092
+carluke_cps_eco3,setup_slack_ns,0.00512
+carluke_cps_eco3,synth_cells,100352
+carluke_cps_eco3,timed_endpoints,77164
+carluke_cps_eco3,users_per_lane_cycle,1
+carluke_cps_eco3,wire_length_um,1.12723e+06
