@@ -1,9 +1,9 @@
 ECO 3: BIST status and collar select timing
 ===========================================
 
-Release 1.3 mends two faults of release 1.2. A core reset one or two ``clk`` edges after a BIST
-start write was reported as an abort, and the collar select paths to the SRAM inputs were timed in
-no mode at the core period. The function, pins, outline and grid of release 1.2 stay. Release 1.3
+Release 1.3 reports a core reset one or two ``clk`` edges after a BIST start write as a refusal,
+and times the collar select paths to the SRAM inputs at the core period. The function, pins,
+outline and grid of release 1.2 stay. Release 1.3
 is built from the RTL with the mends, in the outline, pins and grid of 1.2, and ``plan.rst``
 (Release 1.3) gives the reason for a new run rather than a change of 1.2's database.
 
@@ -11,12 +11,8 @@ BIST status after an early core reset
 -------------------------------------
 
 The start is accepted only at the core's idle test, where ``bist_running`` rises (``plan.rst``,
-Start and refusal). In release 1.2 the AXI side's result block counted the core's acknowledge of
-the request as an accepted start. With ``rst_n`` first sampled low at s+1 or s+2, where s is the
-edge at which the start write is performed, the controller had acknowledged the request but was
-held in reset before its idle test. BIST_STATUS then read aborted (``0x00000010``) with done
-cleared, although no run had started.
-
+Start and refusal). The AXI side's result block records aborted only once the run has started, and
+counts a core reset between the core's acknowledge of the request and the idle test as a refusal.
 ``eco/eco3/rtl.patch`` changes ``rtl/cps_registers.v`` alone:
 
 .. list-table::
@@ -51,11 +47,9 @@ proved, and it is kept so that the condition names the moment of the acknowledge
 Collar select paths
 -------------------
 
-Each bank's ``bist_select_q`` drives the 74 collar muxes in front of its SRAM inputs. In release
-1.2 both ``func`` and ``mbist`` held every select by case analysis, so the select nets and their
-arcs through the muxes were timed only in ``shift``, at 10 ns. A select that settled later than one
-core period less the SRAM setup would lose the first write of a run at address 0. The collar check
-asked only for a finite slack on each SRAM pin in ``func`` and could not see this.
+Each bank's ``bist_select_q`` drives the 74 collar muxes in front of its SRAM inputs. A select
+must settle within one core period less the SRAM setup, or the first write of a run at address 0
+is lost, so the select paths are timed at the core period in ``mbist``.
 
 .. list-table::
    :header-rows: 1

@@ -182,7 +182,7 @@ that ``axi_bvalid`` rises there.
      - Meaning
    * - s, s+1 or s+2
      - ``0x0000000A``
-     - refused, the previous result kept (release 1.2 gave ``0x00000010`` at s+1 and s+2)
+     - refused, the previous result kept
    * - s+3
      - ``0x00000010``
      - the run started and is aborted, the other fields cleared
