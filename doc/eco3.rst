@@ -2,10 +2,10 @@ ECO 3: BIST status and collar select timing
 ===========================================
 
 Release 1.3 reports a core reset one or two ``clk`` edges after a BIST start write as a refusal,
-and times the collar select paths to the SRAM inputs at the core period. The function, pins,
-outline and grid of release 1.2 stay. Release 1.3
-is built from the RTL with the mends, in the outline, pins and grid of 1.2, and ``plan.rst``
-(Release 1.3) gives the reason for a new run rather than a change of 1.2's database.
+and times the collar select paths to the SRAM inputs at the core period. Otherwise it has the
+function of release 1.2. It is built from the RTL with the mends, in the outline, pins and grid of
+1.2, and ``plan.rst`` (Release 1.3) gives the reason for a new run rather than a change of 1.2's
+database.
 
 BIST status after an early core reset
 -------------------------------------
